@@ -127,10 +127,10 @@ A trapezoid is exactly seven words, in this order.
      - 15:12
      - Start code, 1010 (hex A).
    * - 0
-     - 11
-     - Swath parity: the swath number modulo 2.
+     - 11:10
+     - Swath tag: the swath number modulo 4.
    * - 0
-     - 10:0
+     - 9:0
      - Reserved, write 0.
    * - 1
      - 15:0
@@ -229,8 +229,8 @@ A binned trapezoid is rejected instead, and the matching event set, when:
 
    * - Case
      - Event
-   * - Its band is older than the band being filled, or its swath parity names
-       the previous swath.
+   * - Its swath tag names an earlier swath, or it names the swath being filled
+       and its band is older than the band being filled.
      - LATE
    * - Line y_first already has 4 x G new edges (2G trapezoids).
      - LINE_LIMIT
@@ -245,8 +245,9 @@ Filling and printing
 ~~~~~~~~~~~~~~~~~~~~
 
 After rst_n, an engine reset or BIST the chip fills band 0 of swath 0. A
-trapezoid for a later band or for the next swath waits at the head of the
-input FIFO until that band is being filled. The filling band moves on in
+trapezoid for a later band, or whose swath tag is one more than that of the
+swath being filled, waits at the head of the input FIFO until its band is being
+filled. A tag two or three more (modulo 4) names an earlier swath. The filling band moves on in
 these cases only:
 
 .. list-table::
@@ -444,7 +445,7 @@ Registers are 16 bits wide. Addresses not listed read 0 and ignore writes.
      - R
      - 0x0000
      - Bit 0 ENGINE_IDLE, bit 1 SWATH_ACTIVE, bit 2 SWEEP_BUSY, bit 3
-       BIST_BUSY, bit 4 SWATH_PARITY (swath being printed).
+       BIST_BUSY.
    * - 0x03
      - EVENTS
      - R, W1C
