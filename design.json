@@ -1,0 +1,35 @@
+{
+  "top": "rss_chip",
+  "files": [
+    "rtl/rss_synchronizer.sv",
+    "rtl/rss_reset_synchronizer.sv",
+    "rtl/rss_clock_gate.sv",
+    "rtl/rss_clock_mux.sv",
+    "rtl/rss_bist_collar.sv",
+    "rtl/rss_sram_512x64.sv",
+    "rtl/rss_sram_512x32.sv",
+    "rtl/rss_chip.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 8.62, "target_ns": 8.62},
+    {"port": "fig_clk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "spi_sclk", "period_ns": 50.0, "target_ns": 50.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "bench": {
+    "top": "rss_chip_tb",
+    "files": ["model/rss_model_pkg.sv", "tb/rss_chip_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rss_model_pkg.sv",
+  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_512x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/rss_chip_func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
