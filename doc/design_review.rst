@@ -1,0 +1,166 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked only from the requirements and the plan. Each finding below came
+with a concrete failing case. A second reading of the plan against the
+requirements added S1 to S6, and the interface work added D1 to D4. The
+"Covered by" column names the bench run (``+test=NAME``) or the layout run that
+shows the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A line opening with four abutting trapezoids closes its first joined
+       span only at edge 9, and three leading spans clipped at the left stitch
+       line do the same, so the first word misses 24 cycles.
+     - high
+     - The pass of line y + 1 runs ahead and leaves its first words in the
+       span FIFO until the line sync.
+     - geometry
+   * - R2
+     - A stitched trapezoid of line 3,000 in swath 0 is replayed at the sync of
+       swath 1 while only band 1 fills, and is lost.
+     - high
+     - The stitch list is circular in order of making and is replayed band by
+       band as each band of the next swath starts filling.
+     - bands
+   * - R3
+     - The walker reads a bucket of the band that the binner still fills, and
+       both ask one single-port macro in one cycle.
+     - high
+     - Bands swap only after the walker has read the last bucket of the
+       draining band and the binner is between trapezoids. A later trapezoid
+       for that band is LATE.
+     - bands
+   * - R4
+     - A figure-port reset after word 3 empties the FIFO while the assembler
+       keeps words 1 and 2, and every later trapezoid mixes two.
+     - high
+     - Either soft reset clears the assembler and both FIFO pointers, fig_ready
+       is low meanwhile, and word 0 carries a start code.
+     - resets
+   * - R5
+     - After BIST the bucket heads hold checkerboard words, counts read 42 or
+       21, and the walker follows garbage links. BIST started during a pass
+       switches A_BIST_EN with A_MEN high.
+     - high
+     - BIST first holds the engine in reset, so every A_MEN is low around the
+       A_BIST_EN change, and the bucket sweep runs after it.
+     - bist
+   * - R6
+     - The host raises spi_cs_n right after the last edge and the held write is
+       cleared before the core takes it. A read's data is due before the core
+       can answer.
+     - medium
+     - spi_cs_n resets only the bit counter and shift register. Reads have
+       eight turnaround clocks.
+     - spi
+   * - R7
+     - 480 spans with 33 double joins need 1,026 live edges on a 1,024-edge
+       side, and the last two overwrite edges 0 and 1.
+     - medium
+     - At most 1,024 edges are written. Later ones are dropped and flagged.
+     - limits
+   * - R8
+     - Bucket heads and stitch list in one row need 1,827.76 um in a 1,763 um
+       core with the planned gaps.
+     - high
+     - That row moves to the south end with its own channel and 145 um of
+       gaps.
+     - Floorplan check in CI, global route
+   * - R9
+     - Sorted groups of G x 64 wires from a sorter in channel 2 to a group
+       buffer in channel 1 exceed the tracks in row 2's gaps.
+     - high
+     - Sorter and group buffer sit in channel 1 beside the merge. Only the
+       walker's 64-bit stream crosses the rows.
+     - Global-route congestion map
+   * - R10
+     - With the forwarded clock the inverse of span_clk_int, setup has 1.62 ns
+       for uncertainty, pad derate, clock-to-output and tree, leaving about
+       0.2 ns.
+     - medium
+     - span_clk comes from a falling-edge register that samples the divider,
+       so it rises 12.93 ns after launch.
+     - Sign-off output budgets of span_data and span_valid
+   * - R11
+     - The locked cell count of 62,000 lets the size check pass three times the
+       planned 31,000 cells.
+     - medium
+     - No change. G is set after the first synthesis to come nearest 31,000.
+     - First synthesis record in runs/
+   * - S1
+     - Sorting equal x with left before right inverts touching corners on later
+       lines, and right before left inverts a top-apex triangle.
+     - high
+     - The sort key is x, then slope, then side with right first, in the
+       sorting network and the merge.
+     - geometry
+   * - S2
+     - After a line of 480 spans, a line made of one joined span of 960 edges
+       completes its first record about 780 cycles after its sync.
+     - high
+     - A span's word 0 is queued as soon as the span is known to be non-empty
+       after clipping. Words of one record may be separated on the port.
+     - geometry
+   * - S3
+     - No timing mode covers scan capture, so hold between the functional
+       domains that share core_clk in test mode is never checked.
+     - high
+     - The shift mode fixes test_mode at 1 and leaves scan_en free.
+     - Sign-off timing in mode shift
+   * - S4
+     - A 1,000-line swath never swaps at its end, so the next swath prints late,
+       and a swap at swath_sync could swap twice.
+     - high
+     - swath_sync alone starts a swath's band 0. The walk of the last line
+       ends the swath without a swap.
+     - bands
+   * - S5
+     - A span-port reset in mid-line leaves the port one line behind, or drops
+       the whole next line.
+     - medium
+     - Words carry their line number. After the reset the port resumes with the
+       first line whose first word reaches it, at that line's sync.
+     - span_reset
+   * - S6
+     - After BIST between swaths, the stitch list replays checkerboard words as
+       trapezoids, and trapezoids taken during BIST are lost silently.
+     - high
+     - fig_ready is low from the BIST start to the end of the sweep, and BIST
+       resets the whole engine, stitch list included.
+     - bist
+   * - D1
+     - With one swath parity bit, a late trapezoid of the previous swath and an
+       early one of the next swath look alike.
+     - medium
+     - Word 0 carries the swath number modulo 4.
+     - bands
+   * - D2
+     - Stitch lines change from swath to swath, but the filling and the
+       printing swath differ in time, so one set of window registers serves
+       only one of them.
+     - medium
+     - The window of swath s is computed from its number, so each unit uses
+       the window of its own swath.
+     - bands
+   * - D3
+     - Collars on the engine reset, which BIST holds, would record no fail.
+     - high
+     - The memory wrappers and collars use the core reset.
+     - bist
+   * - D4
+     - An underrun in the middle of a record leaves the head with a lone
+       word 0.
+     - low
+     - The port finishes the record in progress before it discards the rest of
+       the line.
+     - limits

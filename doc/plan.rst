@@ -1,0 +1,375 @@
+Madaripuro-RSS design plan
+==========================
+
+Madaripuro-RSS is the raster-swath sorter of a laser direct-imaging head. It
+takes the non-overlapping trapezoids of a swath from the host, sorts their
+edges scanline by scanline, and sends 32-bit span records to the head at one
+scanline per 2,048 core cycles. The chip is one flat level, ``rss_chip``, on
+IHP SG13G2 in an 88-pin QFN. It holds the pad ring, the seal ring, about
+31,000 standard cells and eleven single-port SRAMs, with memory BIST and eight
+scan chains. What the host and the head see is specified in the interface
+document (Madaripuro-RSS interface). This document describes how the chip
+does it.
+
+The core clock follows from the scanner. The line rate of 56.64 kHz times
+2,048 cycles a line gives 116 MHz (8.62 ns). The span port moves one 16-bit
+word per span_clk cycle (core_clk divided by two), so a line has room for
+1,024 words, which is 480 spans and the end-of-line record with 100 words to
+spare.
+
+Data flow
+---------
+
+A trapezoid enters at the figure port, crosses into the core domain through an
+asynchronous FIFO, and is assembled from seven words. The binner checks it
+against the swath being filled, links its two edges into the bucket of its
+first line in the filling band of the edge store, and copies it to the stitch
+list when it reaches into the next swath.
+
+For each scanline the bucket walker reads that line's bucket from the draining
+band and streams its edges into the sorting network, which sorts them in groups
+of G. The merge then folds these groups into the active edge list as the list
+streams from one ping-pong side to the other. Behind the merge, the stepper
+advances each edge to the next line and writes it back, and the span emitter
+turns the ordered edges into span records. The span port holds the records in a
+FIFO and sends them once the line's line sync has come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Figure port
+     - rss_figure_port
+     - fig_clk, core_clk
+     - Pad capture registers, 32-word Gray-pointer FIFO, fig_ready.
+   * - Trapezoid assembler
+     - rss_trapezoid_assembler
+     - core_clk
+     - Seven words to one 112-bit trapezoid, start-code check.
+   * - Binner
+     - rss_binner
+     - core_clk
+     - Swath checks, edge linking, stitch copies and replay.
+   * - Edge store
+     - rss_edge_store
+     - core_clk
+     - Two band slots of 1,024 edges, each two 512x64 macros.
+   * - Bucket heads
+     - rss_bucket_heads
+     - core_clk
+     - One 512x32 macro a slot, a head pointer and count a line. Sweep.
+   * - Stitch list
+     - rss_stitch_list
+     - core_clk
+     - One 512x64 macro, 256 trapezoids as a circular list.
+   * - Bucket walker
+     - rss_bucket_walker
+     - core_clk
+     - Reads and clears a bucket, follows its links.
+   * - Line control
+     - rss_line_control
+     - core_clk
+     - Syncs, line and swath counts, band slots, walk and pass start.
+   * - Sorting network
+     - rss_sort_network
+     - core_clk
+     - Batcher odd-even merge sort on G lanes.
+   * - Group buffer
+     - rss_group_buffer
+     - core_clk
+     - Up to four sorted groups of the line.
+   * - Merge
+     - rss_merge
+     - core_clk
+     - Five-way minimum of the active stream and four group heads.
+   * - Active list
+     - rss_active_list
+     - core_clk
+     - Two ping-pong sides of 1,024 edges, each two 512x64 macros.
+   * - Stepper
+     - rss_stepper
+     - core_clk
+     - Steps x, retires edges, writes the other side.
+   * - Span emitter
+     - rss_span_emitter
+     - core_clk
+     - Pairs edges into spans, joins, clips, tags, queues words.
+   * - Span port
+     - rss_span_port
+     - core_clk, span_clk_int
+     - 32-word FIFO, line release, underrun and resync rules.
+   * - SPI slave
+     - rss_spi_slave
+     - spi_sclk
+     - Mode 0 shift logic, holding register, request toggle.
+   * - Register file
+     - rss_register_file
+     - core_clk
+     - Registers, events, soft resets, BIST start.
+   * - BIST sequencer
+     - rss_bist_sequencer
+     - core_clk
+     - One March C- pass broadcast to eleven collars.
+   * - BIST collar
+     - rss_bist_collar
+     - core_clk
+     - Checkerboard words, compare, sticky fail bit.
+   * - Clock and reset
+     - rss_clock_reset
+     - all
+     - Span divider, forwarded clock, test clock muxes, resets.
+
+The wrappers rss_sram_512x64, rss_sram_512x32, rss_clock_gate, rss_clock_mux,
+rss_synchronizer and rss_reset_synchronizer hold every kit cell that the core
+instantiates. Every SRAM wrapper captures the macro's read data in a register
+next to the macro, because the macro's clock-to-output is 6.42 ns at the slow
+corner. The same register feeds the wrapper's BIST collar.
+
+Group width
+-----------
+
+The group width G sizes the sorting network and the group buffer, which hold
+most of the chip's flip-flops. It is a parameter of rss_core, planned at 8, and
+may be set to 4, 8 or 16 after the first synthesis to come nearest 31,000
+cells. The new-edge limit of a line is always four groups, 4 x G edges.
+
+Memories and word formats
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macros
+     - Organisation
+   * - Edge store
+     - 4 x 512x64
+     - Slot s uses banks 2s and 2s + 1. Edge index i lies in bank 2s + i[0] at
+       address i[9:1], so the two edges of a trapezoid are written in one
+       cycle.
+   * - Bucket heads
+     - 2 x 512x32
+     - One bank a slot, one word a line of the band.
+   * - Active list
+     - 4 x 512x64
+     - Side A is banks 0 and 1, side B banks 2 and 3. Index bit 9 selects the
+       bank.
+   * - Stitch list
+     - 1 x 512x64
+     - Entry i at addresses 2i and 2i + 1.
+
+Edge store entry:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:48
+     - x on the first line, integer pixels (bit 63 is 0)
+   * - 47:32
+     - Slope, two's complement, 11 fraction bits
+   * - 31:16
+     - Last line
+   * - 15
+     - Side, 1 for a left edge
+   * - 9:0
+     - Link to the next edge of the bucket
+
+Active edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:36
+     - x, two's complement, 11 fraction bits
+   * - 35:20
+     - Slope
+   * - 19:4
+     - Last line
+   * - 3
+     - Side, 1 for a left edge
+
+Bucket head word: bits 15:10 hold the number of edges in the bucket and bits
+9:0 the index of the last edge linked, which is the head of the list. Stitch
+entry: word A is {first line, last line, x_left, x_right} and word B is
+{slope_left, slope_right, swath tag, 0}.
+
+The sort key is x, then slope, then side with a right edge first, compared as
+one unsigned word {~x[27], x[26:0], ~slope[15], slope[14:0], side}. Slope
+breaks ties because two edges that start at the same x keep their order on
+every later line only if the one with the smaller slope comes first. At equal
+x and slope the right edge of one trapezoid comes before the left edge of its
+neighbour, so that abutting trapezoids close a span before the next opens and
+the emitter joins them.
+
+Eleven fraction bits are the fewest for which 512 steps keep the stepped edge
+within a quarter pixel of the ideal one: a slope rounded by half an LSB drifts
+512 x 2^-12 = 1/8 pixel, against 1/4 pixel with ten bits.
+
+Scanline pipeline
+-----------------
+
+A read request to a macro in cycle c gives data in the wrapper's register in
+cycle c + 2. The walker therefore follows one link every two cycles, and a
+full bucket of 4 x G = 32 edges takes about 70 cycles. The sorting network has
+one compare-exchange level per stage, six stages at G = 8.
+
+The pass of line y streams the active list of line y (up to 1,024 edges) and
+the new edges of line y through the merge at one edge a cycle. The emitter
+queues at most one word a cycle, and the pass stalls while the span FIFO is
+full. Because the span port drains one word every two cycles, a full line of
+480 spans keeps the pass busy until its last 32 words are in the FIFO, about
+1,860 cycles after its line sync.
+
+Line control starts the walk of line y + 1 once the new edges of line y have
+all left the group buffer, and the pass of line y + 1 once the pass of line y
+is done, the walk of line y + 1 is sorted, and the line sync of line y has
+come. The pass therefore runs at most one line ahead of the port, and with 480
+spans on line y it starts about 1,960 cycles after line y's sync, 88 cycles
+before the sync of line y + 1, with its first words in the FIFO by then.
+
+Line-sync latency
+~~~~~~~~~~~~~~~~~
+
+The latency is counted from the line_sync pin to the first span word on the
+span_data pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - Synchronizer and edge detect
+     - 3
+   * - Line release and FIFO read
+     - 2
+   * - Alignment to span_clk_int and output register
+     - 3
+   * - Total
+     - 8
+
+The first word of a line is normally in the FIFO before its sync. A span's
+word 0 is queued as soon as the span is known to be non-empty after clipping,
+so neither a long joined span nor spans clipped away at the left stitch line
+hold up the start of a line. The limit is 24 cycles.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Registers
+   * - core_clk
+     - Pad core_clk
+     - 8.62 ns, 40 ns in scan shift
+     - Core logic, SRAM clocks, BIST.
+   * - span_clk_int
+     - Divider span_divider, defined at the output of u_span_clock_mux
+     - 17.24 ns
+     - Span port output registers.
+   * - span_clk
+     - Generated on the span_clk output port
+     - 17.24 ns
+     - Forwarded clock, from span_clock_forward on falling core_clk.
+   * - fig_clk
+     - Pad fig_clk
+     - 10 ns, asynchronous
+     - Figure capture and FIFO write side.
+   * - spi_sclk
+     - Pad spi_sclk
+     - 50 ns, asynchronous
+     - SPI slave.
+
+The span port's data registers launch on the rising edge of span_clk_int. The
+forward register samples the divider on the falling core_clk edge in the
+middle of the span period, and the pad drives its inverse, so span_clk rises at
+the pad 12.93 ns (1.5 core periods) after the data launch. Against the head's
+7.0 ns setup and 1.0 ns hold this leaves 5.93 ns for the data path on setup and
+3.31 ns on hold. The forwarded clock and the data use the same pad type, and
+the span pads sit together around span_clk.
+
+Every crossing between clocks is a two-register synchronizer, a Gray-coded FIFO
+pointer, or data held stable under a synchronized toggle (the SPI request and
+response). line_sync and swath_sync are synchronized in line control.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - test_mode
+     - scan_en
+     - core_clk
+     - What runs
+   * - func
+     - 0
+     - 0
+     - 8.62 ns
+     - Normal operation.
+   * - shift
+     - 1
+     - free
+     - 40 ns
+     - Scan shift and capture.
+   * - bist
+     - 0
+     - 0
+     - 8.62 ns
+     - March C- with A_BIST_EN held at 1.
+
+In test_mode every register is clocked by core_clk through a test clock mux and
+every reset comes from rst_n. The shift mode leaves scan_en free, so that both
+shift paths and capture paths are timed. In capture the figure FIFO's write
+side and the core registers that read it share core_clk, and only a timing mode
+with scan_en free checks hold between them.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Units
+   * - core_reset_n
+     - rst_n, synchronized to core_clk
+     - Register file, BIST sequencer, memory wrappers and collars
+   * - engine_reset_n
+     - core_reset_n, ENGINE_RESET, BIST hold
+     - Assembler to span emitter, line control
+   * - figure_reset_n
+     - engine_reset_n, FIGURE_RESET
+     - Figure FIFO read side, assembler
+   * - fig_reset_n
+     - rst_n, FIGURE_RESET, ENGINE_RESET, BIST hold, synchronized to fig_clk
+     - Figure capture and FIFO write side
+   * - span_core_reset_n
+     - engine_reset_n, SPAN_RESET
+     - Span FIFO
+   * - span_reset_n
+     - rst_n, SPAN_RESET, ENGINE_RESET, BIST hold, synchronized to span_clk_int
+     - Span output registers
+   * - spi_reset_n
+     - rst_n
+     - SPI holding register and request toggle
+   * - spi_frame_reset_n
+     - rst_n, spi_cs_n
+     - SPI bit counter and shift register
+
+Each reset asserts at once and is released by a synchronizer on its own clock.
+The SPI domain leaves reset directly on rst_n, because spi_sclk runs only
+during transfers. The memory wrappers stay on core_reset_n, so their collars
+work while BIST holds the engine in reset.
