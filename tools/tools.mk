@@ -1,0 +1,24 @@
+# Tools of the flow
+
+THREADS ?= 8
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT THREADS
+
+# Synthesis
+# Arguments: file list, constraints, output folder.
+SYNTH = gatesyn
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# Place and route
+# Each stage script is run in batch and reads its settings from the environment.
+PNR = laypnr
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
+
+# Simulation
+SIM = poppy
+SIM_RUN = $(SIM) sim --threads $(THREADS)
+
+# Equivalence
+# Arguments: work folder, netlist, synthesis stages, file list.
+EQUIV = eqcheck
+EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) bash tools/equiv.sh
