@@ -50,6 +50,7 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/ref/findings.txt"; 
 fi
 
 # Write the job
+# Bond pads, pad fillers and corners have no logic and no Liberty view.
 quoted=$(printf "'%s', " "${libraries[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
@@ -66,6 +67,7 @@ coarse_cells: true
 clock: ['core_clk', 'fig_clk', 'spi_sclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
+ignored_cells: ['bondpad_70x70', 'sg13g2_Corner', 'sg13g2_Filler200', 'sg13g2_Filler400', 'sg13g2_Filler1000', 'sg13g2_Filler2000', 'sg13g2_Filler4000', 'sg13g2_Filler10000']
 hints: ['stages']
 threads: ${THREADS:-8}
 budget_wall_s: 1200
