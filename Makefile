@@ -1,0 +1,139 @@
+# Madaripuro-RSS build
+
+include tools/tools.mk
+
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+.PHONY: synth floorplan place early eqcheck bench ci signoff clean FORCE
+
+TOP = rss_chip
+CONFIG = signoff/$(TOP).toml
+MODES = func bist shift
+SDC = $(wildcard constraints/*.sdc)
+SIGNOFF_OUT = build/signoff
+json = $(shell python3 -c 'import json; print(*(json.load(open("design.json"))$(1) or []))' 2>/dev/null)
+RTL := $(call json,["files"])
+INCLUDES := $(call json,["inc"])
+HEADERS = $(if $(INCLUDES),$(shell find $(INCLUDES) -maxdepth 1 -type f))
+
+# Stage stamps
+# A stage reruns when the content of its inputs or its command changes, not
+# when a file is only touched. Its stamp holds a hash of both and is rewritten
+# only when that hash changes.
+define stamp
+@mkdir -p $(@D)
+@{ echo '$(2)'; sha256sum $(filter-out FORCE,$(1)); } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+# Run a step into its log, and show the end of the log if it fails
+logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
+
+# Synthesis
+SYNTH_DIR = build/synth
+FILE_LIST = $(SYNTH_DIR)/$(TOP).f
+NETLIST = $(SYNTH_DIR)/$(TOP).synth.v
+
+synth: $(NETLIST)
+
+$(FILE_LIST): design.json
+	@mkdir -p $(@D)
+	@printf '%s\n' $(INCLUDES:%=+incdir+%) $(RTL) > $@
+
+$(SYNTH_DIR)/inputs.sha: $(FILE_LIST) $(RTL) $(HEADERS) tools/synth.tcl $(SDC) FORCE
+	$(call stamp,$^,$(SYNTH_RUN))
+
+$(NETLIST): $(SYNTH_DIR)/inputs.sha
+	@echo "synth: $(TOP) from $(words $(RTL)) files"
+	@$(call logged,$(SYNTH_RUN) $(FILE_LIST) constraints/$(TOP)_func.sdc $(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
+	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
+
+# Layout stages
+# Each stage is one script in flow/ that the router runs in batch. It reads
+# RSS_NETLIST (the synthesized netlist), RSS_IN (the database of the stage
+# before), RSS_SDC (the functional constraints) and RSS_THREADS, and writes
+# RSS_OUT, a database, with a DEF of the same stem beside it:
+#   flow/2_floorplan.tcl  netlist                  -> build/flow/2_floorplan.odb
+#   flow/3_place.tcl      build/flow/2_floorplan.odb -> build/flow/3_place.odb
+# Other scripts in flow/ are shared settings, and a change to them reruns both.
+FLOW_DIR = build/flow
+FLOW_SHARED = $(filter-out flow/2_floorplan.tcl flow/3_place.tcl,$(wildcard flow/*.tcl))
+FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_THREADS=$(THREADS)
+PLACED = $(FLOW_DIR)/3_place
+PLACED_NETLIST = $(PLACED).v
+
+floorplan: $(FLOW_DIR)/2_floorplan.odb
+place: $(PLACED).checked
+
+$(FLOW_DIR)/2_floorplan.sha: $(NETLIST) flow/2_floorplan.tcl $(FLOW_SHARED) $(SDC) FORCE
+	$(call stamp,$^,$(PNR_RUN) $(FLOW_ENV))
+
+$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sha
+	@echo "floorplan: $@"
+	@$(call logged,$(FLOW_ENV) RSS_OUT=$@ $(PNR_RUN) flow/2_floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
+
+$(PLACED).sha: $(FLOW_DIR)/2_floorplan.odb flow/3_place.tcl $(FLOW_SHARED) $(SDC) FORCE
+	$(call stamp,$^,$(PNR_RUN) $(FLOW_ENV))
+
+$(PLACED).odb: $(PLACED).sha
+	@echo "place: $@"
+	@$(call logged,$(FLOW_ENV) RSS_IN=$(FLOW_DIR)/2_floorplan.odb RSS_OUT=$@ $(PNR_RUN) flow/3_place.tcl,$(PLACED).log)
+
+# Placement checks
+# Each mode is checked for unconstrained endpoints and constraints that match
+# nothing, and the layout for illegal macros and unconnected supplies. The
+# functional run also writes the placed netlist. The floorplan check leaves
+# out the scan chain lengths, and says so, while SCAN_CHAINS is unstitched.
+SCAN_CHAINS = unstitched
+
+$(PLACED).check.sha: $(PLACED).odb scripts/check_place.tcl scripts/check_floorplan.tcl $(SDC) FORCE
+	$(call stamp,$^,$(PNR_RUN) $(SCAN_CHAINS))
+
+$(PLACED).checked: $(PLACED).check.sha
+	@for mode in $(MODES); do \
+	  echo "check: $(PLACED).odb in mode $$mode"; \
+	  netlist=$$([ $$mode = func ] && echo $(PLACED_NETLIST) || true); \
+	  $(call logged,RSS_IN=$(PLACED).odb RSS_MODE=$$mode RSS_SDC=constraints/$(TOP)_$$mode.sdc \
+	    RSS_OUT=$$netlist $(PNR_RUN) scripts/check_place.tcl,$(PLACED).check_$$mode.log); \
+	  grep -h '^check_place:' $(PLACED).check_$$mode.log; \
+	done
+	@echo "check: floorplan and scan targets, chains $(SCAN_CHAINS)"
+	@$(call logged,RSS_IN=$(PLACED).odb RSS_CHAINS=$(SCAN_CHAINS) $(PNR_RUN) scripts/check_floorplan.tcl,$(PLACED).floorplan.log)
+	@grep -h '^PASS\|^FAIL\|^Check' $(PLACED).floorplan.log || true
+	@touch $@
+
+$(PLACED_NETLIST): $(PLACED).checked
+
+# Early sign-off of the placed layout
+early: $(PLACED).checked
+	signoff run $(CONFIG) --early $(PLACED).def -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).early
+
+# Equivalence of the placed netlist with the RTL
+EQUIV_DIR = $(SYNTH_DIR)/equiv
+
+eqcheck: $(EQUIV_DIR)/proved
+
+$(EQUIV_DIR)/inputs.sha: $(PLACED_NETLIST) $(NETLIST) $(FILE_LIST) $(RTL) tools/equiv.sh FORCE
+	$(call stamp,$^,$(EQUIV_RUN))
+
+$(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha
+	$(EQUIV_RUN) $(EQUIV_DIR)/work $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(FILE_LIST)
+	@touch $@
+
+# Testbench on the RTL
+bench:
+	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
+
+# Continuous integration
+ci: bench place early eqcheck
+
+# Full sign-off of the final layout that the configuration names
+signoff: place eqcheck
+	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_OUT)
+
+FORCE:
