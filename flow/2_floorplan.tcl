@@ -2,10 +2,11 @@
 # Reads RSS_NETLIST, writes RSS_OUT (a database, with a DEF of the same name),
 # runs on RSS_THREADS threads.
 
-source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
 
 set netlist [environment_value RSS_NETLIST build/synth/rss_chip.synth.v]
-set output [environment_value RSS_OUT build/flow/2_floorplan.odb]
+set floorplan_database [environment_value RSS_OUT build/flow/2_floorplan.odb]
 set_thread_count [environment_value RSS_THREADS 8]
 
 proc snap_up {value grid} {
@@ -61,6 +62,9 @@ foreach inst [$block getInsts] {
 puts [format "Floorplan: %d macros, %.0f um2" [llength $macros] $macro_area]
 puts [format "Floorplan: cells %.0f um2, %.0f um2 with %d flops counted as scan flops" \
   $cell_area $scan_cell_area $flop_count]
+
+# Swap in the scan flops
+source $flow_dir/scan_swap.tcl
 
 # Order the pads
 # Each side is listed from its south or west end. The supply pads of the east
@@ -420,5 +424,5 @@ pdngen
 # Limit the routing layers
 set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
 
-write_db $output
-write_def [file rootname $output].def
+write_db $floorplan_database
+write_def [file rootname $floorplan_database].def
