@@ -3,19 +3,20 @@
 # database, with a DEF and the reports of the same name), runs on RSS_THREADS
 # threads.
 
-source [file join [file dirname [info script]] setup.tcl]
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
 
-set input [environment_value RSS_IN build/flow/2_floorplan.odb]
+set floorplan_database [environment_value RSS_IN build/flow/2_floorplan.odb]
 set constraints [environment_value RSS_SDC constraints/rss_chip_func.sdc]
-set output [environment_value RSS_OUT build/flow/3_place.odb]
+set placed_database [environment_value RSS_OUT build/flow/3_place.odb]
 set_thread_count [environment_value RSS_THREADS 8]
-set reports [file rootname $output]
+set report_stem [file rootname $placed_database]
 
 # Read the floorplan
 foreach liberty $slow_liberty {
   read_liberty $liberty
 }
-read_db $input
+read_db $floorplan_database
 read_sdc $constraints
 source $wire_rc_script
 
@@ -29,6 +30,11 @@ set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_l
 # of 0.6 keeps related logic together without crowding the macro pins.
 global_placement -timing_driven -routability_driven -density 0.6
 
+# Stitch the scan chains
+# The chains follow the placement, which is not run again: a second pass
+# would pull the flops along their chains.
+source $flow_dir/scan_stitch.tcl
+
 # Repair slew, load and fanout
 # Nets of inputs under case analysis (scan_en, test_mode) are buffered too,
 # so that scan_en gets its own tree.
@@ -40,12 +46,13 @@ estimate_parasitics -placement
 report_design_area
 report_worst_slack -max -digits 3
 report_tns -digits 3
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $reports.paths.rpt
-report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $reports.paths.rpt
-puts "Place: worst paths in $reports.paths.rpt"
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format end > $report_stem.paths.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 3 >> $report_stem.paths.rpt
+puts "Place: worst paths in $report_stem.paths.rpt"
 
-write_db $output
-write_def $reports.def
+write_db $placed_database
+puts "Place: wrote $placed_database"
+write_def $report_stem.def
 
 # Estimate the routing overflow
-global_route -allow_congestion -verbose -congestion_report_file $reports.congestion.rpt
+global_route -allow_congestion -verbose -congestion_report_file $report_stem.congestion.rpt

@@ -1,0 +1,174 @@
+# Scan chain stitching
+# Sourced by the placement stage after a first global placement.
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set chain_count 8
+set band_height [expr {4 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+
+proc pad_net {pad pin} {
+  set inst [[ord::get_db_block] findInst $pad]
+  if {$inst eq "NULL" || [$inst findITerm $pin] eq "NULL"} {
+    error "no pin $pin on $pad"
+  }
+  return [[$inst findITerm $pin] getNet]
+}
+
+proc new_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# Put a new cell where its neighbour stands; legalization moves it later.
+proc new_cell {master name neighbour} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  $inst setLocation {*}[$neighbour getLocation]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Trace a flop's clock back to its tree
+# The trace passes buffers, inverters and clock gates and stops at the root,
+# a pad or a test clock mux. An odd number of inverters means the flop
+# takes the falling edge.
+proc clock_source {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  set inversions 0
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set cell [[[$driver getInst] getMaster] getName]
+    if {[regexp {^sg13g2_inv_} $cell]} {
+      incr inversions
+      set input A
+    } elseif {[regexp {^sg13g2_buf_} $cell]} {
+      set input A
+    } elseif {[regexp {^sg13g2_s?lgcp_} $cell]} {
+      set input CLK
+    } else {
+      break
+    }
+    set next [[[$driver getInst] findITerm $input] getNet]
+    if {$next eq "NULL"} {
+      break
+    }
+    set net $next
+  }
+  return [list [expr {$inversions % 2 ? "fall" : "rise"}] [$net getName]]
+}
+
+# Order the flops along the core
+# Bands of four cell rows are walked from south to north, west to east and
+# back, and the walk is cut into eight chains of equal length.
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set band [expr {$y / $band_height}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  lappend flops [list $band $along $inst]
+}
+set flops [lsort -integer -index 1 $flops]
+set flops [lsort -integer -index 0 $flops]
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+  error "only $flop_count scan flops"
+}
+puts "Scan: stitching $flop_count scan flops into $chain_count chains"
+
+set test_mode [pad_net u_pad_test_mode p2c]
+set lockup_count 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set first [expr {$chain * $flop_count / $chain_count}]
+  set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
+
+  # Group the chain's flops by clock
+  # Falling-edge flops come first: after them the chain moves to the rising
+  # edge half a period later, which needs no lockup latch. Each rising-edge
+  # tree then follows in turn, in walk order.
+  set members {}
+  set position 0
+  foreach entry [lrange $flops $first $last] {
+    set inst [lindex $entry 2]
+    lassign [clock_source $inst] edge root
+    lappend members [list $edge $root [incr position] $inst]
+  }
+  set members [lsort -integer -index 2 $members]
+  set members [lsort -index 1 $members]
+  set members [lsort -index 0 $members]
+
+  # Never end a chain on the first stage of a synchronizer
+  if {[string match *sync_stage_0* [[lindex $members end 3] getName]]} {
+    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
+      set candidate [lindex $members $index]
+      if {![string match *sync_stage_0* [[lindex $candidate 3] getName]] && [lindex $candidate 0] eq [lindex $members end 0]} {
+        set members [lreplace $members $index $index]
+        lappend members $candidate
+        break
+      }
+    }
+  }
+
+  # Connect scan data from the fig_data pad through the chain
+  # A lockup latch, open while the launching clock is low, sits wherever the
+  # chain passes from one rising-edge tree to another.
+  set previous_net [pad_net u_pad_fig_data_$chain p2c]
+  set previous_member {}
+  set lockups 0
+  foreach member $members {
+    lassign $member edge root position inst
+    if {$previous_member ne "" && $edge eq "rise" && [lindex $previous_member 0] eq "rise" && $root ne [lindex $previous_member 1]} {
+      set latch [new_cell sg13g2_dllrq_1 scan_lockup_${chain}_$lockups [lindex $previous_member 3]]
+      set tie [new_cell sg13g2_tiehi scan_lockup_tie_${chain}_$lockups [lindex $previous_member 3]]
+      set tie_net [new_net scan_lockup_tie_${chain}_$lockups]
+      set latch_net [new_net scan_lockup_${chain}_$lockups]
+      [$tie findITerm L_HI] connect $tie_net
+      [$latch findITerm RESET_B] connect $tie_net
+      [$latch findITerm GATE_N] connect [[[lindex $previous_member 3] findITerm CLK] getNet]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm Q] connect $latch_net
+      set previous_net $latch_net
+      incr lockups
+    }
+    [$inst findITerm SCD] connect $previous_net
+    set data_output [$inst findITerm Q]
+    if {[$data_output getNet] eq "NULL"} {
+      $data_output connect [new_net scan_chain_${chain}_$position]
+    }
+    set previous_net [$data_output getNet]
+    set previous_member $member
+  }
+  incr lockup_count $lockups
+
+  # Bring the chain out on the span_data pad
+  # The scan-out mux in front of the pad is selected by test_mode. It stands
+  # beside the pad's present driver, which stays on its functional input.
+  set pad [$block findInst u_pad_span_data_$chain]
+  set pad_input [$pad findITerm c2p]
+  set functional [$pad_input getNet]
+  set driver [lindex $members end 3]
+  foreach iterm [$functional getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  set mux [new_cell sg13g2_mux2_1 scan_out_mux_$chain $driver]
+  set mux_net [new_net scan_out_$chain]
+  $pad_input disconnect
+  [$mux findITerm A0] connect $functional
+  [$mux findITerm A1] connect $previous_net
+  [$mux findITerm S] connect $test_mode
+  [$mux findITerm X] connect $mux_net
+  $pad_input connect $mux_net
+  puts [format "Scan: chain %d of %d flops and %d lockup latches, from %s to %s" $chain [llength $members] $lockups \
+    [[lindex $members 0 3] getName] [[lindex $members end 3] getName]]
+}
+puts "Scan: $lockup_count lockup latches in all"
