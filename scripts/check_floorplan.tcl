@@ -233,25 +233,59 @@ result [expr {[$block getMinLayerForClock] <= $lowest && [$block getMaxLayerForC
 
 # Trace the scan chains
 # Each chain starts at the core pin of a fig_data[0..7] pad and runs from
-# scan data input (SCD) to output through buffers, up to the scan-out mux.
+# scan data input (SCD) to output, through buffers, inverters and lockup
+# latches, up to the scan-out mux.
 proc next_flop {net} {
   set flops {}
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
       continue
     }
-    set master [[$iterm getInst] getMaster]
+    set cell [[[$iterm getInst] getMaster] getName]
     set pin [[$iterm getMTerm] getName]
+    set output NULL
     if {$pin eq "SCD"} {
       lappend flops [$iterm getInst]
-    } elseif {[regexp {^sg13g2_buf_} [$master getName]]} {
+    } elseif {[regexp {^sg13g2_buf_} $cell]} {
       set output [[$iterm getInst] findITerm X]
-      if {[$output getNet] ne "NULL"} {
-        lappend flops {*}[next_flop [$output getNet]]
-      }
+    } elseif {[regexp {^sg13g2_inv_} $cell]} {
+      set output [[$iterm getInst] findITerm Y]
+    } elseif {[regexp {^sg13g2_dllrq_} $cell] && $pin eq "D"} {
+      set output [[$iterm getInst] findITerm Q]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend flops {*}[next_flop [$output getNet]]
     }
   }
   return $flops
+}
+
+# Follow a chain's end through buffers and the scan-out mux to its pad.
+proc reaches_pad {net pad depth} {
+  if {$depth > 20} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {$inst eq $pad} {
+      return 1
+    }
+    set cell [[$inst getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    set output NULL
+    if {[regexp {^sg13g2_buf_} $cell]} {
+      set output [$inst findITerm X]
+    } elseif {[regexp {^sg13g2_mux2_} $cell] && $pin eq "A1"} {
+      set output [$inst findITerm X]
+    }
+    if {$output ne "NULL" && [$output getNet] ne "NULL" && [reaches_pad [$output getNet] $pad [expr {$depth + 1}]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 if {!$chains_stitched} {
@@ -280,8 +314,9 @@ if {!$chains_stitched} {
       set net [$output getNet]
     }
     lappend lengths $length
-    puts "Check: chain $chain has $length flops, last $last"
-    result [expr {![string match *sync_stage_0* $last]}] "chain $chain does not end on a synchronizer's first stage"
+    set pad [$block findInst u_pad_span_data_$chain]
+    result [expr {$length > 0 && ![string match *sync_stage_0* $last] && [reaches_pad $net $pad 0]}] \
+      "chain $chain of $length flops from fig_data\[$chain\] to span_data\[$chain\], not ending on a synchronizer's first stage"
   }
   set longest [tcl::mathfunc::max {*}$lengths]
   set shortest [tcl::mathfunc::min {*}$lengths]
