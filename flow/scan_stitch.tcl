@@ -172,3 +172,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [[lindex $members 0 3] getName] [[lindex $members end 3] getName]]
 }
 puts "Scan: $lockup_count lockup latches in all"
+
+# Connect the supplies of the new cells
+global_connect
