@@ -120,7 +120,8 @@ module rss_active_list (
     end
   end
 
-  // Side A is banks 0 and 1, side B banks 2 and 3
+  // Side A is banks 0 and 1, side B banks 2 and 3. The side that is not
+  // read is written, so the side register is the write strobe.
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
     rss_sram_512x64 u_bank (
       .clock               (clock),
