@@ -21,9 +21,9 @@ read_sdc $constraints
 source $wire_rc_script
 
 # Keep repair to plain logic cells
-# Pads and the kit's clock gates and bus holders are never used as repair
-# cells, and sg13g2_dfrbp_2 is barred as the platform does.
-set_dont_use {sg13g2_IOPad* sg13g2_Filler* sg13g2_Corner sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# Pads, clock gates and bus holders are never used as repair cells, and
+# sg13g2_dfrbp_2 is barred as in the kit's own flow.
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # Place the cells
 # The channels hold only about a third of their area in cells, so a density
