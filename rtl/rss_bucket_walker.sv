@@ -26,8 +26,7 @@ module rss_bucket_walker (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic        edge_valid,
   output logic [63:0] edge_word,
-  output logic        walk_done,
-  output logic [6:0]  walk_count
+  output logic        walk_done
 );
 
   typedef enum logic [2:0] {
@@ -56,7 +55,6 @@ module rss_bucket_walker (
   logic [15:0] edge_y_last;
   logic        edge_side;
   logic        walk_done_q;
-  logic [6:0]  walk_count_q;
 
   assign data_ready   = read_pipe[2];
   assign head_count   = bucket_data[16:10];
@@ -147,17 +145,12 @@ module rss_bucket_walker (
   // Report the walk
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      walk_done_q  <= 1'b0;
-      walk_count_q <= '0;
+      walk_done_q <= 1'b0;
     end else begin
       walk_done_q <= state == FINISH;
-      if (head_arrives) begin
-        walk_count_q <= head_count;
-      end
     end
   end
 
   assign walk_done  = walk_done_q;
-  assign walk_count = walk_count_q;
 
 endmodule

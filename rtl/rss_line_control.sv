@@ -20,7 +20,6 @@ module rss_line_control (
   output logic        walk_start,
   output logic [15:0] walk_line,
   output logic        walk_slot,
-  output logic        walk_present,
   input  logic        walk_done,
   input  logic        groups_ready,
   input  logic        buffer_empty,
@@ -31,7 +30,6 @@ module rss_line_control (
   output logic [15:0] print_left,
   output logic [15:0] print_right,
   output logic [15:0] released_line,
-  output logic        line_release,
   output logic        sync_error_event,
   output logic        swath_done_event,
   output logic        swath_active,
@@ -47,7 +45,6 @@ module rss_line_control (
   logic        line_rise;
   logic        swath_rise;
 
-  logic        draining;
   logic        swap_for_swath;
   logic        release_open;
   logic [15:0] released_count;
@@ -135,7 +132,6 @@ module rss_line_control (
       swap_request       <= 1'b0;
       swap_for_swath     <= 1'b0;
       fill_slot          <= 1'b0;
-      draining           <= 1'b0;
       fill_band          <= '0;
       fill_swath_number  <= '0;
       fill_offset        <= '0;
@@ -160,14 +156,11 @@ module rss_line_control (
       if (walk_done && !walk_last && (walk_line[8:0] == 9'd511)) begin
         swap_request   <= 1'b1;
         swap_for_swath <= 1'b0;
-      end else if (walk_done && walk_last) begin
-        draining <= 1'b0;
       end
 
       if (swap) begin
         swap_request <= 1'b0;
         fill_slot    <= ~fill_slot;
-        draining     <= 1'b1;
         if (fill_band == last_band) begin
           fill_band         <= '0;
           fill_swath_number <= fill_swath_number + 1'b1;
@@ -226,10 +219,8 @@ module rss_line_control (
       pass_busy      <= 1'b0;
       release_open   <= 1'b0;
       released_count <= '0;
-      line_release   <= 1'b0;
     end else begin
       pass_start   <= pass_allowed;
-      line_release <= accept_line;
       if (accept_swath) begin
         pass_line      <= '0;
         pass_busy      <= 1'b0;
@@ -253,7 +244,6 @@ module rss_line_control (
   assign fill_open     = !swap_request;
   assign fill_swath    = fill_swath_number[1:0];
   assign walk_slot     = ~fill_slot;
-  assign walk_present  = draining;
   assign released_line = released_count - 1'b1;
   assign line_number   = released_line;
 

@@ -16,7 +16,6 @@ module rss_span_port (
   // The released line number alone decides on each word, so the release
   // pulse is not needed here.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic        line_release,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] span_data,
   output logic        span_valid,
