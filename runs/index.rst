@@ -1,0 +1,29 @@
+Runs
+====
+
+Each row is one run of the flow. WNS, TNS and hold are slow-corner setup and
+fast-corner hold in ns, in mode func unless the record says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - 1
+     - eb11ada
+     - Synthesis
+     - -0.20 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 589,519 cells
+     - r01_first_synthesis.rst
