@@ -222,16 +222,19 @@ being filled (s):
    * - max_x > right(s) - OVERLAP_WIDTH
      - Copied to the stitch list for swath s + 1 (also when binned).
 
-A binned trapezoid is rejected instead, and the matching event set, when:
+A trapezoid whose swath tag names an earlier swath, or which names the swath
+being filled with a band older than the band being filled, is LATE. It is
+dropped whole, neither binned nor copied, and sets LATE. The OUTSIDE checks of
+the first row come before this one.
+
+A trapezoid that would be binned is rejected from binning instead, and the
+matching event set, when:
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - Event
-   * - Its swath tag names an earlier swath, or it names the swath being filled
-       and its band is older than the band being filled.
-     - LATE
    * - Line y_first already has 4 x G new edges (2G trapezoids).
      - LINE_LIMIT
    * - The band already holds 1,024 edges (512 trapezoids).
@@ -276,8 +279,10 @@ ahead of line y's line sync. The practical rules for the host are these:
 - Send every trapezoid of band b + 1 before the line sync of line
   512(b + 1) - 3. Trapezoids for band b + 2 are accepted only after that point.
 - A swath_sync that arrives before every line of the running swath has been
-  computed is ignored and sets SYNC_ERROR. Line syncs beyond the swath's last
-  line, or with no swath running, are ignored.
+  computed is ignored and sets SYNC_ERROR. Line syncs before the first
+  swath_sync, and those beyond the last line of the swath, are ignored. The
+  line sync of a swath's last line is accepted even when the spans of that
+  line were computed before it came.
 
 Stitch list
 ~~~~~~~~~~~
@@ -359,11 +364,12 @@ The spans of line y are found as follows:
    ends above right(s) - OVERLAP_WIDTH.
 4. Send the spans in increasing x, then the end-of-line record.
 
-The chip holds at most 1,024 edges (512 trapezoids) on a line. When a line
-would hold more, the chip keeps the first 1,024 edges in x order, drops the
-rest, sets OVERFLOW in that line's end-of-line record, and sets the
-ACTIVE_OVERFLOW event. The spans of the following lines are then undefined to
-the right of the last edge kept, until the dropped trapezoids end.
+The chip carries at most 1,024 edges (512 trapezoids) from one line to the
+next. When more than 1,024 edges of line y continue on line y + 1, the chip
+keeps the first 1,024 in x order and drops the rest, sets OVERFLOW in the
+end-of-line record of line y, and sets the ACTIVE_OVERFLOW event. The spans of
+line y itself are complete. Those of the following lines are undefined to the
+right of the last edge kept, until the dropped trapezoids end.
 
 Edges that start at the same x on the same line are ordered by slope, and at
 equal slope a right edge comes before a left edge. Two trapezoids that touch at
@@ -420,6 +426,7 @@ Registers
 ---------
 
 Registers are 16 bits wide. Addresses not listed read 0 and ignore writes.
+Bits that a register does not list read 0 and ignore writes.
 
 .. list-table::
    :header-rows: 1

@@ -195,8 +195,9 @@ Active edge:
    * - 3
      - Side, 1 for a left edge
 
-Bucket head word: bits 15:10 hold the number of edges in the bucket and bits
-9:0 the index of the last edge linked, which is the head of the list. Stitch
+Bucket head word: bits 16:10 hold the number of edges in the bucket (up to 64
+at G = 16) and bits 9:0 the index of the last edge linked, which is the head
+of the list. Stitch
 entry: word A is {first line, last line, x_left, x_right} and word B is
 {slope_left, slope_right, swath tag, 0}.
 
@@ -215,9 +216,10 @@ within a quarter pixel of the ideal one: a slope rounded by half an LSB drifts
 Scanline pipeline
 -----------------
 
-A read request to a macro in cycle c gives data in the wrapper's register in
-cycle c + 2. The walker therefore follows one link every two cycles, and a
-full bucket of 4 x G = 32 edges takes about 70 cycles. The sorting network has
+The memory units register a request before it reaches the macro, so that the
+macro sees clean signals, and a request in cycle c gives data at the unit's
+port in cycle c + 3. The walker therefore follows one link every three
+cycles, and a full bucket of 4 x G = 32 edges takes 102 cycles. The sorting network has
 one compare-exchange level per stage, six stages at G = 8.
 
 The pass of line y streams the active list of line y (up to 1,024 edges) and
@@ -231,8 +233,9 @@ Line control starts the walk of line y + 1 once the new edges of line y have
 all left the group buffer, and the pass of line y + 1 once the pass of line y
 is done, the walk of line y + 1 is sorted, and the line sync of line y has
 come. The pass therefore runs at most one line ahead of the port, and with 480
-spans on line y it starts about 1,960 cycles after line y's sync, 88 cycles
-before the sync of line y + 1, with its first words in the FIFO by then.
+spans on line y it starts about 1,980 cycles after line y's sync, about 70
+cycles before the sync of line y + 1, with its first words in the FIFO by
+then.
 
 Line-sync latency
 ~~~~~~~~~~~~~~~~~

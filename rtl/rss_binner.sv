@@ -115,7 +115,6 @@ module rss_binner #(
   logic [15:0] slope_left_q;
   logic [15:0] slope_right_q;
   logic [16:0] stitch_line_q;
-  logic        late_q;
   logic        replaying_q;
 
   // Arithmetic registers
@@ -174,7 +173,8 @@ module rss_binner #(
   assign host_malformed = host_y_last < host_y_first
                        || host_x_left > host_x_right
                        || host_y_first >= swath_lines;
-  assign host_earlier   = host_distance[1];
+  assign host_earlier   = host_distance[1]
+                       || (host_distance == 2'd0 && host_band < fill_band);
   assign host_waits     = host_distance == 2'd1
                        || (host_distance == 2'd0 && host_band > fill_band);
 
@@ -234,7 +234,6 @@ module rss_binner #(
       slope_left_q  <= '0;
       slope_right_q <= '0;
       stitch_line_q <= '0;
-      late_q        <= 1'b0;
       replaying_q   <= 1'b0;
     end else begin
       y_first_q     <= source_y_first;
@@ -244,7 +243,6 @@ module rss_binner #(
       slope_left_q  <= source_slope_left;
       slope_right_q <= source_slope_right;
       stitch_line_q <= {1'b0, fill_right} - {2'b00, overlap_width};
-      late_q        <= state == IDLE && host_band < fill_band;
       replaying_q   <= state == REPLAY;
     end
   end
@@ -313,7 +311,7 @@ module rss_binner #(
   // Check the bucket and the band
   assign line_limit_hit = {1'b0, bucket_count_q} > 8'(LINE_LIMIT - 2);
   assign band_full_hit  = alloc_q[10];
-  assign link           = act && bin_q && !late_q && !line_limit_hit && !band_full_hit;
+  assign link           = act && bin_q && !line_limit_hit && !band_full_hit;
 
   // Sequence each trapezoid
   always_comb begin
@@ -400,9 +398,9 @@ module rss_binner #(
       stitch_full_event <= 1'b0;
       outside_event     <= 1'b0;
     end else begin
-      late_event        <= reject_late || (act && bin_q && late_q);
-      line_limit_event  <= act && bin_q && !late_q && line_limit_hit;
-      band_full_event   <= act && bin_q && !late_q && !line_limit_hit && band_full_hit;
+      late_event        <= reject_late;
+      line_limit_event  <= act && bin_q && line_limit_hit;
+      band_full_event   <= act && bin_q && !line_limit_hit && band_full_hit;
       stitch_full_event <= act && copy_q && append_full;
       outside_event     <= reject_outside || (act && outside_q);
     end
