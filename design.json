@@ -74,7 +74,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/setup.tcl",
     "sdc": [
       "constraints/rss_chip_func.sdc"
     ]
