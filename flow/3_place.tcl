@@ -41,6 +41,11 @@ source $flow_dir/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design -case_ports
 
+# Legalize the cells
+# Global placement leaves cells overlapping each other and the edges of the
+# blockages, the monitor corner among them.
+detailed_placement
+
 # Report the placement
 estimate_parasitics -placement
 report_design_area

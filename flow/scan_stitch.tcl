@@ -67,6 +67,7 @@ proc clock_source {inst} {
 # Bands of four cell rows are walked from south to north, west to east and
 # back, and the walk is cut into eight chains of equal length.
 set flops {}
+set tree_size [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SCD] eq "NULL"} {
     continue
@@ -74,7 +75,9 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set band [expr {$y / $band_height}]
   set along [expr {$band % 2 ? -$x : $x}]
-  lappend flops [list $band $along $inst]
+  lassign [clock_source $inst] edge root
+  dict incr tree_size $root
+  lappend flops [list $band $along $edge $root $inst]
 }
 set flops [lsort -integer -index 1 $flops]
 set flops [lsort -integer -index 0 $flops]
@@ -82,7 +85,8 @@ set flop_count [llength $flops]
 if {$flop_count < $chain_count} {
   error "only $flop_count scan flops"
 }
-puts "Scan: stitching $flop_count scan flops into $chain_count chains"
+set core_tree [lindex [lsort -stride 2 -index 1 -integer -decreasing $tree_size] 0]
+puts "Scan: stitching $flop_count scan flops into $chain_count chains, core tree $core_tree"
 
 set test_mode [pad_net u_pad_test_mode p2c]
 set lockup_count 0
@@ -92,24 +96,38 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
   # Group the chain's flops by clock
   # Falling-edge flops come first: after them the chain moves to the rising
-  # edge half a period later, which needs no lockup latch. Each rising-edge
-  # tree then follows in turn, in walk order.
-  set members {}
-  set position 0
+  # edge half a period later, which needs no lockup latch. The rising-edge
+  # flops of each other tree (figure, SPI and span clocks) then sit between
+  # two runs of core tree flops, so that every change of tree meets the core
+  # clock, whose crossings the functional constraints bound.
+  set falling {}
+  set core {}
+  set others [dict create]
   foreach entry [lrange $flops $first $last] {
-    set inst [lindex $entry 2]
-    lassign [clock_source $inst] edge root
-    lappend members [list $edge $root [incr position] $inst]
+    lassign $entry band along edge root inst
+    set member [list $edge $root $inst]
+    if {$edge eq "fall"} {
+      lappend falling $member
+    } elseif {$root eq $core_tree} {
+      lappend core $member
+    } else {
+      dict lappend others $root $member
+    }
   }
-  set members [lsort -integer -index 2 $members]
-  set members [lsort -index 1 $members]
-  set members [lsort -index 0 $members]
+  set run [expr {([llength $core] + [dict size $others]) / ([dict size $others] + 1)}]
+  set members [concat $falling [lrange $core 0 $run-1]]
+  set start $run
+  foreach root [lsort [dict keys $others]] {
+    lappend members {*}[dict get $others $root] {*}[lrange $core $start [expr {$start + $run - 1}]]
+    incr start $run
+  }
+  lappend members {*}[lrange $core $start end]
 
   # Never end a chain on the first stage of a synchronizer
-  if {[string match *sync_stage_0* [[lindex $members end 3] getName]]} {
+  if {[string match *sync_stage_0* [[lindex $members end 2] getName]]} {
     for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
       set candidate [lindex $members $index]
-      if {![string match *sync_stage_0* [[lindex $candidate 3] getName]] && [lindex $candidate 0] eq [lindex $members end 0]} {
+      if {![string match *sync_stage_0* [[lindex $candidate 2] getName]] && [lrange $candidate 0 1] eq [lrange [lindex $members end] 0 1]} {
         set members [lreplace $members $index $index]
         lappend members $candidate
         break
@@ -122,17 +140,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   # chain passes from one rising-edge tree to another.
   set previous_net [pad_net u_pad_fig_data_$chain p2c]
   set previous_member {}
+  set position 0
   set lockups 0
   foreach member $members {
-    lassign $member edge root position inst
+    lassign $member edge root inst
+    incr position
     if {$previous_member ne "" && $edge eq "rise" && [lindex $previous_member 0] eq "rise" && $root ne [lindex $previous_member 1]} {
-      set latch [new_cell sg13g2_dllrq_1 scan_lockup_${chain}_$lockups [lindex $previous_member 3]]
-      set tie [new_cell sg13g2_tiehi scan_lockup_tie_${chain}_$lockups [lindex $previous_member 3]]
+      set latch [new_cell sg13g2_dllrq_1 scan_lockup_${chain}_$lockups [lindex $previous_member 2]]
+      set tie [new_cell sg13g2_tiehi scan_lockup_tie_${chain}_$lockups [lindex $previous_member 2]]
       set tie_net [new_net scan_lockup_tie_${chain}_$lockups]
       set latch_net [new_net scan_lockup_${chain}_$lockups]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
-      [$latch findITerm GATE_N] connect [[[lindex $previous_member 3] findITerm CLK] getNet]
+      [$latch findITerm GATE_N] connect [[[lindex $previous_member 2] findITerm CLK] getNet]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm Q] connect $latch_net
       set previous_net $latch_net
@@ -149,27 +169,44 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   incr lockup_count $lockups
 
   # Bring the chain out on the span_data pad
-  # The scan-out mux in front of the pad is selected by test_mode. It stands
-  # beside the pad's present driver, which stays on its functional input.
-  set pad [$block findInst u_pad_span_data_$chain]
-  set pad_input [$pad findITerm c2p]
+  # Where the scan-out mux of the netlist still stands before the pad, its
+  # tied-low scan input takes the chain. Else a new mux, selected by
+  # test_mode, goes in beside the pad's present driver, which stays on its
+  # functional input.
+  set pad_input [[$block findInst u_pad_span_data_$chain] findITerm c2p]
   set functional [$pad_input getNet]
-  set driver [lindex $members end 3]
+  set driver [lindex $members end 2]
   foreach iterm [$functional getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     }
   }
-  set mux [new_cell sg13g2_mux2_1 scan_out_mux_$chain $driver]
-  set mux_net [new_net scan_out_$chain]
-  $pad_input disconnect
-  [$mux findITerm A0] connect $functional
-  [$mux findITerm A1] connect $previous_net
-  [$mux findITerm S] connect $test_mode
-  [$mux findITerm X] connect $mux_net
-  $pad_input connect $mux_net
+  set tied_input NULL
+  foreach iterm [$driver getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach source [[$iterm getNet] getITerms] {
+      if {[$source isOutputSignal] && [[[$source getInst] getMaster] getName] eq "sg13g2_tielo"} {
+        set tied_input $iterm
+      }
+    }
+  }
+  if {$tied_input ne "NULL"} {
+    $tied_input disconnect
+    $tied_input connect $previous_net
+  } else {
+    set mux [new_cell sg13g2_mux2_1 scan_out_mux_$chain $driver]
+    set mux_net [new_net scan_out_$chain]
+    $pad_input disconnect
+    [$mux findITerm A0] connect $functional
+    [$mux findITerm A1] connect $previous_net
+    [$mux findITerm S] connect $test_mode
+    [$mux findITerm X] connect $mux_net
+    $pad_input connect $mux_net
+  }
   puts [format "Scan: chain %d of %d flops and %d lockup latches, from %s to %s" $chain [llength $members] $lockups \
-    [[lindex $members 0 3] getName] [[lindex $members end 3] getName]]
+    [[lindex $members 0 2] getName] [[lindex $members end 2] getName]]
 }
 puts "Scan: $lockup_count lockup latches in all"
 
