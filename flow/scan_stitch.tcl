@@ -1,5 +1,5 @@
 # Scan chain stitching
-# Sourced by the placement stage after a first global placement.
+# Sourced by the placement stage after global placement.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -18,7 +18,7 @@ proc new_net {name} {
   return [odb::dbNet_create [ord::get_db_block] $name]
 }
 
-# Put a new cell where its neighbour stands; legalization moves it later.
+# Put a new cell where its neighbour stands; detailed placement moves it later.
 proc new_cell {master name neighbour} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $inst setLocation {*}[$neighbour getLocation]
