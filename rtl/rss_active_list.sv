@@ -122,27 +122,85 @@ module rss_active_list (
 
   // Side A is banks 0 and 1, side B banks 2 and 3. The side that is not
   // read is written, so the side register is the write strobe.
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    rss_sram_512x64 u_bank (
-      .clock               (clock),
-      .reset_n             (memory_reset_n),
-      .scan_enable         (scan_enable),
-      .enable              (bank_enable[bank]),
-      .write               ((bank / 2 == 0) ? side : ~side),
-      .address             (side_address[bank/2]),
-      .write_data          ({write_data, 3'b000}),
-      .read_data           (bank_read_data[bank]),
-      .bist_enable         (bist_enable),
-      .bist_access         (bist_access),
-      .bist_write          (bist_write),
-      .bist_address        (bist_address),
-      .bist_write_pattern  (bist_write_pattern),
-      .bist_compare        (bist_compare),
-      .bist_expect_pattern (bist_expect_pattern),
-      .bist_clear          (bist_clear),
-      .bist_fail           (bist_fail[bank])
-    );
-  end
+  rss_sram_512x64 u_bank_0 (
+    .clock               (clock),
+    .reset_n             (memory_reset_n),
+    .scan_enable         (scan_enable),
+    .enable              (bank_enable[0]),
+    .write               (side),
+    .address             (side_address[0]),
+    .write_data          ({write_data, 3'b000}),
+    .read_data           (bank_read_data[0]),
+    .bist_enable         (bist_enable),
+    .bist_access         (bist_access),
+    .bist_write          (bist_write),
+    .bist_address        (bist_address),
+    .bist_write_pattern  (bist_write_pattern),
+    .bist_compare        (bist_compare),
+    .bist_expect_pattern (bist_expect_pattern),
+    .bist_clear          (bist_clear),
+    .bist_fail           (bist_fail[0])
+  );
+
+  rss_sram_512x64 u_bank_1 (
+    .clock               (clock),
+    .reset_n             (memory_reset_n),
+    .scan_enable         (scan_enable),
+    .enable              (bank_enable[1]),
+    .write               (side),
+    .address             (side_address[0]),
+    .write_data          ({write_data, 3'b000}),
+    .read_data           (bank_read_data[1]),
+    .bist_enable         (bist_enable),
+    .bist_access         (bist_access),
+    .bist_write          (bist_write),
+    .bist_address        (bist_address),
+    .bist_write_pattern  (bist_write_pattern),
+    .bist_compare        (bist_compare),
+    .bist_expect_pattern (bist_expect_pattern),
+    .bist_clear          (bist_clear),
+    .bist_fail           (bist_fail[1])
+  );
+
+  rss_sram_512x64 u_bank_2 (
+    .clock               (clock),
+    .reset_n             (memory_reset_n),
+    .scan_enable         (scan_enable),
+    .enable              (bank_enable[2]),
+    .write               (~side),
+    .address             (side_address[1]),
+    .write_data          ({write_data, 3'b000}),
+    .read_data           (bank_read_data[2]),
+    .bist_enable         (bist_enable),
+    .bist_access         (bist_access),
+    .bist_write          (bist_write),
+    .bist_address        (bist_address),
+    .bist_write_pattern  (bist_write_pattern),
+    .bist_compare        (bist_compare),
+    .bist_expect_pattern (bist_expect_pattern),
+    .bist_clear          (bist_clear),
+    .bist_fail           (bist_fail[2])
+  );
+
+  rss_sram_512x64 u_bank_3 (
+    .clock               (clock),
+    .reset_n             (memory_reset_n),
+    .scan_enable         (scan_enable),
+    .enable              (bank_enable[3]),
+    .write               (~side),
+    .address             (side_address[1]),
+    .write_data          ({write_data, 3'b000}),
+    .read_data           (bank_read_data[3]),
+    .bist_enable         (bist_enable),
+    .bist_access         (bist_access),
+    .bist_write          (bist_write),
+    .bist_address        (bist_address),
+    .bist_write_pattern  (bist_write_pattern),
+    .bist_compare        (bist_compare),
+    .bist_expect_pattern (bist_expect_pattern),
+    .bist_clear          (bist_clear),
+    .bist_fail           (bist_fail[3])
+  );
 
   // Prefetch FIFO
   assign read_edge = bank_read_data[{side, read_bank[2]}][63:3];
