@@ -27,3 +27,13 @@ fast-corner hold in ns, in mode func unless the record says otherwise.
      - n/a
      - 589,519 cells
      - r01_first_synthesis.rst
+   * - 2
+     - 75374a3
+     - Global placement
+     - -0.225
+     - -0.367
+     - n/a
+     - 1 edge (estimate)
+     - n/a
+     - 769,005 cells
+     - r02_first_placement.rst
