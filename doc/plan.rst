@@ -376,3 +376,137 @@ Each reset asserts at once and is released by a synchronizer on its own clock.
 The SPI domain leaves reset directly on rst_n, because spi_sclk runs only
 during transfers. The memory wrappers stay on core_reset_n, so their collars
 work while BIST holds the engine in reset.
+
+Floorplan
+---------
+
+The die height is set by the east pad row, which has the most pads (20 signal
+and 8 supply). The kit's pad cell is 80 x 180 um with its 70 um bond pad
+outside the cell, and a 10 um I/O filler brings each place to a 90 um pitch.
+The east row therefore needs 28 x 90 = 2,520 um, the two 180 um corners add
+360 um, and the bond pads and a 70 um seal-ring margin add 140 um at each end:
+the die is 3,160 um tall. The core starts 380 um inside the die edge (seal-ring
+margin, bond pad, pad cell and a 60 um gap for the power ring) and is
+2,396.52 um tall.
+
+The core width follows from 52% starting utilization. The eleven macros take
+1,510,361 um2 (nine 512x64 of 784.48 x 191.34 um and two 512x32 of
+416.64 x 191.34 um). The first synthesis gave 589,763 um2 of standard cells,
+and counting every flip-flop as the larger scan flip-flop that replaces it
+after the floorplan gives 708,120 um2. The core is then
+(1,510,361 + 708,120) / 0.52 = 4,266,572 um2, which is 1,780.32 um wide, and
+the die 2,541 um wide. The north and south pad rows (17 and 10 pads) fit in
+that width with room to spare, and the die is taller than wide.
+
+The SRAMs block Metal1 to Metal4 and have every pin on one long edge, so they
+are laid as horizontal strips in rows, each facing the logic channel that uses
+it. Only the gaps beside and between the strips carry vertical routing, on
+Metal2 and Metal4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, north to south
+     - Contents
+     - Orientation
+     - Height (um)
+   * - North strip
+     - SPI slave, register file, BIST sequencer under the north pads
+     -
+     - 251
+   * - Row 1
+     - Active list side A, banks 0 and 1
+     - R0, pins south
+     - 191
+   * - Channel 1
+     - Sorting network, group buffer, merge, stepper, emitter, span port
+     -
+     - 450
+   * - Row 2
+     - Active list side B, banks 2 and 3
+     - MX, pins north
+     - 191
+   * - Channel 2
+     - Logic that the placer puts there
+     -
+     - 100
+   * - Row 3
+     - Edge store slot 0, banks 0 and 1
+     - R0, pins south
+     - 191
+   * - Channel 3
+     - Figure FIFO, assembler, binner, walker, line control
+     -
+     - 300
+   * - Row 4
+     - Edge store slot 1, banks 2 and 3
+     - MX, pins north
+     - 191
+   * - Row 5
+     - Stitch list and bucket heads, back to back with row 4
+     - R0, pins south
+     - 191
+   * - South channel
+     - Bucket-head and stitch logic, clock root, reset synchronizers
+     -
+     - 333
+
+A row of two 512x64 strips leaves 211 um of the core's width for gaps, shared
+as 64 um at the west edge, 54 um in the middle and 93 um at the east edge.
+Row 5 keeps row 4's west and middle gaps and ends 25 um short of the core's
+east edge. The southeast corner of the core, 300 x 300 um, holds a hard
+placement blockage and routing obstructions on Metal1 to Metal5 for the
+process and temperature monitor, and row 5 sits 333 um above the core's south
+edge so that its pins are reached above that corner.
+
+Wires that cross a macro row pass through its gaps. The counts below are the
+live bits of each unit port, after synthesis removes the constant ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stream
+     - Rows crossed
+     - Wires
+   * - Walker edges to the sorting network
+     - 3, 2
+     - 50
+   * - Binner and walker to the bucket heads
+     - 4, 5
+     - 76
+   * - Binner to the stitch list (append and replay)
+     - 4, 5
+     - 260
+   * - BIST broadcast and fail bits
+     - 1 to 5
+     - 27
+   * - Register settings to line control and the units
+     - 1, 2, 3
+     - 80
+
+With two vertical layers at a 0.48 um pitch, a gap carries about 4 tracks a
+micron, so the 211 um of a wide row offer about 880 tracks and row 5 about 780
+less its power straps. Global routing at placement left one overflowing gcell
+edge (run 2).
+
+Power grid
+----------
+
+The core ring (15 um) and the mesh (6 um straps at a 90 um pitch) are on
+TopMetal1 (vertical) and TopMetal2 (horizontal), and the ring takes the 16 core
+supply pads through the pad ring's supply bus. Metal1 rails run along every
+cell row and reach the mesh through via stacks under each TopMetal1 strap.
+Metal5 straps cross every SRAM row at a 24 um pitch to pick up the macros'
+Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and sparser Metal5 straps run
+along the channels. No Metal5 strap crosses the southeast corner. The whole
+static IR-drop budget of 3% per rail belongs to this one level, in functional
+operation and during BIST, when all eleven macros are active.
+
+Clock trees
+-----------
+
+The core_clk tree starts at the south pad and branches into each channel. The
+SRAM clock pins hang on the same branches as their capture registers, so that
+a read capture sees the macro's own clock. span_clk_int has a small tree at the
+east end of channel 1, fig_clk one along the figure pads in the west, and
+spi_sclk one in the north strip.
