@@ -9,9 +9,9 @@ stages=$3
 file_list=$4
 top=rss_chip
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
-libraries=(
-  "$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
-  "$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+cells="$kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+pads="$kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"
+memories=(
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib"
   "$kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib"
 )
@@ -21,10 +21,45 @@ libraries=(
 # folder, so it runs in the real folder with every input one level below.
 mkdir -p "$work"
 work=$(realpath "$work")
-rm -rf "$work/ref" "$work/net" "$work/stages"
-mkdir -p "$work/ref" "$work/net"
-cp "$netlist" "$work/net/$top.v"
+rm -rf "$work/ref" "$work/net" "$work/model" "$work/stages"
+mkdir -p "$work/ref" "$work/net" "$work/model"
 cp -r "$stages" "$work/stages"
+
+# Drop cells without logic from a copy of the netlist
+# Bond pads, pad fillers and corners sit on the port nets with pins of no
+# direction, which the checker refuses. Hierarchy in flat names is written
+# with dots, as in the reference, so that registers and macros pair by name.
+awk '/^[ \t]*(bondpad_70x70|sg13g2_Filler[0-9]+|sg13g2_Corner)[ \t]/ { skip = 1 }
+     !skip { print }
+     skip && /\);/ { skip = 0 }' "$netlist" |
+  perl -pe 's{(\\\S+)}{($name = $1) =~ tr|/|.|; $name}ge' > "$work/net/$top.v"
+
+# Model the pads as plain wires
+# As Liberty cells the pads would be compared as boxes, whose outputs are free,
+# so test_mode and scan_en could not be held low behind their pads. The
+# synthesis stages that guide the proof need the same models.
+cat > "$work/model/pads.v" <<EOF
+module sg13g2_IOPadIn (input pad, output p2c);
+  assign p2c = pad;
+endmodule
+module sg13g2_IOPadOut16mA (input c2p, output pad);
+  assign pad = c2p;
+endmodule
+module sg13g2_IOPadOut30mA (input c2p, output pad);
+  assign pad = c2p;
+endmodule
+module sg13g2_IOPadVdd ();
+endmodule
+module sg13g2_IOPadVss ();
+endmodule
+module sg13g2_IOPadIOVdd ();
+endmodule
+module sg13g2_IOPadIOVss ();
+endmodule
+EOF
+for stage in "$work"/stages/*.v; do
+  cat "$work/model/pads.v" >> "$stage"
+done
 
 # Write the reference
 echo "equiv: writing the reference from $file_list"
@@ -36,11 +71,7 @@ while read -r line; do
     *) sources+=("$line") ;;
   esac
 done < "$file_list"
-library_flags=()
-for library in "${libraries[@]}"; do
-  library_flags+=(--lib "$library")
-done
-$SYNTH ref --top $top "${library_flags[@]}" -o "$work/ref/$top.ref.v" \
+$SYNTH ref --top $top --lib "$cells" --lib "$pads" --lib "${memories[0]}" --lib "${memories[1]}" -o "$work/ref/$top.ref.v" \
   --findings "$work/ref/findings.txt" "${sources[@]}" > "$work/ref.log" 2>&1
 
 # Let unknown values of the RTL match anything
@@ -50,12 +81,11 @@ if grep -Eq '^(x|undriven|full_case|parallel_case)\b' "$work/ref/findings.txt"; 
 fi
 
 # Write the job
-# Bond pads, pad fillers and corners have no logic and no Liberty view.
-quoted=$(printf "'%s', " "${libraries[@]}")
+quoted=$(printf "'%s', " "$cells" "${memories[@]}")
 cat > "$work/job.yaml" <<EOF
 input_paths:
-  - ['ref/$top.ref.v', 'ref/$top.ref.v.boxes']
-  - ['net/$top.v', 'ref/$top.ref.v.boxes']
+  - ['ref/$top.ref.v', 'model/pads.v', 'ref/$top.ref.v.boxes']
+  - ['net/$top.v', 'model/pads.v', 'ref/$top.ref.v.boxes']
 verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${quoted%, }]
@@ -67,7 +97,6 @@ coarse_cells: true
 clock: ['core_clk', 'fig_clk', 'spi_sclk']
 control_rule: off
 constants: {scan_en: 0, test_mode: 0}
-ignored_cells: ['bondpad_70x70', 'sg13g2_Corner', 'sg13g2_Filler200', 'sg13g2_Filler400', 'sg13g2_Filler1000', 'sg13g2_Filler2000', 'sg13g2_Filler4000', 'sg13g2_Filler10000']
 hints: ['stages']
 threads: ${THREADS:-8}
 budget_wall_s: 1200
