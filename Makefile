@@ -84,9 +84,10 @@ $(PLACED).odb: $(PLACED).sha
 # Placement checks
 # Each mode is checked for unconstrained endpoints and constraints that match
 # nothing, and the layout for illegal macros and unconnected supplies. The
-# functional run also writes the placed netlist. The floorplan check leaves
-# out the scan chain lengths, and says so, while SCAN_CHAINS is unstitched.
-SCAN_CHAINS = unstitched
+# functional run also writes the placed netlist. The floorplan check also
+# holds the stitched scan chains to their targets, and leaves them out, saying
+# so, when SCAN_CHAINS is set to unstitched.
+SCAN_CHAINS = stitched
 
 $(PLACED).check.sha: $(PLACED).odb scripts/check_place.tcl scripts/check_floorplan.tcl $(SDC) FORCE
 	$(call stamp,$^,$(PNR_RUN) $(SCAN_CHAINS))
