@@ -1,0 +1,4 @@
+// bondpad_70x70 simulation model
+
+module bondpad_70x70 (input wire pad);
+endmodule
