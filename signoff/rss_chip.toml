@@ -11,6 +11,24 @@ synth = "build/synth/rss_chip.synth.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# Cell views, with the pads and bond pads that the kit's set leaves out
+[platform]
+lef = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef",
+  "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef",
+]
+gds = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds",
+  "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds",
+]
+netlist = [
+  "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_stdcell.cdl",
+  "$FLOW_HOME/platforms/ihp-sg13g2/cdl/sg13g2_io.cdl",
+]
+
 # Pad views per corner
 [[corner]]
 name = "slow_1p08V_125C"
@@ -76,3 +94,53 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan"]
 stage = "layout"
 reason = "the scan flops and chains are put in by the layout after the floorplan, and scan_out is tied low until the chains are stitched"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["line_sync", "swath_sync"]
+reason = "the line and swath syncs come from the scanner, with no clock of the chip"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_figure_port.write_gray", "u_core.u_figure_port.read_gray"]
+reason = "Gray-coded pointers of the figure FIFO, one bit changing at a time"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.request_toggle", "u_core.u_register_file.response_toggle"]
+reason = "toggles of the SPI request and response handshake"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_bucket_heads.sweep_busy_q"]
+reason = "the figure port accepts words only after the bucket-head sweep, a level that holds for 512 cycles"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_figure_port.fifo_data"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.request_read", "u_core.u_spi_slave.request_address", "u_core.u_spi_slave.request_data"]
+reason = "the SPI request is held from before its toggle changes until the next request, and the register file takes it after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_register_file.response_data"]
+reason = "the response is held from before its toggle changes, and the SPI slave loads it only once the synchronized toggle matches its request"
+
+# Resets
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+modes = ["func", "bist"]
+reason = "the SPI domain leaves reset on rst_n directly, because spi_sclk runs only during transfers, which start well after rst_n rises"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "u_core.u_register_file.figure_reset", "u_core.u_register_file.engine_reset", "u_core.u_bist_sequencer.engine_hold"]
+modes = ["func", "bist"]
+reason = "rst_n and the soft resets assert at once and are released on each domain's clock by its reset synchronizer"
