@@ -148,8 +148,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     if {$previous_member ne "" && $edge eq "rise" && [lindex $previous_member 0] eq "rise" && $root ne [lindex $previous_member 1]} {
       set latch [new_cell sg13g2_dllrq_1 scan_lockup_${chain}_$lockups [lindex $previous_member 2]]
       set tie [new_cell sg13g2_tiehi scan_lockup_tie_${chain}_$lockups [lindex $previous_member 2]]
-      set tie_net [new_net scan_lockup_tie_${chain}_$lockups]
-      set latch_net [new_net scan_lockup_${chain}_$lockups]
+      set tie_net [new_net scan_lockup_tie_net_${chain}_$lockups]
+      set latch_net [new_net scan_lockup_net_${chain}_$lockups]
       [$tie findITerm L_HI] connect $tie_net
       [$latch findITerm RESET_B] connect $tie_net
       [$latch findITerm GATE_N] connect [[[lindex $previous_member 2] findITerm CLK] getNet]
