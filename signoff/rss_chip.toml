@@ -88,6 +88,9 @@ output_ns = [0.0, 10.0]
 name = ["u_pad_fig_ready/pad", "u_pad_span_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad"]
 reason = "the 10 pF board load is above the output pads' Liberty capacitance limit, but inside their delay tables (15 pF for 16 mA, 30 pF for 30 mA)"
 
+# The core supplies are fed at the block pins that the layout puts on their
+# sixteen pads, so no power sources are listed.
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
