@@ -6,7 +6,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: synth floorplan place early eqcheck bench ci signoff clean FORCE
+.PHONY: synth floorplan place layout early eqcheck bench ci signoff clean FORCE
 
 TOP = rss_chip
 CONFIG = signoff/$(TOP).toml
@@ -51,35 +51,40 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 
 # Layout stages
-# Each stage is one script in flow/ that the router runs in batch. It reads
-# RSS_NETLIST (the synthesized netlist), RSS_IN (the database of the stage
-# before), RSS_SDC (the functional constraints) and RSS_THREADS, and writes
-# RSS_OUT, a database, with a DEF of the same stem beside it:
-#   flow/2_floorplan.tcl  netlist                  -> build/flow/2_floorplan.odb
+# Each stage is one script flow/N_name.tcl that the router runs in batch, in
+# the order of N. It reads RSS_NETLIST (the synthesized netlist), RSS_IN (the
+# database of the stage before), RSS_SDC (the functional constraints) and
+# RSS_THREADS, and writes RSS_OUT, a database, with a DEF of the same stem:
+#   flow/2_floorplan.tcl  netlist                    -> build/flow/2_floorplan.odb
 #   flow/3_place.tcl      build/flow/2_floorplan.odb -> build/flow/3_place.odb
-# Other scripts in flow/ are shared settings, and a change to them reruns both.
+# Other scripts in flow/ are shared by the stages, and a change to them reruns
+# every stage.
 FLOW_DIR = build/flow
-FLOW_SHARED = $(filter-out flow/2_floorplan.tcl flow/3_place.tcl,$(wildcard flow/*.tcl))
+STAGES := $(sort $(basename $(notdir $(wildcard flow/[0-9]_*.tcl))))
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
 FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_THREADS=$(THREADS)
+FINAL = $(FLOW_DIR)/$(lastword $(STAGES))
 PLACED = $(FLOW_DIR)/3_place
 PLACED_NETLIST = $(PLACED).v
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 place: $(PLACED).checked
+layout: $(FINAL).odb
 
-$(FLOW_DIR)/2_floorplan.sha: $(NETLIST) flow/2_floorplan.tcl $(FLOW_SHARED) $(SDC) FORCE
-	$(call stamp,$^,$(PNR_RUN) $(FLOW_ENV))
+# Rules of stage $(1), which reads the database of stage $(2) if there is one
+define stage_rules
+$(FLOW_DIR)/$(1).sha: $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) flow/$(1).tcl $$(FLOW_SHARED) $$(SDC) FORCE
+	$$(call stamp,$$^,$$(PNR_RUN) $$(FLOW_ENV))
 
-$(FLOW_DIR)/2_floorplan.odb: $(FLOW_DIR)/2_floorplan.sha
-	@echo "floorplan: $@"
-	@$(call logged,$(FLOW_ENV) RSS_OUT=$@ $(PNR_RUN) flow/2_floorplan.tcl,$(FLOW_DIR)/2_floorplan.log)
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
+	@echo "$(1): $$@"
+	@$$(call logged,$$(FLOW_ENV) RSS_IN=$(if $(2),$(FLOW_DIR)/$(2).odb) RSS_OUT=$$@ $$(PNR_RUN) flow/$(1).tcl,$(FLOW_DIR)/$(1).log)
+endef
 
-$(PLACED).sha: $(FLOW_DIR)/2_floorplan.odb flow/3_place.tcl $(FLOW_SHARED) $(SDC) FORCE
-	$(call stamp,$^,$(PNR_RUN) $(FLOW_ENV))
-
-$(PLACED).odb: $(PLACED).sha
-	@echo "place: $@"
-	@$(call logged,$(FLOW_ENV) RSS_IN=$(FLOW_DIR)/2_floorplan.odb RSS_OUT=$@ $(PNR_RUN) flow/3_place.tcl,$(PLACED).log)
+# Chain each stage to the one before it
+chain = $(if $(word 2,$(1)),$(eval $(call stage_rules,$(word 2,$(1)),$(word 1,$(1))))$(call chain,$(wordlist 2,$(words $(1)),$(1))))
+$(eval $(call stage_rules,$(firstword $(STAGES)),))
+$(call chain,$(STAGES))
 
 # Placement checks
 # Each mode is checked for unconstrained endpoints and constraints that match
@@ -130,9 +135,9 @@ bench:
 # Continuous integration
 ci: bench place early eqcheck
 
-# Full sign-off of the final layout that the configuration names
-signoff: place eqcheck
-	signoff run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
+# Full sign-off of the last stage's layout
+signoff: place eqcheck layout
+	signoff run $(CONFIG) -D layout=$(FINAL) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_OUT)
