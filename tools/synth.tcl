@@ -56,7 +56,7 @@ foreach folder $includes {
     read_rtl -include $folder
 }
 read_rtl -top $top {*}$sources
-read_sdc -read_dir /opt/signoff $sdc_file
+read_sdc $sdc_file
 
 # Build the netlist
 puts "synth: building $top on $threads threads"
