@@ -94,7 +94,7 @@ reason = "the 10 pF board load is above the output pads' Liberty capacitance lim
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
-ports = ["scan"]
+ports = ["scan_en", "test_mode"]
 stage = "layout"
 reason = "the scan flops and chains are put in by the layout after the floorplan, and scan_out is tied low until the chains are stitched"
 
