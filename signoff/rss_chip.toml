@@ -88,6 +88,11 @@ output_ns = [0.0, 10.0]
 name = ["u_pad_fig_ready/pad", "u_pad_span_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad"]
 reason = "the 10 pF board load is above the output pads' Liberty capacitance limit, but inside their delay tables (15 pF for 16 mA, 30 pF for 30 mA)"
 
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches hold the shifted bit for half a cycle where a scan chain passes from one clock tree to another"
+
 # The core supplies are fed at the block pins that the layout puts on their
 # sixteen pads, so no power sources are listed.
 
