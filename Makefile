@@ -1,6 +1,8 @@
 # Madaripuro-RSS build
 
 include tools/tools.mk
+include tools/scan.mk
+include tools/xcheck.mk
 
 SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
@@ -133,7 +135,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
 
 # Continuous integration
-ci: bench place early eqcheck
+ci: bench place early eqcheck scan scan-case xcheck xcheck-case
 
 # Full sign-off of the last stage's layout
 signoff: place eqcheck layout
