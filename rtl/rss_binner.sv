@@ -122,6 +122,8 @@ module rss_binner #(
   logic        arithmetic_enable;
   logic [32:0] product_left;
   logic [32:0] product_right;
+  logic [17:0] addend_left;
+  logic [17:0] addend_right;
   logic [17:0] sum_left;
   logic [17:0] sum_right;
   logic [22:0] last_left_q;
@@ -248,10 +250,10 @@ module rss_binner #(
   end
 
   // Multiply the line count by both slopes, one bit a cycle
-  assign sum_left  = {product_left[32], product_left[32:16]}
-                   + (product_left[0] ? {{2{slope_left_q[15]}}, slope_left_q} : 18'd0);
-  assign sum_right = {product_right[32], product_right[32:16]}
-                   + (product_right[0] ? {{2{slope_right_q[15]}}, slope_right_q} : 18'd0);
+  // The addend of the next step is chosen a cycle early from the next
+  // multiplier bit, which keeps the select out of the adder's path.
+  assign sum_left  = {product_left[32], product_left[32:16]} + addend_left;
+  assign sum_right = {product_right[32], product_right[32:16]} + addend_right;
 
   assign arithmetic_enable = load || state == MULTIPLY || state == FINISH;
 
@@ -266,6 +268,8 @@ module rss_binner #(
     if (!reset_n) begin
       product_left   <= '0;
       product_right  <= '0;
+      addend_left    <= '0;
+      addend_right   <= '0;
       last_left_q    <= '0;
       last_right_q   <= '0;
       bucket_count_q <= '0;
@@ -275,6 +279,8 @@ module rss_binner #(
         MULTIPLY: begin
           product_left  <= {sum_left, product_left[15:1]};
           product_right <= {sum_right, product_right[15:1]};
+          addend_left   <= product_left[1] ? {{2{slope_left_q[15]}}, slope_left_q} : 18'd0;
+          addend_right  <= product_right[1] ? {{2{slope_right_q[15]}}, slope_right_q} : 18'd0;
           if (step_q == 4'(BUCKET_READ_LATENCY)) begin
             bucket_count_q <= bucket_read_data[16:10];
             bucket_head_q  <= bucket_read_data[9:0];
@@ -287,6 +293,8 @@ module rss_binner #(
         default: begin
           product_left  <= {17'd0, source_lines};
           product_right <= {17'd0, source_lines};
+          addend_left   <= source_lines[0] ? {{2{source_slope_left[15]}}, source_slope_left} : 18'd0;
+          addend_right  <= source_lines[0] ? {{2{source_slope_right[15]}}, source_slope_right} : 18'd0;
         end
       endcase
     end
