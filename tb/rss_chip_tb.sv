@@ -1,0 +1,1608 @@
+// Madaripuro-RSS chip testbench
+
+`timescale 1ns/1ps
+
+module rss_chip_tb;
+  import rss_model_pkg::*;
+
+  // Pads
+  logic core_clk;
+  logic rst_n;
+  logic fig_clk;
+  logic [15:0] fig_data;
+  logic fig_valid;
+  wire fig_ready;
+  wire [15:0] span_data;
+  wire span_valid;
+  wire span_clk;
+  logic line_sync;
+  logic swath_sync;
+  logic spi_sclk;
+  logic spi_cs_n;
+  logic spi_mosi;
+  wire spi_miso;
+  logic scan_en;
+  logic test_mode;
+  wire irq;
+  wire bist_done;
+  wire bist_fail;
+
+  rss_chip dut (
+    .core_clk(core_clk),
+    .rst_n(rst_n),
+    .fig_clk(fig_clk),
+    .fig_data(fig_data),
+    .fig_valid(fig_valid),
+    .fig_ready(fig_ready),
+    .span_data(span_data),
+    .span_valid(span_valid),
+    .span_clk(span_clk),
+    .line_sync(line_sync),
+    .swath_sync(swath_sync),
+    .spi_sclk(spi_sclk),
+    .spi_cs_n(spi_cs_n),
+    .spi_mosi(spi_mosi),
+    .spi_miso(spi_miso),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .irq(irq),
+    .bist_done(bist_done),
+    .bist_fail(bist_fail)
+  );
+
+  // Run settings
+  real period_ns = 8.62;
+  string test_name = "workload";
+  int seed = 1;
+  int max_errors = 1;
+  int minimum_gap = 200;
+  longint watchdog_cycles = 4000000;
+  int latency_limit = 24;
+  int group_width = 8;
+
+  rss_model model;
+
+  // Errors and progress
+  int error_count = 0;
+  string first_error = "";
+
+  function automatic string stamp();
+    return $sformatf("[%0.1f ns, cycle %0d]", $realtime, cycle);
+  endfunction
+
+  function automatic void note(string message);
+    $display("%s %s", stamp(), message);
+  endfunction
+
+  function automatic void fail(string message);
+    error_count++;
+    $display("%s ERROR %s", stamp(), message);
+    if (first_error == "") first_error = message;
+    if (error_count >= max_errors) begin
+      $display("BENCH FAIL %s", first_error);
+      $error("%s", first_error);
+      $finish;
+    end
+  endfunction
+
+  // Bench random numbers, independent of the simulator's generator
+  longint unsigned random_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic int unsigned random_word();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return random_state[47:16];
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    if (high <= low) return low;
+    return low + int'(random_word() % (high - low + 1));
+  endfunction
+
+  // Core clock and cycle count
+  longint cycle = 0;
+
+  initial begin
+    core_clk = 0;
+    #(1.7);
+    forever #(period_ns / 2.0) core_clk = ~core_clk;
+  end
+
+  always @(posedge core_clk) cycle <= cycle + 1;
+
+  task automatic wait_cycles(int count);
+    #(count * period_ns);
+  endtask
+
+  function automatic int cycles_since(realtime start);
+    return int'($ceil(($realtime - start) / period_ns));
+  endfunction
+
+  // Watchdog
+  initial begin
+    #1;
+    #(watchdog_cycles * period_ns);
+    fail($sformatf("watchdog after %0d cycles", watchdog_cycles));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // ------------------------------------------------------------------
+  // Figure port host
+
+  logic [15:0] figure_queue[$];
+  longint figure_sent = 0;
+  longint figure_queued = 0;
+  longint figure_limit = -1;
+  int figure_stall_percent = 0;
+  bit figure_ready_sample = 0;
+  bit figure_ready_must_be_low = 0;
+  longint figure_edge = 0;
+  longint figure_ready_rise_edge = -1;
+  longint figure_first_transfer_edge = -1;
+  realtime figure_ready_rise_time = 0;
+  longint band_last_word[longint];
+
+  initial begin
+    fig_clk = 0;
+    fig_valid = 0;
+    fig_data = 16'h0000;
+    #(3.3);
+    forever begin
+      fig_clk = 1;
+      figure_edge++;
+
+      // Transfer where both were high before the edge
+      if (fig_valid && figure_ready_sample) begin
+        if (figure_queue.size() > 0) void'(figure_queue.pop_front());
+        figure_sent++;
+        if (figure_first_transfer_edge < 0) figure_first_transfer_edge = figure_edge;
+      end
+      #(2.0);
+
+      // Offer the next word
+      if (figure_queue.size() > 0 && (figure_limit < 0 || figure_sent < figure_limit) &&
+          random_range(0, 99) >= figure_stall_percent) begin
+        fig_valid = 1;
+        fig_data = figure_queue[0];
+      end else begin
+        fig_valid = 0;
+        fig_data = 16'(random_word());
+      end
+      #(3.0);
+      fig_clk = 0;
+      #(4.5);
+
+      // Sample fig_ready just before the next edge
+      if (fig_ready && !figure_ready_sample && figure_ready_rise_edge < 0) begin
+        figure_ready_rise_edge = figure_edge + 1;
+        figure_ready_rise_time = $realtime;
+      end
+      figure_ready_sample = fig_ready;
+      if (figure_ready_must_be_low && fig_ready) fail("fig_ready high while the figure port must be held off");
+      #(0.5);
+    end
+  end
+
+  task automatic queue_word(logic [15:0] word);
+    figure_queue.push_back(word);
+    figure_queued++;
+  endtask
+
+  // Send a trapezoid through the model and onto the pins
+  task automatic send_trapezoid(trapezoid_t shape);
+    decision_t decision;
+    decision = model.add(shape);
+    for (int index = 0; index < 7; index++) queue_word(trapezoid_word(shape, index));
+    if (decision.rejection != EVENT_LATE) band_last_word[longint'(decision.swath) * 256 + decision.band] = figure_queued;
+    if (decision.rejection != NO_EVENT || decision.copy_dropped)
+      note($sformatf("trapezoid lines %0d to %0d at x %0d to %0d: event %0d expected", shape.y_first, shape.y_last,
+                     shape.x_left, shape.x_right, decision.copy_dropped ? EVENT_STITCH_FULL : decision.rejection));
+  endtask
+
+  // Drop every queued word after a reset of the figure path
+  task automatic figure_flush();
+    figure_queue.delete();
+    figure_queued = figure_sent;
+    figure_limit = -1;
+    fig_valid = 0;
+  endtask
+
+  // Arm the check that the first word goes in the first cycle after fig_ready rises
+  task automatic figure_watch_restart();
+    figure_ready_rise_edge = -1;
+    figure_first_transfer_edge = -1;
+  endtask
+
+  task automatic figure_check_restart(string what);
+    longint deadline;
+    deadline = cycle + 20000;
+    while ((figure_ready_rise_edge < 0 || figure_first_transfer_edge < 0) && cycle < deadline) wait_cycles(4);
+    if (figure_ready_rise_edge < 0) fail($sformatf("%s: fig_ready never rose", what));
+    else if (figure_first_transfer_edge != figure_ready_rise_edge)
+      fail($sformatf("%s: first word taken at fig_clk edge %0d, fig_ready rose before edge %0d",
+                     what, figure_first_transfer_edge, figure_ready_rise_edge));
+    else note($sformatf("%s: first word taken at the first fig_clk edge after fig_ready rose", what));
+  endtask
+
+  task automatic wait_figure_sent(longint count, string what);
+    longint deadline;
+    deadline = cycle + 200000;
+    while (figure_sent < count && cycle < deadline) wait_cycles(8);
+    if (figure_sent < count) fail($sformatf("%s: host words not accepted (%0d of %0d)", what, figure_sent, count));
+  endtask
+
+  task automatic wait_figure_ready(string what, int limit, output int waited);
+    longint start;
+    start = cycle;
+    while (!fig_ready && cycle - start < limit) @(posedge core_clk);
+    waited = int'(cycle - start);
+    if (!fig_ready) fail($sformatf("%s: fig_ready still low after %0d cycles", what, limit));
+  endtask
+
+  // ------------------------------------------------------------------
+  // SPI host, mode 0, 20 MHz
+
+  localparam real SPI_HALF = 25.0;
+  bit spi_busy = 0;
+  realtime spi_edge24_time = 0;
+
+  task automatic spi_frame(input logic [31:0] bits_out, input int clocks, input int stop_after,
+                           input bit cs_at_last_fall, output logic [31:0] bits_in);
+    while (spi_busy) #(SPI_HALF);
+    spi_busy = 1;
+    if (spi_miso !== 1'b0) fail("spi_miso not low between frames");
+    bits_in = 0;
+    spi_cs_n = 0;
+    spi_mosi = bits_out[clocks - 1];
+    #(SPI_HALF - 1.0);
+    for (int edge_number = 1; edge_number <= stop_after; edge_number++) begin
+      bits_in = {bits_in[30:0], spi_miso};
+      #(1.0);
+      spi_sclk = 1;
+      if (edge_number == 24) spi_edge24_time = $realtime;
+      #(SPI_HALF);
+      spi_sclk = 0;
+      if (edge_number == stop_after && cs_at_last_fall) spi_cs_n = 1;
+      #(5.0);
+      if (edge_number < clocks) spi_mosi = bits_out[clocks - 1 - edge_number];
+      #(SPI_HALF - 6.0);
+    end
+    #(1.0);
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    #(2.0 * SPI_HALF);
+    spi_busy = 0;
+  endtask
+
+  task automatic register_write(logic [6:0] address, logic [15:0] value);
+    logic [31:0] bits_in;
+    spi_frame({8'h00, 1'b0, address, value}, 24, 24, 1'b0, bits_in);
+    if (bits_in[23:0] != 0) fail($sformatf("spi_miso not low during a write to 0x%02h", address));
+  endtask
+
+  task automatic register_read(logic [6:0] address, output logic [15:0] value);
+    logic [31:0] bits_in;
+    spi_frame({1'b1, address, 24'h000000}, 32, 32, 1'b0, bits_in);
+    if (bits_in[31:16] != 0) fail($sformatf("spi_miso not low before the data of a read of 0x%02h", address));
+    value = bits_in[15:0];
+  endtask
+
+  task automatic register_expect(logic [6:0] address, logic [15:0] expected, logic [15:0] mask, string what);
+    logic [15:0] value;
+    register_read(address, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: register 0x%02h reads 0x%04h, expected 0x%04h (mask 0x%04h)", what, address, value, expected, mask));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Line and swath syncs
+
+  typedef struct {
+    int swath;
+    int line;
+    bit expect_output;
+    bit underrun;
+    realtime sync_time;
+    bit printed;
+    int spans_at_next_sync;
+  } sync_record_t;
+
+  sync_record_t syncs[$];
+  int spans_done[$];
+  int print_swath = -1;
+  int next_line = 0;
+  bit swath_running = 0;
+  realtime last_sync_time = 0;
+  int fixed_gap = 0;
+  int random_extra_gap = 0;
+  bit underrun_lines[longint];
+  logic [15:0] bench_events = 0;
+
+  function automatic longint line_key(int swath, int y);
+    return longint'(swath) * 65536 + longint'(y);
+  endfunction
+
+  task automatic pulse_swath_sync();
+    swath_sync = 1;
+    #(3 * period_ns + 0.37);
+    swath_sync = 0;
+    #(3 * period_ns);
+  endtask
+
+  // Start printing a swath once its band 0 is binned
+  task automatic start_swath(int swath);
+    if (band_last_word.exists(longint'(swath) * 256)) wait_figure_sent(band_last_word[longint'(swath) * 256], "band 0 before swath_sync");
+    wait_cycles(300);
+    note($sformatf("swath_sync for swath %0d (window %0d to %0d)", swath, model.window_left(swath), model.window_right(swath)));
+    pulse_swath_sync();
+    model.advance_for_print(swath, 0);
+    print_swath = swath;
+    next_line = 0;
+    swath_running = 1;
+    wait_cycles(300 + random_range(0, 40));
+  endtask
+
+  // Trapezoids of the next band must be in three lines before it starts
+  task automatic check_band_deadline(int swath, int y);
+    int band;
+    band = band_of(y + 3);
+    if (band > band_of(y) && band_last_word.exists(longint'(swath) * 256 + band))
+      wait_figure_sent(band_last_word[longint'(swath) * 256 + band], $sformatf("band %0d deadline", band));
+  endtask
+
+  task automatic issue_line_sync();
+    sync_record_t record;
+    record.swath = print_swath;
+    record.line = next_line;
+    record.expect_output = swath_running && print_swath >= 0 && next_line < model.swath_lines;
+    record.underrun = underrun_lines.exists(line_key(print_swath, next_line));
+    record.printed = 0;
+    record.spans_at_next_sync = 0;
+    if (record.expect_output) begin
+      check_band_deadline(print_swath, next_line);
+      model.advance_for_print(print_swath, next_line);
+    end
+    if (syncs.size() > 0) syncs[syncs.size() - 1].spans_at_next_sync = spans_done[syncs.size() - 1];
+    line_sync = 1;
+    record.sync_time = $realtime;
+    last_sync_time = $realtime;
+    syncs.push_back(record);
+    spans_done.push_back(0);
+    next_line++;
+    #(3 * period_ns + 0.21);
+    line_sync = 0;
+  endtask
+
+  // Cycles from the sync of line y to the next sync
+  function automatic int line_gap(int swath, int y);
+    line_result result;
+    int gap;
+    int words;
+    if (fixed_gap > 0) return fixed_gap;
+    gap = minimum_gap;
+    if (swath >= 0 && y >= 0 && y < model.swath_lines) begin
+      result = model.line(swath, y);
+      words = 2 * result.spans.size() + 2;
+      if (result.cut >= 0) words += result.live_edges;
+      if (2 * words + 120 > gap) gap = 2 * words + 120;
+      if (result.live_edges + result.new_edges + 200 > gap) gap = result.live_edges + result.new_edges + 200;
+    end
+    if (swath >= 0 && y + 1 >= 0 && y + 1 < model.swath_lines) begin
+      result = model.line(swath, y + 1);
+      if (result.live_edges + result.new_edges + 200 > gap) gap = result.live_edges + result.new_edges + 200;
+    end
+    return gap + random_range(0, random_extra_gap);
+  endfunction
+
+  task automatic wait_next_line_time(int gap);
+    realtime target;
+    target = last_sync_time + gap * period_ns;
+    if (fixed_gap == 0) target += (random_word() % 1000) * period_ns / 1000.0;
+    if (target > $realtime) #(target - $realtime);
+  endtask
+
+  // Print lines of the running swath
+  task automatic print_lines(int count);
+    for (int index = 0; index < count; index++) begin
+      if (syncs.size() > 0 && next_line > 0) wait_next_line_time(line_gap(print_swath, next_line - 1));
+      issue_line_sync();
+      if (next_line % 256 == 0) note($sformatf("swath %0d line %0d", print_swath, next_line - 1));
+    end
+  endtask
+
+  task automatic print_until(int last_line);
+    if (last_line >= next_line) print_lines(last_line - next_line + 1);
+  endtask
+
+  // Print the rest of the swath and wait until it is done
+  task automatic finish_swath();
+    logic [15:0] status;
+    longint deadline;
+    print_until(model.swath_lines - 1);
+    wait_next_line_time(line_gap(print_swath, next_line - 1));
+    wait_output_done("end of swath");
+    deadline = cycle + 20000;
+    status = STATUS_SWATH_ACTIVE;
+    while ((status & STATUS_SWATH_ACTIVE) != 0 && cycle < deadline) register_read(REG_STATUS, status);
+    if ((status & STATUS_SWATH_ACTIVE) != 0) fail($sformatf("SWATH_ACTIVE still set after the last line of swath %0d", print_swath));
+    bench_events[EVENT_SWATH_DONE] = 1'b1;
+    swath_running = 0;
+    note($sformatf("swath %0d done", print_swath));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Span port monitor
+
+  realtime span_change_time = 0;
+  realtime span_sample_time = 0;
+  bit line_open = 0;
+  int line_index = -1;
+  line_result line_expect;
+  int line_record = 0;
+  bit line_half = 0;
+  logic [15:0] line_first_word;
+  bit line_early_end = 0;
+  int last_printed_index = -1;
+  bit skip_allowed = 0;
+  realtime ignore_until = 0;
+  int latency_max = 0;
+  int latency_max_line = -1;
+  bit latency_exempt_next = 0;
+  longint span_words = 0;
+  longint lines_checked = 0;
+
+  always @(span_data or span_valid) span_change_time = $realtime;
+
+  always @(posedge span_clk) begin
+    realtime appear;
+    appear = (span_change_time > span_sample_time) ? span_change_time : span_sample_time;
+    span_sample_time = $realtime;
+    if (span_valid === 1'b1) monitor_word(span_data, appear);
+  end
+
+  // Forget the line in progress after a reset of the span path
+  function automatic void monitor_reset(int ignore_cycles);
+    foreach (syncs[index]) if (!syncs[index].printed) syncs[index].expect_output = 0;
+    line_open = 0;
+    line_half = 0;
+    skip_allowed = 1;
+    latency_exempt_next = 0;
+    ignore_until = $realtime + ignore_cycles * period_ns;
+  endfunction
+
+  function automatic void monitor_line_start(realtime appear);
+    int index;
+    int latency;
+    index = syncs.size() - 1;
+    if (index < 0) begin
+      fail("span word before any line sync");
+      return;
+    end
+    if (!syncs[index].expect_output) begin
+      fail($sformatf("span word after line sync %0d (swath %0d line %0d), which should be ignored",
+                     index, syncs[index].swath, syncs[index].line));
+      return;
+    end
+    if (syncs[index].printed) begin
+      fail($sformatf("second output for swath %0d line %0d", syncs[index].swath, syncs[index].line));
+      return;
+    end
+    for (int missing = last_printed_index + 1; missing < index; missing++) begin
+      if (syncs[missing].expect_output && !skip_allowed)
+        fail($sformatf("no output for swath %0d line %0d", syncs[missing].swath, syncs[missing].line));
+    end
+    skip_allowed = 0;
+    syncs[index].printed = 1;
+    last_printed_index = index;
+    line_index = index;
+    line_open = 1;
+    line_record = 0;
+    line_half = 0;
+    line_early_end = 0;
+    line_expect = model.line(syncs[index].swath, syncs[index].line);
+
+    // Latency from the sync pin to the first word on the pins
+    latency = int'($ceil((appear - syncs[index].sync_time) / period_ns));
+    if (latency_exempt_next) begin
+      note($sformatf("line %0d after an underrun: first word %0d cycles after its sync (not counted)", syncs[index].line, latency));
+    end else begin
+      if (latency > latency_max) begin
+        latency_max = latency;
+        latency_max_line = syncs[index].line;
+      end
+      if (latency > latency_limit)
+        fail($sformatf("swath %0d line %0d: first word %0d cycles after line_sync, limit %0d",
+                       syncs[index].swath, syncs[index].line, latency, latency_limit));
+    end
+    latency_exempt_next = 0;
+  endfunction
+
+  function automatic void monitor_word(logic [15:0] word, realtime appear);
+    sync_record_t record;
+    int expected_count;
+    span_t expected_span;
+    bit truncated;
+    span_words++;
+    if ($realtime < ignore_until) return;
+    if (!line_open) monitor_line_start(appear);
+    if (!line_open) return;
+    record = syncs[line_index];
+    expected_count = line_expect.spans.size();
+    truncated = line_expect.cut >= 0;
+
+    if (!line_half) begin
+      line_first_word = word;
+      line_half = 1;
+      if (word[15] == 1'b0) begin
+        if (line_record < expected_count) begin
+          expected_span = line_expect.spans[line_record];
+          if (word[14:0] != expected_span.start[14:0])
+            fail($sformatf("swath %0d line %0d record %0d: span start %0d, expected %0d",
+                           record.swath, record.line, line_record, word[14:0], expected_span.start));
+        end else if (!truncated) begin
+          fail($sformatf("swath %0d line %0d: extra span record %0d starting at %0d (expected %0d spans)",
+                         record.swath, record.line, line_record, word[14:0], expected_count));
+        end
+      end else begin
+        if (word[14:0] != record.line[14:0])
+          fail($sformatf("swath %0d line %0d: end-of-line record carries line %0d", record.swath, record.line, word[14:0]));
+        if (line_record < expected_count) begin
+          if (record.underrun) line_early_end = 1;
+          else fail($sformatf("swath %0d line %0d: end of line after %0d spans, expected %0d",
+                              record.swath, record.line, line_record, expected_count));
+        end
+      end
+    end else begin
+      line_half = 0;
+      if (line_first_word[15] == 1'b0) begin
+        if (line_record < expected_count) begin
+          expected_span = line_expect.spans[line_record];
+          if (word[14:0] != expected_span.stop[14:0] || word[15] != expected_span.overlap)
+            fail($sformatf("swath %0d line %0d record %0d [%0d,%0d): end %0d overlap %0d, expected end %0d overlap %0d",
+                           record.swath, record.line, line_record, expected_span.start, expected_span.stop,
+                           word[14:0], word[15], expected_span.stop, expected_span.overlap));
+        end
+        line_record++;
+        spans_done[line_index]++;
+      end else begin
+        // End-of-line flags and count
+        if (record.underrun) begin
+          if (!word[15]) fail($sformatf("swath %0d line %0d: UNDERRUN not set", record.swath, record.line));
+          note($sformatf("line %0d underran: %0d of %0d spans sent, count field %0d",
+                         record.line, line_record, expected_count, word[11:0]));
+          latency_exempt_next = 1;
+        end else if (word[15]) begin
+          fail($sformatf("swath %0d line %0d: unexpected UNDERRUN", record.swath, record.line));
+        end
+        if (line_expect.overflow && !word[14])
+          fail($sformatf("swath %0d line %0d: OVERFLOW not set", record.swath, record.line));
+        if (!line_expect.overflow && !truncated && word[14])
+          fail($sformatf("swath %0d line %0d: unexpected OVERFLOW", record.swath, record.line));
+        if (word[13:12] != 2'b00)
+          fail($sformatf("swath %0d line %0d: end-of-line bits 13:12 set", record.swath, record.line));
+        if (!truncated && !record.underrun && word[11:0] != 12'(expected_count))
+          fail($sformatf("swath %0d line %0d: span count %0d, expected %0d", record.swath, record.line, word[11:0], expected_count));
+        if (truncated && line_record < expected_count)
+          fail($sformatf("swath %0d line %0d: %0d spans left of the dropped edges, expected %0d",
+                         record.swath, record.line, line_record, expected_count));
+        line_open = 0;
+        lines_checked++;
+      end
+    end
+  endfunction
+
+  // Wait until every line that was due has been received
+  task automatic wait_output_done(string what);
+    longint deadline;
+    int last_due;
+    deadline = cycle + 20000;
+    last_due = -1;
+    foreach (syncs[index]) if (syncs[index].expect_output) last_due = index;
+    while ((last_printed_index < last_due || line_open) && cycle < deadline) wait_cycles(8);
+    if (last_printed_index < last_due || line_open)
+      fail($sformatf("%s: line %0d of swath %0d not received completely", what, syncs[last_due].line, syncs[last_due].swath));
+  endtask
+
+  // Check that the span port stays silent for a while
+  task automatic expect_span_silence(int cycles_to_watch, string what);
+    longint start;
+    start = span_words;
+    wait_cycles(cycles_to_watch);
+    if (span_words != start) fail($sformatf("%s: %0d span words where none were expected", what, span_words - start));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Events and registers
+
+  task automatic check_events(logic [15:0] dont_care, string what);
+    logic [15:0] value;
+    logic [15:0] expected;
+    logic [15:0] enable;
+    expected = (model.events | bench_events) & EVENT_MASK;
+    register_read(REG_EVENTS, value);
+    if ((value & ~dont_care) !== (expected & ~dont_care))
+      fail($sformatf("%s: EVENTS 0x%04h, expected 0x%04h (ignoring 0x%04h)", what, value, expected, dont_care));
+    else note($sformatf("%s: EVENTS 0x%04h as expected", what, value));
+
+    // irq follows the enabled events
+    enable = value | 16'h0400;
+    register_write(REG_EVENT_ENABLE, enable & EVENT_MASK);
+    wait_cycles(8);
+    if (irq !== ((value & enable & EVENT_MASK) != 0)) fail($sformatf("%s: irq %b with EVENTS 0x%04h", what, irq, value));
+
+    // Clear and read back
+    register_write(REG_EVENTS, value);
+    register_read(REG_EVENTS, value);
+    if ((value & ~dont_care) != 0) fail($sformatf("%s: EVENTS 0x%04h after clearing", what, value));
+    wait_cycles(8);
+    if (irq !== ((value & enable & EVENT_MASK) != 0)) fail($sformatf("%s: irq %b after clearing", what, irq));
+    register_write(REG_EVENT_ENABLE, 16'h0000);
+    model.events = 0;
+    bench_events = 0;
+  endtask
+
+  task automatic configure_swath(int lines, int left, int width, int overlap);
+    register_write(REG_SWATH_LINES, 16'(lines));
+    register_write(REG_SWATH_LEFT, 16'(left));
+    register_write(REG_SWATH_WIDTH, 16'(width));
+    register_write(REG_OVERLAP_WIDTH, 16'(overlap));
+    model.configure(lines, left, width, overlap, group_width);
+  endtask
+
+  // Everything a job holds is gone after rst_n, an engine reset or BIST
+  task automatic forget_job(int ignore_cycles);
+    logic [15:0] seen;
+    seen = model.events | bench_events;
+    model.reset_job();
+    band_last_word.delete();
+    underrun_lines.delete();
+    swath_running = 0;
+    print_swath = -1;
+    next_line = 0;
+    bench_events = seen;
+    monitor_reset(ignore_cycles);
+  endtask
+
+  task automatic check_reset_pins(string what);
+    if (fig_ready !== 1'b0) fail($sformatf("%s: fig_ready not low", what));
+    if (span_valid !== 1'b0) fail($sformatf("%s: span_valid not low", what));
+    if (irq !== 1'b0) fail($sformatf("%s: irq not low", what));
+    if (bist_done !== 1'b0) fail($sformatf("%s: bist_done not low", what));
+    if (bist_fail !== 1'b0) fail($sformatf("%s: bist_fail not low", what));
+    if (spi_miso !== 1'b0) fail($sformatf("%s: spi_miso not low", what));
+  endtask
+
+  // Chip reset; an SPI read of ID starts the moment rst_n rises
+  task automatic chip_reset(string what);
+    logic [15:0] value;
+    int waited;
+    realtime release_time;
+    rst_n = 0;
+    forget_job(0);
+    bench_events = 0;
+    figure_flush();
+    wait_cycles(4);
+    check_reset_pins(what);
+    wait_cycles(16);
+    figure_watch_restart();
+    rst_n = 1;
+    release_time = $realtime;
+    register_read(REG_ID, value);
+    if (value !== CHIP_ID) fail($sformatf("%s: ID read right after rst_n gives 0x%04h", what, value));
+    register_read(REG_GROUP_WIDTH, value);
+    group_width = value;
+    if (group_width < 4 || group_width > 16) fail($sformatf("GROUP_WIDTH reads %0d", group_width));
+    model.configure(DEFAULT_SWATH_LINES, DEFAULT_SWATH_LEFT, DEFAULT_SWATH_WIDTH, DEFAULT_OVERLAP_WIDTH, group_width);
+    wait_figure_ready(what, 5000, waited);
+    note($sformatf("%s: fig_ready rose %0d cycles after rst_n (G = %0d)", what, cycles_since(release_time), group_width));
+  endtask
+
+  // Write CONTROL and wait until the core has taken it
+  task automatic control_write(logic [15:0] value);
+    register_write(REG_CONTROL, value);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Figure sets
+
+  // Columns of trapezoids, 2G starting on each line from first_line
+  task automatic send_columns(int tag, int count, int first_line, int last_line, int x_start, int pitch,
+                              int width, int drift);
+    int y_first;
+    int slope;
+    for (int index = 0; index < count; index++) begin
+      y_first = first_line + index / (2 * group_width);
+      slope = ((index % 3) - 1) * drift;
+      send_trapezoid(make_trapezoid(tag, y_first, last_line, x_start + pitch * index + ((slope < 0) ? 2 : 0),
+                                    x_start + pitch * index + width + ((slope < 0) ? 2 : 0), slope, slope));
+    end
+  endtask
+
+  // Light mixed shapes for reset and BIST traffic
+  task automatic send_light_set(int tag, int lines, int x_start);
+    for (int index = 0; index < 24; index++) begin
+      int y_first;
+      int y_last;
+      y_first = 3 + (index * 7) % (lines - 8);
+      y_last = y_first + 3 + (index % 11);
+      send_trapezoid(make_trapezoid(tag, y_first, y_last, x_start + 60 * index, x_start + 60 * index + 20 + index,
+                                    (index % 2 != 0) ? 1024 : -512, (index % 3 != 0) ? 768 : 0));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Runs
+
+  // Full-density lines at one sync per 2,048 cycles
+  task automatic run_workload();
+    int count;
+    int ramp;
+    int full_lines;
+    int fewest;
+    line_result result;
+    count = 480;
+    ramp = (count + 2 * group_width - 1) / (2 * group_width);
+    full_lines = 11;
+    configure_swath(ramp + full_lines, 0, 4096, 64);
+    note($sformatf("workload: %0d trapezoids over %0d ramp lines, then %0d full lines", count, ramp, full_lines));
+    send_columns(0, count, 0, ramp + full_lines - 1, 24, 8, 4, 40);
+    start_swath(0);
+    fixed_gap = 2048;
+    finish_swath();
+    fixed_gap = 0;
+    check_events(16'h0000, "workload");
+
+    // Fewest spans that left before the next sync
+    fewest = -1;
+    foreach (syncs[index]) begin
+      if (syncs[index].expect_output) begin
+        result = model.line(syncs[index].swath, syncs[index].line);
+        if (result.spans.size() >= count && index + 1 < syncs.size()) begin
+          if (fewest < 0 || syncs[index].spans_at_next_sync < fewest) fewest = syncs[index].spans_at_next_sync;
+        end
+      end
+    end
+    $display("FIGURE spans_per_line %0d", fewest);
+    if (fewest < count) fail($sformatf("only %0d spans of a full-density line left before the next sync", fewest));
+  endtask
+
+  // Geometry: touching corners, apex triangles, joins, clipped openings, long join after 480 spans
+  task automatic run_geometry();
+    int left;
+    int heavy;
+    int joiners;
+    int singles;
+    int x;
+    left = 1000;
+    heavy = 130;
+    configure_swath(140, left, 8192, 64);
+
+    // Corners touching at a point and a trapezoid between them
+    send_trapezoid(make_trapezoid(0, 0, 30, 2050, 2100, 0, -2048));
+    send_trapezoid(make_trapezoid(0, 0, 30, 2100, 2150, 2048, 0));
+    send_trapezoid(make_trapezoid(0, 20, 30, 2090, 2110, 0, 0));
+
+    // Apex on top, apex below, fractional apex
+    send_trapezoid(make_trapezoid(0, 5, 15, 2500, 2500, -2048, 2048));
+    send_trapezoid(make_trapezoid(0, 5, 12, 2600, 2616, 2048, -2048));
+    send_trapezoid(make_trapezoid(0, 6, 20, 2700, 2700, -1024, 1536));
+    send_trapezoid(make_trapezoid(0, 8, 14, 2800, 2800, -5000, 5000));
+
+    // Lines opening with five abutting trapezoids
+    for (int index = 0; index < 5; index++) send_trapezoid(make_trapezoid(0, 40, 50, 1100 + 10 * index, 1110 + 10 * index, 0, 0));
+    send_trapezoid(make_trapezoid(0, 40, 50, 1300, 1320, 0, 0));
+
+    // Three leading spans left of the stitch line that enter the swath later
+    for (int index = 0; index < 3; index++) send_trapezoid(make_trapezoid(0, 45, 60, 900 + 10 * index, 905 + 10 * index, 16384, 16384));
+    for (int index = 0; index < 5; index++) send_trapezoid(make_trapezoid(0, 46, 52, 1400 + 10 * index, 1410 + 10 * index, 0, 0));
+
+    // Joiners touch on the line after the heavy one and form one span
+    joiners = 200;
+    singles = 480 - joiners;
+    for (int index = 0; index < singles; index++) begin
+      x = 1100 + 24 * joiners + 10 * index;
+      send_trapezoid(make_trapezoid(0, heavy - 30 + index / (2 * group_width), heavy, x, x + 6, 0, 0));
+    end
+    for (int index = 0; index < joiners; index++) begin
+      int y_first;
+      y_first = heavy - 12 + index / (2 * group_width);
+      if (y_first > heavy) y_first = heavy;
+      x = 1100 + 24 * index;
+      send_trapezoid(make_trapezoid(0, y_first, heavy + 1, x + (heavy + 1 - y_first), x + 24, -2048, 0));
+    end
+
+    // Clipped openings on the long-span line
+    for (int index = 0; index < 3; index++) send_trapezoid(make_trapezoid(0, heavy + 1, 139, 950 + 8 * index, 954 + 8 * index, 2048, 2048));
+
+    // Abutting opening after the heavy lines
+    for (int index = 0; index < 4; index++) send_trapezoid(make_trapezoid(0, heavy + 2, 139, 1100 + 7 * index, 1107 + 7 * index, 0, 0));
+
+    start_swath(0);
+    finish_swath();
+    check_events(16'h0000, "geometry");
+  endtask
+
+  // Bands: stitching across a 2,048-line swath, late trapezoids, band starts, a 1,000-line swath
+  task automatic run_bands();
+    int value;
+    configure_swath(2048, 0, 4096, 64);
+    note("bands: 2,048-line swaths with stitched trapezoids in every band");
+
+    // Swath 0, band 0
+    send_trapezoid(make_trapezoid(0, 0, 40, 100, 140, 512, -512));
+    send_trapezoid(make_trapezoid(0, 10, 20, 4000, 4200, 0, 0));
+    send_trapezoid(make_trapezoid(0, 500, 530, 300, 320, 0, 0));
+    send_trapezoid(make_trapezoid(0, 511, 511, 4050, 4060, 0, 0));
+    send_trapezoid(make_trapezoid(0, 12, 14, 5000, 5050, 0, 0));
+    start_swath(0);
+
+    // Band 1, starting on its first line
+    send_trapezoid(make_trapezoid(0, 512, 520, 200, 230, 0, 0));
+    send_trapezoid(make_trapezoid(0, 512, 600, 4020, 4090, 256, 0));
+    send_trapezoid(make_trapezoid(0, 1000, 1030, 400, 440, 0, 0));
+    print_until(519);
+
+    // A band 1 trapezoid after its band has been swapped out
+    send_trapezoid(make_trapezoid(0, 600, 610, 700, 720, 0, 0));
+
+    // Band 2, stitched, first line of the band
+    send_trapezoid(make_trapezoid(0, 1024, 1026, 600, 640, 0, 0));
+    send_trapezoid(make_trapezoid(0, 1030, 1039, 4000, 4100, 1024, 0));
+    send_trapezoid(make_trapezoid(0, 1035, 1036, 4200, 4210, 0, 0));
+    send_trapezoid(make_trapezoid(0, 1040, 1060, 3900, 4040, 0, 0));
+    print_until(560);
+    check_events(16'h0000, "late band 1 trapezoid");
+
+    register_expect(REG_LINE_NUMBER, 16'd560, 16'hFFFF, "LINE_NUMBER after line 560");
+    register_expect(REG_SWATH_NUMBER, 16'h0000, 16'hFFFF, "SWATH_NUMBER in swath 0");
+
+    // Band 3 and then swath 1's band 0, which waits for its turn
+    send_trapezoid(make_trapezoid(0, 1536, 1540, 800, 820, 0, 0));
+    send_trapezoid(make_trapezoid(0, 1600, 1700, 4070, 4096, 0, 0));
+    send_trapezoid(make_trapezoid(1, 0, 3, 4500, 4600, 0, 0));
+    send_trapezoid(make_trapezoid(1, 700, 705, 6000, 6100, 0, 0));
+    send_trapezoid(make_trapezoid(1, 1036, 1038, 4500, 4600, 0, 0));
+    finish_swath();
+    check_events(16'h0000, "end of swath 0");
+
+    // Swath 1: replayed copies in every band
+    start_swath(1);
+    register_expect(REG_SWATH_NUMBER, 16'h0001, 16'hFFFF, "SWATH_NUMBER in swath 1");
+    print_until(1065);
+    wait_next_line_time(line_gap(print_swath, next_line - 1));
+    wait_output_done("swath 1 band 2");
+
+    // A 1,000-line swath and the first line of the next one
+    control_write(CONTROL_ENGINE_RESET);
+    wait_cycles(20);
+    forget_job(40);
+    control_write(16'h0000);
+    configure_swath(1000, 0, 4096, 64);
+    wait_figure_ready("engine reset", 5000, value);
+    note("bands: 1,000-line swath followed by the next swath");
+    send_trapezoid(make_trapezoid(0, 0, 5, 1000, 1100, 0, 0));
+    send_trapezoid(make_trapezoid(0, 990, 999, 4000, 4090, 0, 0));
+    start_swath(0);
+    send_trapezoid(make_trapezoid(0, 600, 700, 2000, 2100, 0, 0));
+    send_trapezoid(make_trapezoid(1, 0, 4, 5000, 5100, 0, 0));
+    send_trapezoid(make_trapezoid(1, 1, 2, 7000, 7100, 0, 0));
+    finish_swath();
+    start_swath(1);
+    print_lines(6);
+    wait_next_line_time(line_gap(print_swath, next_line - 1));
+    wait_output_done("swath 1 of the 1,000-line job");
+    check_events(16'h0000, "1,000-line swaths");
+  endtask
+
+  // Limits and errors
+  task automatic run_limits();
+    int count;
+    int spans;
+    int index;
+    int x;
+    int value;
+
+    // Line limit, framing, outside, sync error, ignored syncs
+    configure_swath(64, 500, 4096, 64);
+    note("limits: 4 x G + 1 new edges on one line, a framing error, outside trapezoids");
+    for (index = 0; index <= 2 * group_width; index++) send_trapezoid(make_trapezoid(0, 2, 10, 600 + 20 * index, 610 + 20 * index, 0, 0));
+    queue_word(16'h1234);
+    bench_events[EVENT_FRAMING] = 1'b1;
+    send_trapezoid(make_trapezoid(0, 5, 9, 1800, 1900, 0, 0));
+    send_trapezoid(make_trapezoid(0, 8, 9, 2200, 2100, 0, 0));
+    send_trapezoid(make_trapezoid(0, 9, 8, 2300, 2400, 0, 0));
+    send_trapezoid(make_trapezoid(0, 100, 101, 2500, 2600, 0, 0));
+    send_trapezoid(make_trapezoid(0, 12, 14, 100, 400, 0, 0));
+    send_trapezoid(make_trapezoid(0, 12, 14, 400, 500, 0, 0));
+    send_trapezoid(make_trapezoid(0, 15, 16, 450, 520, 0, 0));
+    issue_line_sync();
+    wait_cycles(minimum_gap);
+    start_swath(0);
+    print_until(30);
+    wait_cycles(100);
+    note("limits: swath_sync while the swath runs");
+    pulse_swath_sync();
+    bench_events[EVENT_SYNC_ERROR] = 1'b1;
+    finish_swath();
+    note("limits: line syncs after the last line");
+    wait_next_line_time(minimum_gap);
+    issue_line_sync();
+    wait_next_line_time(minimum_gap);
+    issue_line_sync();
+    expect_span_silence(minimum_gap, "syncs after the swath");
+    check_events(16'h0000, "line limit, framing, outside, sync error");
+
+    // Band full
+    control_write(CONTROL_ENGINE_RESET);
+    wait_cycles(20);
+    forget_job(40);
+    control_write(16'h0000);
+    configure_swath(40, 0, 4096, 64);
+    wait_figure_ready("engine reset", 5000, value);
+    note("limits: 513 trapezoids in one band");
+    for (index = 0; index < 513; index++) begin
+      int y;
+      y = index / (2 * group_width);
+      x = 200 + (index % (2 * group_width)) * 20;
+      send_trapezoid(make_trapezoid(0, y, y, x, x + 9, 0, 0));
+    end
+    start_swath(0);
+    finish_swath();
+    check_events(16'h0000, "band full");
+
+    // Stitch list full
+    control_write(CONTROL_ENGINE_RESET);
+    wait_cycles(20);
+    forget_job(40);
+    control_write(16'h0000);
+    configure_swath(40, 0, 4096, 64);
+    wait_figure_ready("engine reset", 5000, value);
+    note("limits: 257 stitch copies");
+    for (index = 0; index < 257; index++) begin
+      int y;
+      y = index / 8;
+      x = 4036 + (index % 8) * 9;
+      send_trapezoid(make_trapezoid(0, y, y, x, x + 5, 0, 0));
+    end
+    start_swath(0);
+    finish_swath();
+    start_swath(1);
+    finish_swath();
+    check_events(16'h0000, "stitch full");
+
+    // Active overflow at 1,026 live edges, then an underrun
+    control_write(CONTROL_ENGINE_RESET);
+    wait_cycles(20);
+    forget_job(40);
+    control_write(16'h0000);
+    configure_swath(520, 0, 8192, 64);
+    wait_figure_ready("engine reset", 5000, value);
+    note("limits: 480 spans with 33 double joins on line 512 (1,026 live edges), then an underrun");
+    count = 0;
+    for (spans = 0; spans < 480; spans++) begin
+      x = 100 + 16 * spans;
+      if (spans < 33) begin
+        send_trapezoid(make_trapezoid(0, overflow_first_line(count), 517, x, x + 4, 0, 0));
+        count++;
+        send_trapezoid(make_trapezoid(0, overflow_first_line(count), 517, x + 4, x + 8, 0, 0));
+        count++;
+      end else begin
+        send_trapezoid(make_trapezoid(0, overflow_first_line(count), (spans == 479) ? 514 : 517, x, x + 8, 0, 0));
+        count++;
+      end
+      if (count == 497) start_swath(0);
+    end
+    underrun_lines[line_key(0, 517)] = 1;
+    print_until(517);
+    fixed_gap = 1200;
+    print_lines(1);
+    fixed_gap = 2048;
+    print_lines(1);
+    fixed_gap = 0;
+    bench_events[EVENT_UNDERRUN] = 1'b1;
+    finish_swath();
+    check_events(16'h0000, "overflow and underrun");
+  endtask
+
+  // Start lines for the overflow set: 16 a line from 480, the last 16 on line 512
+  function automatic int overflow_first_line(int index);
+    if (index >= 497) return 512;
+    if (index == 496) return 511;
+    return 480 + index / (2 * group_width);
+  endfunction
+
+  // Registers through SPI
+  task automatic run_spi();
+    logic [15:0] value;
+    logic [31:0] bits_in;
+    int waited;
+
+    // Reset values, read during and after the sweep
+    rst_n = 0;
+    forget_job(0);
+    bench_events = 0;
+    wait_cycles(10);
+    rst_n = 1;
+    register_expect(REG_STATUS, STATUS_SWEEP_BUSY, 16'hFFFF, "STATUS during the sweep");
+    wait_figure_ready("sweep", 5000, waited);
+    register_expect(REG_ID, CHIP_ID, 16'hFFFF, "ID");
+    register_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL reset value");
+    register_expect(REG_STATUS, STATUS_ENGINE_IDLE, 16'hFFFF, "STATUS reset value");
+    register_expect(REG_EVENTS, 16'h0000, 16'hFFFF, "EVENTS reset value");
+    register_expect(REG_EVENT_ENABLE, 16'h0000, 16'hFFFF, "EVENT_ENABLE reset value");
+    register_expect(REG_SWATH_LINES, 16'h0200, 16'hFFFF, "SWATH_LINES reset value");
+    register_expect(REG_SWATH_LEFT, 16'h0000, 16'hFFFF, "SWATH_LEFT reset value");
+    register_expect(REG_SWATH_WIDTH, 16'h1000, 16'hFFFF, "SWATH_WIDTH reset value");
+    register_expect(REG_OVERLAP_WIDTH, 16'h0040, 16'hFFFF, "OVERLAP_WIDTH reset value");
+    register_expect(REG_LINE_NUMBER, 16'h0000, 16'hFFFF, "LINE_NUMBER reset value");
+    register_expect(REG_SWATH_NUMBER, 16'h0000, 16'hFFFF, "SWATH_NUMBER reset value");
+    register_expect(REG_BIST_CONTROL, 16'h0000, 16'hFFFF, "BIST_CONTROL reads 0");
+    register_expect(REG_BIST_STATUS, 16'h0000, 16'hFFFF, "BIST_STATUS reset value");
+    register_expect(REG_BIST_FAIL_MAP, 16'h0000, 16'hFFFF, "BIST_FAIL_MAP reset value");
+    register_expect(REG_GROUP_WIDTH, 16'(group_width), 16'hFFFF, "GROUP_WIDTH");
+    register_expect(REG_SCRATCH, 16'h0000, 16'hFFFF, "SCRATCH reset value");
+    register_expect(7'h10, 16'h0000, 16'hFFFF, "unlisted address 0x10");
+    register_expect(7'h7F, 16'h0000, 16'hFFFF, "unlisted address 0x7F");
+    note("spi: reset values read");
+
+    // Writable registers
+    for (int pattern = 0; pattern < 4; pattern++) begin
+      logic [15:0] word;
+      word = (pattern == 0) ? 16'hFFFF : (pattern == 1) ? 16'hA55A : (pattern == 2) ? 16'h5AA5 : 16'h0001;
+      register_write(REG_SCRATCH, word);
+      register_expect(REG_SCRATCH, word, 16'hFFFF, "SCRATCH read back");
+      register_write(REG_SWATH_LINES, word);
+      register_expect(REG_SWATH_LINES, word, 16'hFFFF, "SWATH_LINES read back");
+      register_write(REG_SWATH_LEFT, word);
+      register_expect(REG_SWATH_LEFT, word, 16'h7FFF, "SWATH_LEFT read back");
+      register_write(REG_SWATH_WIDTH, word);
+      register_expect(REG_SWATH_WIDTH, word, 16'h7FFF, "SWATH_WIDTH read back");
+      register_write(REG_OVERLAP_WIDTH, word);
+      register_expect(REG_OVERLAP_WIDTH, word, 16'h7FFF, "OVERLAP_WIDTH read back");
+      register_write(REG_EVENT_ENABLE, word);
+      register_expect(REG_EVENT_ENABLE, word, EVENT_MASK, "EVENT_ENABLE read back");
+    end
+    register_write(REG_EVENT_ENABLE, 16'h0000);
+    register_write(REG_SCRATCH, 16'h0000);
+    configure_swath(DEFAULT_SWATH_LINES, DEFAULT_SWATH_LEFT, DEFAULT_SWATH_WIDTH, DEFAULT_OVERLAP_WIDTH);
+    control_write(16'h0007);
+    register_expect(REG_CONTROL, 16'h0007, 16'h0007, "CONTROL read back");
+    wait_cycles(20);
+    if (fig_ready !== 1'b0) fail("fig_ready high with every unit in reset");
+    control_write(16'h0000);
+    register_expect(REG_CONTROL, 16'h0000, 16'h0007, "CONTROL cleared");
+    wait_figure_ready("soft resets", 5000, waited);
+
+    // Read-only registers ignore writes
+    register_write(REG_ID, 16'hFFFF);
+    register_expect(REG_ID, CHIP_ID, 16'hFFFF, "ID after a write");
+    register_write(REG_STATUS, 16'hFFFF);
+    register_expect(REG_STATUS, STATUS_ENGINE_IDLE, 16'hFFFF, "STATUS after a write");
+    register_write(REG_LINE_NUMBER, 16'hFFFF);
+    register_expect(REG_LINE_NUMBER, 16'h0000, 16'hFFFF, "LINE_NUMBER after a write");
+    register_write(REG_SWATH_NUMBER, 16'hFFFF);
+    register_expect(REG_SWATH_NUMBER, 16'h0000, 16'hFFFF, "SWATH_NUMBER after a write");
+    register_write(REG_BIST_STATUS, 16'hFFFF);
+    register_expect(REG_BIST_STATUS, 16'h0000, 16'hFFFF, "BIST_STATUS after a write");
+    register_write(REG_BIST_FAIL_MAP, 16'hFFFF);
+    register_expect(REG_BIST_FAIL_MAP, 16'h0000, 16'hFFFF, "BIST_FAIL_MAP after a write");
+    register_write(REG_GROUP_WIDTH, 16'hFFFF);
+    register_expect(REG_GROUP_WIDTH, 16'(group_width), 16'hFFFF, "GROUP_WIDTH after a write");
+    register_write(REG_BIST_CONTROL, 16'hFFFE);
+    register_expect(REG_BIST_CONTROL, 16'h0000, 16'hFFFF, "BIST_CONTROL after a write");
+    register_write(7'h10, 16'hFFFF);
+    register_expect(7'h10, 16'h0000, 16'hFFFF, "unlisted address after a write");
+    if (bist_done !== 1'b0) fail("BIST started by a write of 0 to bit 0");
+    note("spi: writes read back, read-only registers unchanged");
+
+    // W1C and irq
+    queue_word(16'h1234);
+    send_trapezoid(make_trapezoid(0, 8, 9, 1200, 1100, 0, 0));
+    model.events[EVENT_FRAMING] = 1'b1;
+    wait_figure_sent(figure_queued, "framing words");
+    wait_cycles(100);
+    register_expect(REG_EVENTS, 16'h0021, 16'hFFFF, "EVENTS after a framing error and an outside trapezoid");
+    register_write(REG_EVENT_ENABLE, 16'h0001);
+    wait_cycles(8);
+    if (irq !== 1'b1) fail("irq low with FRAMING enabled and set");
+    register_write(REG_EVENTS, 16'h0000);
+    register_expect(REG_EVENTS, 16'h0021, 16'hFFFF, "EVENTS after writing 0");
+    register_write(REG_EVENTS, 16'h0001);
+    register_expect(REG_EVENTS, 16'h0020, 16'hFFFF, "EVENTS after clearing FRAMING");
+    wait_cycles(8);
+    if (irq !== 1'b0) fail("irq high after FRAMING was cleared");
+    register_write(REG_EVENT_ENABLE, 16'h0020);
+    wait_cycles(8);
+    if (irq !== 1'b1) fail("irq low with OUTSIDE enabled and set");
+    register_write(REG_EVENTS, 16'hFFFF);
+    register_expect(REG_EVENTS, 16'h0000, 16'hFFFF, "EVENTS after clearing all");
+    wait_cycles(8);
+    if (irq !== 1'b0) fail("irq high after all events were cleared");
+    model.events = 0;
+
+    // A clear that meets new framing errors leaves the bit set
+    for (int index = 0; index < 300; index++) queue_word(16'h1111);
+    wait_cycles(200);
+    register_write(REG_EVENTS, 16'h0001);
+    register_expect(REG_EVENTS, 16'h0001, 16'hFFFF, "FRAMING while framing errors continue");
+    wait_figure_sent(figure_queued, "framing words");
+    wait_cycles(100);
+    register_write(REG_EVENTS, 16'h0001);
+    register_expect(REG_EVENTS, 16'h0000, 16'hFFFF, "FRAMING after the errors stopped");
+    register_write(REG_EVENT_ENABLE, 16'h0000);
+    note("spi: write-one-to-clear and irq checked");
+
+    // Write with spi_cs_n rising at the last falling edge
+    spi_frame({8'h00, 1'b0, REG_SCRATCH, 16'h1357}, 24, 24, 1'b1, bits_in);
+    register_expect(REG_SCRATCH, 16'h1357, 16'hFFFF, "write ended at the last falling edge");
+    spi_frame({8'h00, 1'b0, REG_EVENT_ENABLE, 16'h0102}, 24, 24, 1'b1, bits_in);
+    register_expect(REG_EVENT_ENABLE, 16'h0102, 16'hFFFF, "EVENT_ENABLE write ended at the last falling edge");
+    register_write(REG_EVENT_ENABLE, 16'h0000);
+
+    // Frames cut short write nothing
+    spi_frame({8'h00, 1'b0, REG_SCRATCH, 16'hBEEF}, 24, 23, 1'b0, bits_in);
+    register_expect(REG_SCRATCH, 16'h1357, 16'hFFFF, "write cut after 23 clocks");
+    spi_frame({8'h00, 1'b0, REG_SCRATCH, 16'hBEEF}, 24, 8, 1'b0, bits_in);
+    register_expect(REG_SCRATCH, 16'h1357, 16'hFFFF, "write cut after 8 clocks");
+    spi_frame({1'b1, REG_SCRATCH, 24'h000000}, 32, 20, 1'b0, bits_in);
+    register_expect(REG_SCRATCH, 16'h1357, 16'hFFFF, "read after a read cut short");
+    spi_frame({8'h00, 1'b0, REG_CONTROL, 16'h0002}, 24, 16, 1'b0, bits_in);
+    register_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL after a write cut after 16 clocks");
+    note("spi: frames cut short wrote nothing");
+
+    // A transfer right after rst_n
+    rst_n = 0;
+    forget_job(0);
+    bench_events = 0;
+    figure_flush();
+    wait_cycles(10);
+    rst_n = 1;
+    register_write(REG_SCRATCH, 16'h2468);
+    register_expect(REG_SCRATCH, 16'h2468, 16'hFFFF, "write right after rst_n");
+    wait_figure_ready("rst_n", 5000, waited);
+
+    // A short swath for the latency figure
+    configure_swath(16, 0, 4096, 64);
+    send_light_set(0, 16, 200);
+    start_swath(0);
+    finish_swath();
+    check_events(16'h0000, "spi run swath");
+  endtask
+
+  // Span port reset in 480-span lines
+  task automatic run_span_reset();
+    int count;
+    int ramp;
+    int line_of_reset;
+    count = 480;
+    ramp = (count + 2 * group_width - 1) / (2 * group_width);
+    configure_swath(ramp + 9, 0, 4096, 64);
+    send_columns(0, count, 0, ramp + 8, 24, 8, 4, 40);
+    start_swath(0);
+    fixed_gap = 2048;
+    print_until(ramp);
+    for (int round = 0; round < 2; round++) begin
+      line_of_reset = next_line - 1;
+      note($sformatf("span_reset: SPAN_RESET %0d cycles into line %0d", (round == 0) ? 1000 : 1900, line_of_reset));
+      wait_until_cycles_after_sync((round == 0) ? 1000 : 1900, 24);
+      control_write(CONTROL_SPAN_RESET);
+      monitor_reset(12);
+      control_write(16'h0000);
+      print_lines(4);
+    end
+    finish_swath();
+    fixed_gap = 0;
+    check_events(16'h0000, "span resets");
+  endtask
+
+  // Start an SPI write so that its 24th edge comes the given cycles after the last sync
+  task automatic wait_until_cycles_after_sync(int cycles_after, int edge_number);
+    realtime target;
+    target = last_sync_time + cycles_after * period_ns - (edge_number - 0.5) * 2.0 * SPI_HALF;
+    if (target > $realtime) #(target - $realtime);
+  endtask
+
+  // Each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [15:0] value;
+    logic [31:0] bits_in;
+    int waited;
+    trapezoid_t partial;
+
+    // rst_n in mid-line with three words of a trapezoid taken
+    configure_swath(48, 0, 4096, 64);
+    send_traffic(0, 48, 100);
+    start_swath(0);
+    send_traffic(1, 48, 4100);
+    partial = make_trapezoid(2, 3, 9, 8300, 8400, 0, 0);
+    figure_limit = figure_queued + 3;
+    for (int index = 0; index < 7; index++) queue_word(trapezoid_word(partial, index));
+    print_until(10);
+    wait_figure_sent(figure_limit, "partial trapezoid");
+    register_write(REG_SCRATCH, 16'h5A5A);
+    wait_next_line_time(line_gap(print_swath, next_line - 1));
+    issue_line_sync();
+    wait_cycles(40);
+    note("resets: rst_n in mid-line with three words of a trapezoid taken");
+    rst_n = 0;
+    forget_job(0);
+    bench_events = 0;
+    figure_flush();
+    wait_cycles(4);
+    check_reset_pins("rst_n in mid-traffic");
+    wait_cycles(16);
+    figure_watch_restart();
+    rst_n = 1;
+    register_expect(REG_ID, CHIP_ID, 16'hFFFF, "ID read right after rst_n");
+    register_write(REG_SWATH_LINES, 16'd48);
+    model.configure(48, DEFAULT_SWATH_LEFT, DEFAULT_SWATH_WIDTH, DEFAULT_OVERLAP_WIDTH, group_width);
+    send_traffic(0, 48, 200);
+    figure_check_restart("after rst_n");
+    register_expect(REG_SCRATCH, 16'h0000, 16'hFFFF, "SCRATCH after rst_n");
+    register_expect(REG_SWATH_WIDTH, 16'h1000, 16'hFFFF, "SWATH_WIDTH after rst_n");
+    start_swath(0);
+    print_until(20);
+
+    // Figure port reset after word 3 of a trapezoid while the swath prints
+    send_traffic(1, 48, 4200);
+    partial = make_trapezoid(1, 30, 33, 7600, 7700, 0, 0);
+    figure_limit = figure_queued + 3;
+    for (int index = 0; index < 7; index++) queue_word(trapezoid_word(partial, index));
+    wait_figure_sent(figure_limit, "partial trapezoid");
+    print_lines(2);
+    note("resets: FIGURE_RESET after word 3 of a trapezoid");
+    control_write(CONTROL_FIGURE_RESET);
+    wait_cycles(20);
+    figure_flush();
+    figure_ready_must_be_low = 1;
+    figure_watch_restart();
+    send_trapezoid(make_trapezoid(1, 30, 33, 7800, 7900, 0, 0));
+    print_lines(2);
+    figure_ready_must_be_low = 0;
+    control_write(16'h0000);
+    figure_check_restart("after FIGURE_RESET");
+    finish_swath();
+    start_swath(1);
+    print_until(35);
+
+    // Engine reset in mid-line with three words of a trapezoid taken
+    send_traffic(2, 48, 8100);
+    partial = make_trapezoid(2, 40, 41, 12000, 12100, 0, 0);
+    figure_limit = figure_queued + 3;
+    for (int index = 0; index < 7; index++) queue_word(trapezoid_word(partial, index));
+    wait_figure_sent(figure_limit, "partial trapezoid");
+    wait_next_line_time(line_gap(print_swath, next_line - 1));
+    issue_line_sync();
+    note("resets: ENGINE_RESET in mid-line with three words of a trapezoid taken");
+    wait_until_cycles_after_sync(60, 24);
+    control_write(CONTROL_ENGINE_RESET);
+    forget_job(12);
+    wait_cycles(12);
+    figure_flush();
+    figure_ready_must_be_low = 1;
+    if (span_valid !== 1'b0) fail("span_valid high during ENGINE_RESET");
+    figure_watch_restart();
+    configure_swath(48, 0, 4096, 64);
+    send_trapezoid(make_trapezoid(0, 5, 10, 50, 90, 0, 0));
+    send_traffic(0, 48, 100);
+    issue_line_sync();
+    wait_cycles(minimum_gap);
+    figure_ready_must_be_low = 0;
+    control_write(16'h0000);
+    wait_cycles(40);
+    if (fig_ready !== 1'b0) fail("fig_ready high during the sweep after ENGINE_RESET");
+    issue_line_sync();
+    figure_check_restart("after ENGINE_RESET");
+    register_expect(REG_SWATH_NUMBER, 16'h0000, 16'hFFFF, "SWATH_NUMBER after ENGINE_RESET");
+    start_swath(0);
+    print_until(12);
+
+    // Span port reset in mid-line, and a line sync right after it ends
+    wait_next_line_time(line_gap(print_swath, next_line - 1));
+    issue_line_sync();
+    note("resets: SPAN_RESET in mid-line, then a line sync right after it");
+    wait_until_cycles_after_sync(80, 24);
+    control_write(CONTROL_SPAN_RESET);
+    monitor_reset(12);
+    wait_cycles(20);
+    if (span_valid !== 1'b0) fail("span_valid high during SPAN_RESET");
+    control_write(16'h0000);
+    wait_cycles(6);
+    issue_line_sync();
+    print_until(30);
+
+    // spi_cs_n rising in mid-frame during traffic
+    note("resets: SPI frames cut by spi_cs_n during traffic");
+    register_write(REG_SCRATCH, 16'h00FF);
+    spi_frame({8'h00, 1'b0, REG_SCRATCH, 16'hCAFE}, 24, 13, 1'b0, bits_in);
+    register_expect(REG_SCRATCH, 16'h00FF, 16'hFFFF, "SCRATCH after a cut write");
+    spi_frame({1'b1, REG_ID, 24'h000000}, 32, 24, 1'b0, bits_in);
+    register_write(REG_SCRATCH, 16'h0F0F);
+    register_expect(REG_SCRATCH, 16'h0F0F, 16'hFFFF, "SCRATCH right after a cut read");
+    finish_swath();
+    check_events(16'h0000, "resets");
+  endtask
+
+  // Columns and mixed shapes, about 50 spans a line
+  task automatic send_traffic(int tag, int lines, int x_start);
+    send_columns(tag, 48, 0, lines - 1, x_start, 40, 20, 100);
+    send_light_set(tag, lines, x_start + 48 * 40 + 40);
+  endtask
+
+  // Memory BIST, traffic after it, and BIST during traffic
+  task automatic run_bist();
+    int waited;
+    int first_cycles;
+    int second_cycles;
+    realtime start;
+
+    note("bist: BIST from idle");
+    measure_bist(first_cycles);
+
+    // Traffic after BIST, buckets on many lines
+    configure_swath(128, 0, 4096, 64);
+    for (int index = 0; index < 120; index++)
+      send_trapezoid(make_trapezoid(0, index, index + 6, 100 + 30 * (index % 100), 120 + 30 * (index % 100), 0, 0));
+    send_traffic(1, 128, 4100);
+    start_swath(0);
+    finish_swath();
+    if (bist_done !== 1'b1) fail("bist_done fell without a new BIST");
+    check_events(16'h0000, "traffic after BIST");
+
+    // BIST requested in mid-line
+    start_swath(1);
+    send_traffic(2, 128, 8100);
+    print_until(40);
+    wait_next_line_time(line_gap(print_swath, next_line - 1));
+    issue_line_sync();
+    note("bist: BIST requested in mid-line");
+    wait_until_cycles_after_sync(60, 24);
+    register_write(REG_BIST_CONTROL, 16'h0001);
+    start = spi_edge24_time;
+    forget_job(12);
+    wait_cycles(12);
+    figure_flush();
+    if (span_valid !== 1'b0) fail("span_valid high during BIST");
+    wait_cycles(100);
+    if (bist_done !== 1'b0) fail("bist_done still high after a new BIST start");
+    if (fig_ready !== 1'b0) fail("fig_ready high during BIST");
+    issue_line_sync();
+    register_expect(REG_BIST_STATUS, BIST_BUSY, 16'hFFFF, "BIST_STATUS while BIST runs");
+    register_expect(REG_STATUS, STATUS_BIST_BUSY, STATUS_BIST_BUSY | STATUS_ENGINE_IDLE, "STATUS while BIST runs");
+    wait_cycles(1500);
+    register_write(REG_BIST_CONTROL, 16'h0001);
+    note("bist: second start while BIST runs");
+    wait_bist_done(start, second_cycles);
+    if (second_cycles > first_cycles + 1500)
+      fail($sformatf("BIST during traffic took %0d cycles against %0d from idle; the second start was not ignored", second_cycles, first_cycles));
+    check_bist_result();
+    wait_figure_ready("after BIST", 5000, waited);
+    bench_events[EVENT_BIST_DONE] = 1'b1;
+    check_events(16'h0000, "BIST during traffic");
+
+    // Traffic after the interrupted job
+    configure_swath(64, 0, 4096, 64);
+    send_traffic(0, 64, 100);
+    start_swath(0);
+    finish_swath();
+    check_events(16'h0000, "traffic after BIST during traffic");
+    $display("FIGURE bist_cycles %0d", (first_cycles > second_cycles) ? first_cycles : second_cycles);
+  endtask
+
+  task automatic wait_bist_done(realtime start, output int cycles);
+    longint deadline;
+    deadline = cycle + 20000;
+    while (bist_done !== 1'b1 && cycle < deadline) @(posedge core_clk);
+    cycles = int'($ceil(($realtime - start) / period_ns));
+    if (bist_done !== 1'b1) fail("bist_done did not rise within 20,000 cycles");
+    else note($sformatf("bist: bist_done rose %0d cycles after the start", cycles));
+  endtask
+
+  task automatic check_bist_result();
+    wait_cycles(4);
+    if (bist_fail !== 1'b0) fail("bist_fail high");
+    register_expect(REG_BIST_STATUS, BIST_DONE, 16'hFFFF, "BIST_STATUS after BIST");
+    register_expect(REG_BIST_FAIL_MAP, 16'h0000, 16'hFFFF, "BIST_FAIL_MAP after BIST");
+  endtask
+
+  task automatic measure_bist(output int cycles);
+    realtime start;
+    int waited;
+    if (bist_done !== 1'b0) fail("bist_done high before the first BIST");
+    register_write(REG_BIST_CONTROL, 16'h0001);
+    start = spi_edge24_time;
+    forget_job(0);
+    wait_cycles(20);
+    if (fig_ready !== 1'b0) fail("fig_ready high during BIST");
+    register_expect(REG_BIST_STATUS, BIST_BUSY, 16'hFFFF, "BIST_STATUS while BIST runs");
+    wait_bist_done(start, cycles);
+    check_bist_result();
+    wait_figure_ready("after BIST", 5000, waited);
+    register_expect(REG_STATUS, STATUS_ENGINE_IDLE, 16'hFFFF, "STATUS after BIST");
+    bench_events[EVENT_BIST_DONE] = 1'b1;
+    check_events(16'h0000, "BIST from idle");
+  endtask
+
+  // Random trapezoids in columns, random stalls and line gaps
+  task automatic run_random();
+    int lines;
+    int left;
+    int width;
+    int overlap;
+    int swaths;
+    int x_low;
+    int x_high;
+    int column_start;
+    int column_end;
+    int y;
+    int per_line[int];
+    int per_band[int];
+    trapezoid_t groups[int][$];
+    trapezoid_t shape;
+    int group;
+    int total;
+
+    lines = random_range(150, 650);
+    swaths = (lines < 350) ? 3 : 2;
+    width = random_range(700, 2500);
+    overlap = random_range(8, width / 4 > 200 ? 200 : width / 4);
+    left = random_range(0, 2000);
+    configure_swath(lines, left, width, overlap);
+    figure_stall_percent = random_range(5, 40);
+    random_extra_gap = random_range(0, 300);
+    note($sformatf("random: seed %0d, %0d swaths of %0d lines, left %0d, width %0d, overlap %0d, stalls %0d%%",
+                   seed, swaths, lines, left, width, overlap, figure_stall_percent));
+
+    // Columns touch at their boundaries
+    x_low = (left > 40) ? left - 40 : 0;
+    x_high = model.window_right(swaths - 1) - 10;
+    column_start = x_low;
+    total = 0;
+    while (column_start < x_high) begin
+      column_end = column_start + random_range(3, 70);
+      y = random_range(0, 30);
+      while (y < lines) begin
+        int height;
+        int swath;
+        height = random_range(1, 90);
+        if (random_range(0, 99) < 60 && (!per_line.exists(y) || per_line[y] < 2 * group_width) &&
+            (!per_band.exists(band_of(y)) || per_band[band_of(y)] < 480)) begin
+          shape = random_shape(y, y + height - 1, column_start, column_end);
+          swath = first_swath(shape, swaths);
+          if (swath >= 0) begin
+            shape.tag = swath & 3;
+            groups[swath * 256 + band_of(y)].push_back(shape);
+            per_line[y] = per_line.exists(y) ? per_line[y] + 1 : 1;
+            per_band[band_of(y)] = per_band.exists(band_of(y)) ? per_band[band_of(y)] + 1 : 1;
+            total++;
+          end
+        end
+        y += height + random_range(0, 40);
+      end
+      column_start = column_end;
+    end
+    note($sformatf("random: %0d trapezoids", total));
+
+    // Host sends every band in order, shuffled within the band
+    foreach (groups[key]) begin
+      for (int index = groups[key].size() - 1; index > 0; index--) begin
+        int other;
+        other = random_range(0, index);
+        shape = groups[key][index];
+        groups[key][index] = groups[key][other];
+        groups[key][other] = shape;
+      end
+      foreach (groups[key][index]) send_trapezoid(groups[key][index]);
+    end
+    for (int swath = 0; swath < swaths; swath++) begin
+      start_swath(swath);
+      finish_swath();
+    end
+    figure_stall_percent = 0;
+    check_events(16'h0000, "random job");
+  endtask
+
+  // The first swath whose window takes a trapezoid
+  function automatic int first_swath(trapezoid_t shape, int swaths);
+    int min_x;
+    int max_x;
+    min_x = left_pixel(shape, shape.y_first);
+    if (left_pixel(shape, shape.y_last) < min_x) min_x = left_pixel(shape, shape.y_last);
+    max_x = right_pixel(shape, shape.y_first);
+    if (right_pixel(shape, shape.y_last) > max_x) max_x = right_pixel(shape, shape.y_last);
+    for (int swath = 0; swath < swaths; swath++)
+      if (max_x > model.window_left(swath) && min_x < model.window_right(swath)) return swath;
+    return (max_x <= model.window_left(0)) ? 0 : -1;
+  endfunction
+
+  // A trapezoid that stays inside its column on every line
+  function automatic trapezoid_t random_shape(int y_first, int y_last, int column_start, int column_end);
+    int height;
+    int left_start;
+    int right_start;
+    longint left_end;
+    longint right_end;
+    longint low;
+    longint high;
+    longint slope_left;
+    longint slope_right;
+    height = y_last - y_first;
+    left_start = random_range(column_start, column_end);
+    right_start = random_range(left_start, column_end);
+    if (random_range(0, 9) == 0) right_start = left_start;
+    low = longint'(column_start) <<< FRACTION_BITS;
+    high = longint'(column_end) <<< FRACTION_BITS;
+    slope_left = 0;
+    slope_right = 0;
+    if (height > 0 && random_range(0, 3) != 0) begin
+      left_end = low + longint'(random_word() % 1000) * (high - low) / 1000;
+      right_end = left_end + longint'(random_word() % 1000) * (high - left_end) / 1000;
+      slope_left = (left_end - (longint'(left_start) <<< FRACTION_BITS)) / height;
+      slope_right = (right_end - (longint'(right_start) <<< FRACTION_BITS)) / height;
+      if (slope_left > 32767) slope_left = 32767;
+      if (slope_left < -32768) slope_left = -32768;
+      if (slope_right > 32767) slope_right = 32767;
+      if (slope_right < -32768) slope_right = -32768;
+      if (edge_fixed(left_start, int'(slope_left), 0, height) > edge_fixed(right_start, int'(slope_right), 0, height) ||
+          edge_fixed(left_start, int'(slope_left), 0, height) < low ||
+          edge_fixed(right_start, int'(slope_right), 0, height) > high) begin
+        slope_left = 0;
+        slope_right = 0;
+      end
+    end
+    return make_trapezoid(0, y_first, y_last, left_start, right_start, int'(slope_left), int'(slope_right));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Main
+
+  initial begin
+    rst_n = 0;
+    line_sync = 0;
+    swath_sync = 0;
+    spi_sclk = 0;
+    spi_cs_n = 1;
+    spi_mosi = 0;
+    scan_en = 0;
+    test_mode = 0;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("max_errors=%d", max_errors));
+    void'($value$plusargs("minimum_gap=%d", minimum_gap));
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    random_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'h0000_0100_0000_01B3);
+    void'(random_word());
+    model = new();
+    note($sformatf("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns));
+
+    chip_reset("power-on reset");
+    case (test_name)
+      "workload": run_workload();
+      "geometry": run_geometry();
+      "bands": run_bands();
+      "limits": run_limits();
+      "spi": run_spi();
+      "resets": run_resets();
+      "span_reset": run_span_reset();
+      "bist": run_bist();
+      "random": run_random();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("FIGURE line_latency_cycles %0d", latency_max);
+    note($sformatf("%0d lines and %0d span words checked, worst latency %0d cycles on line %0d",
+                   lines_checked, span_words, latency_max, latency_max_line));
+    if (lines_checked == 0) fail("no line was checked");
+    if (error_count > 0) begin
+      $display("BENCH FAIL %s", first_error);
+      $error("%s", first_error);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule
