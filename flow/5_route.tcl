@@ -1,0 +1,153 @@
+# Routing of rss_chip
+
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+
+set tree_database [environment_value RSS_IN build/flow/4_cts.odb]
+set constraints [environment_value RSS_SDC constraints/rss_chip_func.sdc]
+set routed_database [environment_value RSS_OUT build/flow/5_route.odb]
+set_thread_count [environment_value RSS_THREADS 8]
+set report_stem [file rootname $routed_database]
+
+# Read every mode at both corners
+set fast_liberty [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+define_corners slow fast
+foreach liberty $slow_liberty {
+  read_liberty -corner slow $liberty
+}
+foreach liberty $fast_liberty {
+  read_liberty -corner fast $liberty
+}
+read_db $tree_database
+set ::clock_tree_built 1
+foreach mode {func shift bist} {
+  read_sdc -mode $mode [regsub {func\.sdc$} $constraints $mode.sdc]
+  define_scene ${mode}_slow -mode $mode -liberty $slow_liberty
+  define_scene ${mode}_fast -mode $mode -liberty $fast_liberty
+}
+source $wire_rc_script
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+proc report_scenes {stage} {
+  foreach mode {func shift bist} {
+    foreach corner {slow fast} {
+      set line "$stage: ${mode}_$corner"
+      foreach delay {max min} word {setup hold} {
+        set worst 1e9
+        foreach end [find_timing_paths -scenes ${mode}_$corner -path_delay $delay -group_path_count 1] {
+          set worst [expr {min($worst, [get_property $end slack])}]
+        }
+        append line [format " %s %.3f ns" $word $worst]
+      }
+      puts $line
+    }
+  }
+}
+
+# Route globally
+# The channels take the usual capacity cuts, most on Metal2 and Metal3 where
+# pin access crowds the detailed router. The gaps beside the SRAM rows carry
+# every vertical route between channels, and the strip between the monitor
+# corner and row 5 every route east of it, so both keep their full capacity.
+set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+set macro_halo 10.0
+set rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend rows [list [expr {[$box yMin] / $dbu - $macro_halo}] [expr {[$box yMax] / $dbu + $macro_halo}]]
+  }
+}
+set channel_bottom [expr {[$core yMin] / $dbu}]
+set channels {}
+foreach row [lsort -real -index 0 $rows] {
+  lassign $row row_bottom row_top
+  if {$row_bottom > $channel_bottom} {
+    lappend channels [list $channel_bottom $row_bottom]
+  }
+  set channel_bottom [expr {max($channel_bottom, $row_top)}]
+}
+lappend channels [list $channel_bottom [expr {[$core yMax] / $dbu}]]
+
+set channel_west [expr {[$core xMin] / $dbu}]
+set channel_east [expr {[$core xMax] / $dbu}]
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft]} {
+    set keepout [list [expr {[$box xMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
+  }
+}
+foreach channel $channels {
+  lassign $channel bottom top
+  set east $channel_east
+  if {[info exists keepout] && $bottom < [lindex $keepout 1]} {
+    set east [lindex $keepout 0]
+  }
+  puts [format "Route: channel from %.1f to %.1f um, adjusted up to %.1f um" $bottom $top $east]
+  foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+    set_global_routing_region_adjustment [list $channel_west $bottom $east $top] -layer $layer -adjustment $adjustment
+  }
+}
+
+# Stop on overflow
+# The router reports edges above their cut capacity that still have free
+# tracks; only edges without free tracks stop the run, since detailed
+# routing of such a design takes hours and cannot end clean.
+utl::teeStringBegin
+set failed [catch {global_route -congestion_report_file $report_stem.congestion.rpt -verbose} message]
+set said [utl::teeStringEnd]
+if {$failed} {
+  puts "Route: global routing stopped ($message); see $report_stem.congestion.rpt"
+  exit 1
+}
+set over_adjusted 0
+regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+ / +\d+ / +(\d+)} $said -> over_adjusted
+if {$over_adjusted > 0 && ![regexp {GRT-9010\] .* all have free tracks} $said]} {
+  puts "Route: global routing overflows, $over_adjusted tracks over capacity; see $report_stem.congestion.rpt"
+  exit 1
+}
+puts "Route: global routing fits, $over_adjusted tracks over the cut capacity with free tracks left"
+
+# Repair timing on the global routes
+estimate_parasitics -global_routing
+report_scenes "Route global"
+# Detailed routes come out longer than the global ones, so slew and load
+# keep a fifth of their limits in hand.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_scenes "Route repaired"
+
+# Repair antennas
+# Diodes go in on the global routes, so the detailed router starts from nets
+# that keep inside the ratios.
+repair_antennas sg13g2_antennanp -ratio_margin 30
+global_connect
+check_placement
+
+# Route in detail
+detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+set report [open $report_stem.drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+set antennas [check_antennas -report_file $report_stem.antenna.rpt]
+puts "Route: $violations router violations, $antennas antenna violations"
+
+write_db $routed_database
+write_def $report_stem.def
+puts "Route: wrote $routed_database"
+if {$violations > 0} {
+  puts "Route: detailed routing left $violations violations; see $report_stem.drc.rpt"
+  exit 1
+}
