@@ -141,6 +141,44 @@ ci: bench place early eqcheck scan scan-case xcheck xcheck-case
 signoff: place eqcheck layout
 	signoff run $(CONFIG) -D layout=$(FINAL) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
 
+# GDS and layout picture
+# The last stage's DEF is merged with the kit's cell, pad and SRAM layouts.
+# The kit's seal ring and metal fill then go into the top cell, and the fill
+# is cut out of the monitor corner. Links under the names that the sign-off
+# configuration reads by default point at the last stage's DEF and GDS.
+KLAYOUT = klayout
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
+KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+HANDOFF = $(FLOW_DIR)/6_final
+die_size = awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8 - $$4) / unit; exit}' $(1)
+
+.PHONY: gds picture
+
+gds: $(FINAL).gds
+picture: $(FINAL).png
+
+$(FINAL).gds.sha: $(FINAL).odb scripts/write_gds.py scripts/clear_keepout.py FORCE
+	$(call stamp,$^,$(KIT_KLAYOUT) $(KIT_SCRIPTS))
+
+$(FINAL).gds: $(FINAL).gds.sha
+	@echo "gds: $@"
+	@$(call logged,$(KLAYOUT) -zz -r scripts/write_gds.py -rd def=$(FINAL).def -rd gds=$(FINAL).merged.gds,$(FINAL).gds.log)
+	@read width height < <($(call die_size,$(FINAL).def)); \
+	  $(call logged,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FINAL).merged.gds \
+	    -rd width=$$width -rd height=$$height -rd output=$(FINAL).sealed.gds,$(FINAL).seal.log)
+	@$(call logged,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL).filled.gds -rd no_activ \
+	  $(FINAL).sealed.gds,$(FINAL).fill.log)
+	@$(call logged,$(KLAYOUT) -zz -r scripts/clear_keepout.py -rd def=$(FINAL).def -rd input=$(FINAL).filled.gds \
+	  -rd output=$@,$(FINAL).keepout.log)
+	@grep -h '^Keep-out' $(FINAL).keepout.log
+	@rm -f $(FINAL).merged.gds $(FINAL).sealed.gds $(FINAL).filled.gds
+	@if [ $(FINAL) != $(HANDOFF) ]; then for kind in def gds; do ln -sf $(notdir $(FINAL)).$$kind $(HANDOFF).$$kind; done; fi
+
+$(FINAL).png: $(FINAL).odb scripts/layout_picture.tcl
+	@echo "picture: $@"
+	@$(call logged,QT_QPA_PLATFORM=offscreen RSS_IN=$(FINAL).def RSS_OUT=$@ openroad -exit -no_init -no_splash \
+	  scripts/layout_picture.tcl,$(FINAL).png.log)
+
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_OUT)
 
