@@ -114,7 +114,7 @@ module rss_binner #(
   logic [14:0] x_right_q;
   logic [15:0] slope_left_q;
   logic [15:0] slope_right_q;
-  logic [16:0] stitch_line_q;
+  logic [16:0] stitch_offset;
   logic        replaying_q;
 
   // Arithmetic registers
@@ -235,7 +235,6 @@ module rss_binner #(
       x_right_q     <= '0;
       slope_left_q  <= '0;
       slope_right_q <= '0;
-      stitch_line_q <= '0;
       replaying_q   <= 1'b0;
     end else begin
       y_first_q     <= source_y_first;
@@ -244,7 +243,6 @@ module rss_binner #(
       x_right_q     <= source_x_right;
       slope_left_q  <= source_slope_left;
       slope_right_q <= source_slope_right;
-      stitch_line_q <= {1'b0, fill_right} - {2'b00, overlap_width};
       replaying_q   <= state == REPLAY;
     end
   end
@@ -303,7 +301,10 @@ module rss_binner #(
   // Compare the covered pixels with the fill window
   assign left_line   = {8'd0, fill_left};
   assign right_line  = {8'd0, fill_right};
-  assign stitch_line = {{7{stitch_line_q[16]}}, stitch_line_q};
+  // Take the window as it is when the trapezoid is judged, because a
+  // replay can start while the window of the new fill swath settles.
+  assign stitch_offset = {1'b0, fill_right} - {2'b00, overlap_width};
+  assign stitch_line   = {{7{stitch_offset[16]}}, stitch_offset};
   assign first_left  = {9'd0, x_left_q};
   assign first_right = {9'd0, x_right_q};
   assign last_left   = {last_left_q[22], last_left_q};
