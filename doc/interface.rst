@@ -487,7 +487,8 @@ Bits that a register does not list read 0 and ignore writes.
      - LINE_NUMBER
      - R
      - 0x0000
-     - Line released by the last line sync.
+     - Line released by the last line sync, 0 before the first line sync
+       of a swath.
    * - 0x0A
      - SWATH_NUMBER
      - R

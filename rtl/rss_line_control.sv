@@ -245,7 +245,7 @@ module rss_line_control (
   assign fill_swath    = fill_swath_number[1:0];
   assign walk_slot     = ~fill_slot;
   assign released_line = released_count - 1'b1;
-  assign line_number   = released_line;
+  assign line_number   = (released_count == 16'd0) ? 16'd0 : released_line;
 
   // Walks and passes run only while a swath is active
   assign engine_busy = swath_active;
