@@ -245,35 +245,58 @@ module rss_chip_tb;
   // SPI host, mode 0, 20 MHz
 
   localparam real SPI_HALF = 25.0;
-  bit spi_busy = 0;
   realtime spi_edge24_time = 0;
+
+  // Frames are driven by one process and requested by a short task.
+  // The simulator inlines a task at every call, and a frame loop inlined
+  // at each register access made the build take a quarter of an hour.
+  logic [31:0] spi_request_bits;
+  int spi_request_clocks;
+  int spi_request_stop;
+  bit spi_request_early_cs;
+  bit spi_request_pending = 0;
+  logic [31:0] spi_response;
+
+  initial begin
+    logic [31:0] bits_in;
+    forever begin
+      wait (spi_request_pending);
+      if (spi_miso !== 1'b0) fail("spi_miso not low between frames");
+      bits_in = 0;
+      spi_cs_n = 0;
+      spi_mosi = spi_request_bits[spi_request_clocks - 1];
+      #(SPI_HALF - 1.0);
+      for (int edge_number = 1; edge_number <= spi_request_stop; edge_number++) begin
+        bits_in = {bits_in[30:0], spi_miso};
+        #(1.0);
+        spi_sclk = 1;
+        if (edge_number == 24) spi_edge24_time = $realtime;
+        #(SPI_HALF);
+        spi_sclk = 0;
+        if (edge_number == spi_request_stop && spi_request_early_cs) spi_cs_n = 1;
+        #(5.0);
+        if (edge_number < spi_request_clocks) spi_mosi = spi_request_bits[spi_request_clocks - 1 - edge_number];
+        #(SPI_HALF - 6.0);
+      end
+      #(1.0);
+      spi_cs_n = 1;
+      spi_mosi = 0;
+      #(2.0 * SPI_HALF);
+      spi_response = bits_in;
+      spi_request_pending = 0;
+    end
+  end
 
   task automatic spi_frame(input logic [31:0] bits_out, input int clocks, input int stop_after,
                            input bit cs_at_last_fall, output logic [31:0] bits_in);
-    while (spi_busy) #(SPI_HALF);
-    spi_busy = 1;
-    if (spi_miso !== 1'b0) fail("spi_miso not low between frames");
-    bits_in = 0;
-    spi_cs_n = 0;
-    spi_mosi = bits_out[clocks - 1];
-    #(SPI_HALF - 1.0);
-    for (int edge_number = 1; edge_number <= stop_after; edge_number++) begin
-      bits_in = {bits_in[30:0], spi_miso};
-      #(1.0);
-      spi_sclk = 1;
-      if (edge_number == 24) spi_edge24_time = $realtime;
-      #(SPI_HALF);
-      spi_sclk = 0;
-      if (edge_number == stop_after && cs_at_last_fall) spi_cs_n = 1;
-      #(5.0);
-      if (edge_number < clocks) spi_mosi = bits_out[clocks - 1 - edge_number];
-      #(SPI_HALF - 6.0);
-    end
-    #(1.0);
-    spi_cs_n = 1;
-    spi_mosi = 0;
-    #(2.0 * SPI_HALF);
-    spi_busy = 0;
+    wait (!spi_request_pending);
+    spi_request_bits = bits_out;
+    spi_request_clocks = clocks;
+    spi_request_stop = stop_after;
+    spi_request_early_cs = cs_at_last_fall;
+    spi_request_pending = 1;
+    wait (!spi_request_pending);
+    bits_in = spi_response;
   endtask
 
   task automatic register_write(logic [6:0] address, logic [15:0] value);
@@ -332,7 +355,7 @@ module rss_chip_tb;
   endtask
 
   // Start printing a swath once its band 0 is binned
-  task automatic start_swath(int swath);
+  task automatic start_swath_now(int swath);
     if (band_last_word.exists(longint'(swath) * 256)) wait_figure_sent(band_last_word[longint'(swath) * 256], "band 0 before swath_sync");
     wait_cycles(300);
     note($sformatf("swath_sync for swath %0d (window %0d to %0d)", swath, model.window_left(swath), model.window_right(swath)));
@@ -352,7 +375,7 @@ module rss_chip_tb;
       wait_figure_sent(band_last_word[longint'(swath) * 256 + band], $sformatf("band %0d deadline", band));
   endtask
 
-  task automatic issue_line_sync();
+  task automatic sync_now();
     sync_record_t record;
     record.swath = print_swath;
     record.line = next_line;
@@ -396,7 +419,7 @@ module rss_chip_tb;
     return gap + random_range(0, random_extra_gap);
   endfunction
 
-  task automatic wait_next_line_time(int gap);
+  task automatic wait_gap_now(int gap);
     realtime target;
     target = last_sync_time + gap * period_ns;
     if (fixed_gap == 0) target += (random_word() % 1000) * period_ns / 1000.0;
@@ -404,25 +427,21 @@ module rss_chip_tb;
   endtask
 
   // Print lines of the running swath
-  task automatic print_lines(int count);
+  task automatic print_now(int count);
     for (int index = 0; index < count; index++) begin
-      if (syncs.size() > 0 && next_line > 0) wait_next_line_time(line_gap(print_swath, next_line - 1));
-      issue_line_sync();
+      if (syncs.size() > 0 && next_line > 0) wait_gap_now(line_gap(print_swath, next_line - 1));
+      sync_now();
       if (next_line % 256 == 0) note($sformatf("swath %0d line %0d", print_swath, next_line - 1));
     end
   endtask
 
-  task automatic print_until(int last_line);
-    if (last_line >= next_line) print_lines(last_line - next_line + 1);
-  endtask
-
   // Print the rest of the swath and wait until it is done
-  task automatic finish_swath();
+  task automatic finish_now();
     logic [15:0] status;
     longint deadline;
-    print_until(model.swath_lines - 1);
-    wait_next_line_time(line_gap(print_swath, next_line - 1));
-    wait_output_done("end of swath");
+    if (model.swath_lines > next_line) print_now(model.swath_lines - next_line);
+    wait_gap_now(line_gap(print_swath, next_line - 1));
+    output_done_now("end of swath");
     deadline = cycle + 20000;
     status = STATUS_SWATH_ACTIVE;
     while ((status & STATUS_SWATH_ACTIVE) != 0 && cycle < deadline) register_read(REG_STATUS, status);
@@ -430,6 +449,70 @@ module rss_chip_tb;
     bench_events[EVENT_SWATH_DONE] = 1'b1;
     swath_running = 0;
     note($sformatf("swath %0d done", print_swath));
+  endtask
+
+  // Sync sequences run in one process for the same reason as the SPI frames
+  localparam int LINES_SYNC = 0;
+  localparam int LINES_PRINT = 1;
+  localparam int LINES_START = 2;
+  localparam int LINES_FINISH = 3;
+  localparam int LINES_GAP = 4;
+  localparam int LINES_DONE = 5;
+  int line_command;
+  int line_argument;
+  string line_text;
+  bit line_request_pending = 0;
+
+  initial begin
+    forever begin
+      wait (line_request_pending);
+      case (line_command)
+        LINES_SYNC: sync_now();
+        LINES_PRINT: print_now(line_argument);
+        LINES_START: start_swath_now(line_argument);
+        LINES_FINISH: finish_now();
+        LINES_GAP: wait_gap_now(line_argument);
+        default: output_done_now(line_text);
+      endcase
+      line_request_pending = 0;
+    end
+  end
+
+  task automatic line_request(int command, int argument, string text);
+    wait (!line_request_pending);
+    line_command = command;
+    line_argument = argument;
+    line_text = text;
+    line_request_pending = 1;
+    wait (!line_request_pending);
+  endtask
+
+  task automatic issue_line_sync();
+    line_request(LINES_SYNC, 0, "");
+  endtask
+
+  task automatic print_lines(int count);
+    line_request(LINES_PRINT, count, "");
+  endtask
+
+  task automatic print_until(int last_line);
+    if (last_line >= next_line) line_request(LINES_PRINT, last_line - next_line + 1, "");
+  endtask
+
+  task automatic start_swath(int swath);
+    line_request(LINES_START, swath, "");
+  endtask
+
+  task automatic finish_swath();
+    line_request(LINES_FINISH, 0, "");
+  endtask
+
+  task automatic wait_next_line_time(int gap);
+    line_request(LINES_GAP, gap, "");
+  endtask
+
+  task automatic wait_output_done(string what);
+    line_request(LINES_DONE, 0, what);
   endtask
 
   // ------------------------------------------------------------------
@@ -594,7 +677,7 @@ module rss_chip_tb;
   endfunction
 
   // Wait until every line that was due has been received
-  task automatic wait_output_done(string what);
+  task automatic output_done_now(string what);
     longint deadline;
     int last_due;
     deadline = cycle + 20000;
