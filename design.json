@@ -63,7 +63,16 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=geometry",
+      "+test=bands",
+      "+test=limits",
+      "+test=spi",
+      "+test=resets",
+      "+test=span_reset",
+      "+test=bist",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
