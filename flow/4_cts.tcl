@@ -25,6 +25,11 @@ foreach liberty $fast_liberty {
 read_db $placed_database
 read_sdc $constraints
 source $wire_rc_script
+
+# Price Metal1 like Metal2
+# The platform gives Metal1 a capacitance of nearly zero, so wires that the
+# router lays on Metal1 would be missed by every estimate and repair.
+set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.69121E-04
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set block [ord::get_db_block]

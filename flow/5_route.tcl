@@ -30,6 +30,11 @@ foreach mode {func shift bist} {
   define_scene ${mode}_fast -mode $mode -liberty $fast_liberty
 }
 source $wire_rc_script
+
+# Price Metal1 like Metal2
+# The platform gives Metal1 a capacitance of nearly zero, so wires that the
+# router lays on Metal1 would be missed by every estimate and repair.
+set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.69121E-04
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 proc report_scenes {stage} {
@@ -118,10 +123,11 @@ puts "Route: global routing fits, $over_adjusted tracks over the cut capacity wi
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 report_scenes "Route global"
-# Detailed routes come out longer than the global ones, so slew and load
-# keep a fifth of their limits in hand.
+# Detailed routes come out longer than the global ones, and sign-off
+# extracts 12% more capacitance at the slow corner, so slew keeps a fifth of
+# its limit in hand and load close to half.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 45
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
@@ -137,6 +143,16 @@ global_connect
 check_placement
 
 # Route in detail
+detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+
+# Repair load on the extracted wires
+# A few long nets still come out over the load limit once extracted, so
+# the drivers of those are sized or buffered, and their nets routed again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 15
+detailed_placement
+global_route -end_incremental
 detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 set report [open $report_stem.drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
