@@ -37,3 +37,13 @@ fast-corner hold in ns, in mode func unless the record says otherwise.
      - n/a
      - 769,005 cells
      - r02_first_placement.rst
+   * - 3
+     - 2c7482e
+     - Routed, GDS
+     - -0.57
+     - -3.73
+     - +0.07
+     - 0
+     - 0 (router)
+     - see record
+     - r03_first_route.rst
