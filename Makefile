@@ -132,7 +132,7 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha
 
 # Testbench on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
+	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
 
 # Continuous integration
 ci: bench place early eqcheck scan scan-case xcheck xcheck-case
