@@ -156,10 +156,17 @@ foreach macro $macros {
     }
     set net [$iterm getNet]
     set register NULL
+    set inverters {}
     while {[llength [loads $net]] == 1} {
       set next [[lindex [loads $net] 0] getInst]
       if {[string match sg13g2_buf_* [[$next getMaster] getName]]} {
         lappend capture_buffers [string map {\\ {}} [$next getName]]
+        set net [output_net $next]
+        continue
+      }
+      # Follow inverter pairs from placement repair and move them with the register
+      if {[string match sg13g2_inv_* [[$next getMaster] getName]]} {
+        lappend inverters $next
         set net [output_net $next]
         continue
       }
@@ -181,7 +188,9 @@ foreach macro $macros {
     } else {
       set y [expr {[$box yMax] + $halo}]
     }
-    $register setLocation [expr {$pin_x - [[$register getMaster] getWidth] / 2}] $y
+    foreach cell [concat $inverters [list $register]] {
+      $cell setLocation [expr {$pin_x - [[$cell getMaster] getWidth] / 2}] $y
+    }
     incr moved
   }
 }
