@@ -183,3 +183,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_OUT)
 
 FORCE:
+
+# Layout checks and hand-off views
+include $(wildcard make/*.mk)

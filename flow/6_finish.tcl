@@ -76,7 +76,8 @@ puts "Finish: $moved port pins moved to Metal5"
 # router's patches.
 write_db $final_database
 write_def $report_stem.def
-puts "Finish: wrote $final_database and $report_stem.def"
+write_verilog $report_stem.v
+puts "Finish: wrote $final_database, $report_stem.def and $report_stem.v"
 
 # Time the extracted layout
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
