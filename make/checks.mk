@@ -1,0 +1,42 @@
+# Routed layout checks
+
+# Inputs
+# The checks read the last stage's database and GDS as they stand, so run
+# them after make gds. The floorplan's DEF gives the starting utilization.
+CHECK_DIR = build/checks
+CHECK_LAYOUT ?= $(FINAL)
+CHECK_FLOORPLAN_DEF ?= $(FLOW_DIR)/2_floorplan.def
+LAYER_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+CHECK_RUN = PNR_RUN="$(PNR_RUN)" KLAYOUT="$(KLAYOUT)" LAYER_MAP=$(LAYER_MAP) bash scripts/check_layout.sh
+LAYOUT_CASE = tests/cases/layout_keepout_breach.tcl
+LAYOUT_CASE_GDS = tests/cases/layout_keepout_fill.py
+LAYOUT_CASE_DIR = $(CHECK_DIR)/case
+
+.PHONY: check-layout check-layout-case
+
+# Check the last stage
+check-layout:
+	@$(CHECK_RUN) $(CHECK_LAYOUT) $(CHECK_FLOORPLAN_DEF) $(CHECK_DIR)/layout
+
+# Show that a breached corner fails
+# The copy has a buffer, a Metal5 wire and a TopMetal1 wire in the corner,
+# and a square of Metal3 fill in its GDS. Each must give its own FAIL line.
+check-layout-case: $(LAYOUT_CASE) $(LAYOUT_CASE_GDS)
+	@rm -rf $(LAYOUT_CASE_DIR)
+	@mkdir -p $(LAYOUT_CASE_DIR)
+	@echo "check-layout: $(LAYOUT_CASE) and $(LAYOUT_CASE_GDS) must fail"
+	@$(call logged,RSS_IN=$(CHECK_LAYOUT).odb RSS_OUT=$(LAYOUT_CASE_DIR)/layout.odb RSS_CORNER=$(LAYOUT_CASE_DIR)/corner.txt \
+	  $(PNR_RUN) $(LAYOUT_CASE),$(LAYOUT_CASE_DIR)/breach.log)
+	@grep -h '^Case:' $(LAYOUT_CASE_DIR)/breach.log
+	@$(call logged,$(KLAYOUT) -zz -r $(LAYOUT_CASE_GDS) -rd input=$(CHECK_LAYOUT).gds -rd map=$(LAYER_MAP) \
+	  -rd region=$(LAYOUT_CASE_DIR)/corner.txt -rd output=$(LAYOUT_CASE_DIR)/layout.gds,$(LAYOUT_CASE_DIR)/fill.log)
+	@grep -h '^Case:' $(LAYOUT_CASE_DIR)/fill.log
+	@if $(CHECK_RUN) $(LAYOUT_CASE_DIR)/layout $(CHECK_FLOORPLAN_DEF) $(LAYOUT_CASE_DIR)/check > $(LAYOUT_CASE_DIR)/check.log 2>&1; then \
+	  echo "check-layout: the case passed, so the check does not see the breach"; exit 1; \
+	fi
+	@for expected in '[1-9][0-9]* cells in the southeast keep-out' '[1-9][0-9]* shapes on Metal1 to Metal5 in the keep-out' \
+	    '[1-9][0-9]* of [0-9]* signal nets .* above Metal5' '[1-9][0-9]* Metal3 shapes in the keep-out'; do \
+	  grep -h "^FAIL $$expected" $(LAYOUT_CASE_DIR)/check/summary.txt \
+	    || { echo "check-layout: no FAIL line for: $$expected"; exit 1; }; \
+	done
+	@echo "check-layout: the case failed as it must"
