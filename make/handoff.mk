@@ -1,0 +1,91 @@
+# Hand-off views
+
+VIEW_DIR = build/handoff
+VIEW_WORK = $(VIEW_DIR)/work
+VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+FLOW_HOME ?= /opt/orfs/flow
+VIEW_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+VIEW_MODEL_SDC = $(VIEW_WORK)/$(TOP)_func_model.sdc
+VIEW_CASE_DIR = $(VIEW_DIR)/case
+VIEW_CASE = tests/cases/handoff_ports.v tests/cases/handoff_lib_without_spi_miso.lib
+VIEWS = \
+  $(VIEW_DIR)/$(TOP).v \
+  $(VIEW_DIR)/$(TOP).gds \
+  $(VIEW_DIR)/$(TOP).lef \
+  $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.lib) \
+  $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.spef) \
+  $(MODES:%=$(VIEW_DIR)/$(TOP)_%.sdc)
+
+.PHONY: handoff handoff-case
+
+handoff: $(VIEW_DIR)/checked
+	@ls -l $(VIEWS) | awk '{printf "handoff: %12d  %s\n", $$5, $$9}'
+
+# Copy the GDS with seal ring and fill
+$(VIEW_DIR)/$(TOP).gds: $(FINAL).gds
+	@mkdir -p $(@D)
+	@echo "handoff: $@"
+	@cp $< $@
+
+# Write the abstract and the netlist
+$(VIEW_WORK)/abstract.sha: $(FINAL).odb scripts/write_abstract.tcl flow/setup.tcl FORCE
+	$(call stamp,$^,$(PNR))
+
+$(VIEW_DIR)/$(TOP).lef $(VIEW_DIR)/$(TOP).v &: $(VIEW_WORK)/abstract.sha
+	@echo "handoff: $(VIEW_DIR)/$(TOP).lef and $(TOP).v"
+	@$(call logged,RSS_IN=$(FINAL).odb RSS_OUT=$(VIEW_DIR)/$(TOP) $(PNR_RUN) scripts/write_abstract.tcl,$(VIEW_WORK)/abstract.log)
+	@grep -h '^Abstract:' $(VIEW_WORK)/abstract.log
+
+# Drop the driving cell from the functional constraints
+# The timing models are written from this copy, so that every arc starts at
+# the transition that the model's user applies rather than at the board's.
+$(VIEW_MODEL_SDC): constraints/$(TOP)_func.sdc constraints/$(TOP)_board.sdc
+	@mkdir -p $(@D)
+	@echo "handoff: $@ without the board's driving cell"
+	@awk -v board=constraints/$(TOP)_board.sdc \
+	  '$$1 == "source" && $$2 == board {while ((getline line < board) > 0) if (line !~ /^ *(#|$$|set_driving_cell)/) print line; next} {print}' \
+	  $< > $@
+	@if grep -q 'set_driving_cell\|$(TOP)_board' $@; then echo "handoff: $@ still sets a driving cell"; rm $@; exit 1; fi
+
+# Extract and model each corner, one session a corner
+define corner_views
+$(VIEW_WORK)/$(1).sha: $(FINAL).odb scripts/write_timing_views.tcl flow/setup.tcl $(VIEW_MODEL_SDC) $(VIEW_RULES) FORCE
+	$$(call stamp,$$^,$$(PNR) $(1))
+
+$(VIEW_DIR)/$(TOP)_$(1).spef $(VIEW_DIR)/$(TOP)_$(1).lib &: $(VIEW_WORK)/$(1).sha
+	@echo "handoff: $(VIEW_DIR)/$(TOP)_$(1).spef and .lib"
+	@$$(call logged,RSS_IN=$(FINAL).odb RSS_CORNER=$(1) RSS_SDC=$(VIEW_MODEL_SDC) RSS_RULES=$(VIEW_RULES) \
+	  RSS_OUT=$(VIEW_DIR)/$(TOP)_$(1) $$(PNR_RUN) scripts/write_timing_views.tcl,$(VIEW_WORK)/$(1).log)
+	@grep -h '^Views:\|^Found' $(VIEW_WORK)/$(1).log
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
+
+# Write each mode's constraints
+define mode_constraints
+$(VIEW_WORK)/$(1).sdc.sha: $(FINAL).odb scripts/write_constraints.tcl flow/setup.tcl $$(SDC) FORCE
+	$$(call stamp,$$^,$$(PNR) $(1))
+
+$(VIEW_DIR)/$(TOP)_$(1).sdc: $(VIEW_WORK)/$(1).sdc.sha
+	@echo "handoff: $$@"
+	@$$(call logged,RSS_IN=$(FINAL).odb RSS_SDC=constraints/$(TOP)_$(1).sdc RSS_OUT=$$@ \
+	  $$(PNR_RUN) scripts/write_constraints.tcl,$(VIEW_WORK)/$(1).sdc.log)
+endef
+$(foreach mode,$(MODES),$(eval $(call mode_constraints,$(mode))))
+
+# Check every view against the netlist's ports
+$(VIEW_DIR)/checked: $(VIEWS) scripts/check_views.py
+	@echo "handoff: checking $(words $(VIEWS)) views"
+	@python3 scripts/check_views.py --top $(TOP) $(VIEWS) | tee $(VIEW_WORK)/check.log
+	@touch $@
+
+# Show that a timing model without spi_miso fails
+handoff-case: scripts/check_views.py $(VIEW_CASE)
+	@mkdir -p $(VIEW_CASE_DIR)
+	@echo "handoff: $(lastword $(VIEW_CASE)) must fail"
+	@if python3 scripts/check_views.py --top $(TOP) $(VIEW_CASE) > $(VIEW_CASE_DIR)/check.log 2>&1; then \
+	  cat $(VIEW_CASE_DIR)/check.log; \
+	  echo "handoff: the case passed, so the check does not see a missing port"; exit 1; \
+	fi
+	@cat $(VIEW_CASE_DIR)/check.log
+	@grep -q 'FAIL handoff_lib_without_spi_miso.lib: missing ports (1): spi_miso$$' $(VIEW_CASE_DIR)/check.log
+	@echo "handoff: the case failed as it must"
