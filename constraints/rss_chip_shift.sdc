@@ -21,8 +21,11 @@ source constraints/rss_chip_board.sdc
 
 # Tester inputs and strobes
 # fig_clk and spi_sclk reach nothing while the test muxes select core_clk.
+# The tester drives its inputs from 8 to 12 ns after the rising core_clk edge
+# and strobes the outputs 5 ns before the next one. An earlier drive would
+# make the scan-in pins race the tree, whose slow-corner insertion is over 3 ns.
 set tester_inputs [get_ports {fig_data[*] fig_valid line_sync swath_sync spi_cs_n spi_mosi scan_en rst_n}]
 set_input_delay -clock core_clk -max 12.0 $tester_inputs
-set_input_delay -clock core_clk -min 2.0 $tester_inputs
-set_output_delay -clock core_clk -max 10.0 [all_outputs]
+set_input_delay -clock core_clk -min 8.0 $tester_inputs
+set_output_delay -clock core_clk -max 5.0 [all_outputs]
 set_output_delay -clock core_clk -min 0.0 [all_outputs]

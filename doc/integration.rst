@@ -125,8 +125,10 @@ Scan
 Hold rst_n high during shift and capture. In test mode every register is
 clocked by core_clk and every reset comes from rst_n, so pulsing rst_n low
 resets the whole chip. Chain i enters at fig_data[i] and leaves at
-span_data[i]. Apply scan-in at least 5 ns after a rising edge of core_clk and
-sample scan-out at least 5 ns before the next one.
+span_data[i]. Drive every input, scan-in included, from 8 to 12 ns after a
+rising edge of core_clk, and sample the outputs 5 ns before the next one. An
+earlier drive races the clock tree, whose insertion delay is over 3 ns at the
+slow corner.
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,8 @@ design = "design.json"
 
 [vars]
 layout = "build/flow/6_final"
+workload = "test=workload"
+power_mode = "func"
 
 [files]
 synth = "build/synth/rss_chip.synth.v"
@@ -77,24 +79,36 @@ name = ["irq", "bist_done", "bist_fail"]
 modes = ["func", "bist"]
 output_ns = [0.0, 0.0]
 
-# The tester drives every input and strobes every output against core_clk.
+# The tester drives every input from 8 to 12 ns after the core_clk edge, and
+# strobes every output 5 ns before the next edge.
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
-input_ns = [2.0, 12.0]
-output_ns = [0.0, 10.0]
+input_ns = [8.0, 12.0]
+output_ns = [0.0, 5.0]
 
 [[timing.macro_pin]]
 name = ["u_pad_fig_ready/pad", "u_pad_span_*/pad", "u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_bist_*/pad"]
 reason = "the 10 pF board load is above the output pads' Liberty capacitance limit, but inside their delay tables (15 pF for 16 mA, 30 pF for 30 mA)"
+
+# Status registers clocked early
+[[timing.offset]]
+name = ["u_core/u_register_file/irq*", "u_core/u_bist_sequencer/done*", "u_core/u_bist_sequencer/fail*"]
+reason = "irq, bist_done and bist_fail have a 0 ns output budget on core_clk and 10 pF pads that take 4.8 ns at the slow corner, so their registers are clocked about 2 ns ahead of the core registers"
 
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches hold the shifted bit for half a cycle where a scan chain passes from one clock tree to another"
 
+# Power and IR drop
 # The core supplies are fed at the block pins that the layout puts on their
-# sixteen pads, so no power sources are listed.
+# sixteen pads, so no power sources are listed. The functional workload is the
+# default. The BIST case, with all eleven macros active, is the same
+# configuration run with -D workload=test=bist -D power_mode=bist.
+[power]
+workload = "$workload"
+mode = "$power_mode"
 
 # Scan
 [[inserted]]
