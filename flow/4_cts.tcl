@@ -205,6 +205,7 @@ puts "Tree: $moved of [llength [concat {*}[dict values $capture_registers]]] cap
 # to the board, and their pads take most of it at 10 pF, so each register
 # sits at the core edge under its pad.
 set core [$block getCoreArea]
+set status_registers {}
 foreach port {irq bist_done bist_fail} {
   set pad [instance u_pad_$port]
   set net [[$pad findITerm c2p] getNet]
@@ -214,6 +215,7 @@ foreach port {irq bist_done bist_fail} {
     lappend repeaters $source
     set source [[driver [[$source findITerm A] getNet]] getInst]
   }
+  lappend status_registers $source
   lassign [$pad getLocation] pad_x pad_y
   set x [expr {$pad_x + [[$pad getMaster] getWidth] / 2}]
   set y [expr {[$core yMax] - 2 * $row_height}]
@@ -235,6 +237,9 @@ foreach macro $macros {
   }
 }
 lappend held [$span_divider findITerm CLK]
+foreach register $status_registers {
+  lappend held [$register findITerm CLK]
+}
 foreach mux $clock_muxes {
   lappend held [$mux findITerm A1]
 }
@@ -345,12 +350,12 @@ proc build_chain {name pins tap steps extra} {
   set input $tap
   for {set step 1} {$step <= $steps + $extra} {incr step} {
     set share [expr {min(1.0, double($step) / ($steps + 1))}]
-    set output [odb::dbNet_create [ord::get_db_block] ${name}_chain_$step]
+    set output [odb::dbNet_create [ord::get_db_block] ${name}_chain_net_$step]
     lappend cells [new_buffer ${name}_chain_$step sg13g2_buf_8 \
       [list [expr {round($x1 + $share * ($x2 - $x1))}] [expr {round($y1 + $share * ($y2 - $y1))}]] $input $output]
     set input $output
   }
-  set output [odb::dbNet_create [ord::get_db_block] ${name}_clock]
+  set output [odb::dbNet_create [ord::get_db_block] ${name}_clock_net]
   lappend cells [new_buffer ${name}_clock_buffer sg13g2_buf_4 [list $x2 $y2] $input $output]
   foreach pin $pins {
     $pin connect $output
@@ -475,6 +480,16 @@ $divider_clock disconnect
 hang span_divider [list $divider_clock] [expr {$core_mean - $span_delay}] $core_tree
 puts [format "Tree: span_clk_int reaches %d registers at %.3f ns on average" \
   [llength $span_registers] [mean_arrival $span_registers]]
+
+# Hang the status registers
+# Their pads take 4.8 ns of the period at 10 pF and the slow corner, so the
+# registers are clocked near the tree's root, 2 ns ahead of the core
+# registers. Their own inputs are short and keep the setup time that this
+# takes from them.
+set status_advance 2.0
+foreach register $status_registers port {irq bist_done bist_fail} {
+  hang ${port}_status [list [$register findITerm CLK]] [expr {$core_mean - $status_advance}] $core_tree
+}
 
 # Hang the test clock inputs
 # In scan shift each mux passes core_clk to its own tree, which is timed
