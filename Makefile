@@ -132,7 +132,7 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha
 
 # Testbench on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
 
 # Continuous integration
 ci: bench place early eqcheck scan scan-case xcheck xcheck-case
@@ -157,15 +157,19 @@ die_size = awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8
 gds: $(FINAL).gds
 picture: $(FINAL).png
 
+# The kit's seal-ring script hands its width to the ring's Y axis and its
+# height to the X axis, so the die's height goes in as the width.
+SEAL_SIZE = -rd width=$$height -rd height=$$width
+
 $(FINAL).gds.sha: $(FINAL).odb scripts/write_gds.py scripts/clear_keepout.py FORCE
-	$(call stamp,$^,$(KIT_KLAYOUT) $(KIT_SCRIPTS))
+	$(call stamp,$^,$(KIT_KLAYOUT) $(KIT_SCRIPTS) $(SEAL_SIZE))
 
 $(FINAL).gds: $(FINAL).gds.sha
 	@echo "gds: $@"
 	@$(call logged,$(KLAYOUT) -zz -r scripts/write_gds.py -rd def=$(FINAL).def -rd gds=$(FINAL).merged.gds,$(FINAL).gds.log)
 	@read width height < <($(call die_size,$(FINAL).def)); \
 	  $(call logged,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FINAL).merged.gds \
-	    -rd width=$$width -rd height=$$height -rd output=$(FINAL).sealed.gds,$(FINAL).seal.log)
+	    $(SEAL_SIZE) -rd output=$(FINAL).sealed.gds,$(FINAL).seal.log)
 	@$(call logged,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL).filled.gds -rd no_activ \
 	  $(FINAL).sealed.gds,$(FINAL).fill.log)
 	@$(call logged,$(KLAYOUT) -zz -r scripts/clear_keepout.py -rd def=$(FINAL).def -rd input=$(FINAL).filled.gds \
