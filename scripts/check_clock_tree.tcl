@@ -144,6 +144,19 @@ if {[dict size $source_registers] == 0} {
 # on purpose, so they are reported beside them and not bounded.
 set skew_limit 0.3
 set table {}
+
+# Status registers clocked ahead
+# The tree stage taps the irq, bist_done and bist_fail registers early for
+# their output budget, so they too are reported and not bounded.
+set early_patterns {u_core/u_register_file/irq$* u_core/u_bist_sequencer/done$* u_core/u_bist_sequencer/fail$*}
+proc is_early {name} {
+  foreach pattern $::early_patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
 foreach clock {core_clk span_clk_int fig_clk spi_sclk} {
   if {![info exists edges($clock)]} {
     unmeasured "no clock $clock in $constraints"
@@ -162,6 +175,7 @@ foreach clock {core_clk span_clk_int fig_clk spi_sclk} {
   set named(fall) {}
   set macros {}
   set sources {}
+  set early {}
   foreach edge {rise fall} pins [list $rise_pins $fall_pins] {
     foreach pin $pins {
       set value [latency $pin $clock $edge]
@@ -174,6 +188,8 @@ foreach clock {core_clk span_clk_int fig_clk spi_sclk} {
         lappend macros $value
       } elseif {[dict exists $source_registers [get_full_name $inst]]} {
         lappend sources [list [dict get $source_registers [get_full_name $inst]] $value]
+      } elseif {[is_early [get_full_name $inst]]} {
+        lappend early [list [get_full_name $inst] $value]
       } else {
         lappend registers($edge) $value
         lappend named($edge) [list $value [get_full_name $pin]]
@@ -201,6 +217,11 @@ foreach clock {core_clk span_clk_int fig_clk spi_sclk} {
     puts [format "Clock tree: %s %s, SRAM clock pins: %d, insertion %.3f / %.3f / %.3f ns, spread %.3f ns" \
       $clock $corner $count $low $mean $high $skew]
     lappend table [list $clock "SRAM clock pins" $count $low $mean $high $skew]
+  }
+  foreach register $early {
+    lassign $register name value
+    puts [format "Clock tree: %s %s, status register %s clocked ahead: insertion %.3f ns" $clock $corner $name $value]
+    lappend table [list $clock "$name ahead" 1 $value $value $value 0.0]
   }
   foreach source $sources {
     lassign $source made value
