@@ -138,8 +138,33 @@ bench:
 ci: bench place early eqcheck scan scan-case xcheck xcheck-case
 
 # Full sign-off of the last stage's layout
-signoff: place eqcheck layout
+# Each step runs even when one before it fails, so that one call gives every
+# figure, and the call fails if any step failed. The BIST case reruns power
+# and IR drop on the bench's BIST run, with all eleven macros active.
+SIGNOFF_STEPS = signoff-run signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed handoff handoff-case
+.PHONY: $(SIGNOFF_STEPS)
+
+signoff: place eqcheck gds
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+signoff-run:
 	signoff run $(CONFIG) -D layout=$(FINAL) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
+
+signoff-bist-power:
+	signoff run $(CONFIG) -D layout=$(FINAL) -D workload=test=bist -D power_mode=bist --only power,ir \
+	  -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bist_power
+
+scan-routed:
+	@$(MAKE) --no-print-directory scan scan-case SCAN_STAGE=$(notdir $(FINAL))
+
+xcheck-routed:
+	@$(MAKE) --no-print-directory xcheck XCHECK_NETLIST=$(FINAL).v
 
 # GDS and layout picture
 # The last stage's DEF is merged with the kit's cell, pad and SRAM layouts.
