@@ -10,7 +10,7 @@ set chain 3
 set position 500
 
 # Find the flop whose scan input a net drives
-# Buffers that repair put into the scan path are passed.
+# Buffers and inverters that repair put into the scan path are passed.
 proc scan_load {net} {
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} {
@@ -22,6 +22,12 @@ proc scan_load {net} {
     }
     if {[regexp {^sg13g2_(buf|dlygate4sd[123])_} [[$inst getMaster] getName]]} {
       set load [scan_load [[$inst findITerm X] getNet]]
+      if {$load ne "NULL"} {
+        return $load
+      }
+    }
+    if {[regexp {^sg13g2_inv_} [[$inst getMaster] getName]]} {
+      set load [scan_load [[$inst findITerm Y] getNet]]
       if {$load ne "NULL"} {
         return $load
       }
