@@ -510,3 +510,28 @@ SRAM clock pins hang on the same branches as their capture registers, so that
 a read capture sees the macro's own clock. span_clk_int has a small tree at the
 east end of channel 1, fig_clk one along the figure pads in the west, and
 spi_sclk one in the north strip.
+
+The registers of each clock edge are to be within 0.3 ns of each other at the
+slow corner after routing, the bound that the tree builder is given. Some
+sinks are tapped ahead of the rest on purpose:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - Ahead of the core registers
+     - Reason
+   * - SRAM clock pins
+     - 0.9 ns
+     - The macro holds its inputs 1 ns after its clock, and its read gets the
+       time back.
+   * - span_divider
+     - Its clock-to-output and the span_clk_int tree
+     - The span port registers line up with the core registers.
+   * - irq, bist_done and bist_fail registers
+     - About 1 ns, as close to the root as the tree allows
+     - Their 10 pF pads take 4.8 ns of the 0 ns output budget at the slow
+       corner.
+
+``make check-layout`` reports the insertion delay and skew of every clock at
+both corners.
