@@ -749,6 +749,7 @@ module rss_chip_tb;
   endtask
 
   task automatic check_reset_pins(string what);
+    if (span_clk !== 1'b1) fail($sformatf("%s: span_clk not high", what));
     if (fig_ready !== 1'b0) fail($sformatf("%s: fig_ready not low", what));
     if (span_valid !== 1'b0) fail($sformatf("%s: span_valid not low", what));
     if (irq !== 1'b0) fail($sformatf("%s: irq not low", what));
@@ -756,6 +757,21 @@ module rss_chip_tb;
     if (bist_fail !== 1'b0) fail($sformatf("%s: bist_fail not low", what));
     if (spi_miso !== 1'b0) fail($sformatf("%s: spi_miso not low", what));
   endtask
+
+  // Reset levels right after rst_n falls
+  // rst_n clears the span clock's forward register at once, and span_clk is
+  // its inverse, so span_clk must go high without waiting for a core_clk
+  // edge. The power-on reset is skipped because the pins start unknown.
+  bit reset_released_once = 0;
+
+  always @(posedge rst_n) reset_released_once = 1;
+
+  always @(negedge rst_n) begin
+    if (reset_released_once) begin
+      #(1.0);
+      if (rst_n === 1'b0) check_reset_pins("1 ns after rst_n fell");
+    end
+  end
 
   // Chip reset; an SPI read of ID starts the moment rst_n rises
   task automatic chip_reset(string what);
@@ -1309,6 +1325,10 @@ module rss_chip_tb;
     issue_line_sync();
     wait_cycles(40);
     note("resets: rst_n in mid-line with three words of a trapezoid taken");
+
+    // Assert rst_n while span_clk is low, so that its clear shows at the pin
+    @(negedge span_clk);
+    #(1.0);
     rst_n = 0;
     forget_job(0);
     bench_events = 0;
