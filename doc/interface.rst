@@ -159,8 +159,9 @@ edge lies at
 and its right edge at xr(y), likewise. Both are exact in fixed point with 11
 fraction bits, and the chip computes them without rounding. A slope lies
 between -16 and +16 pixels a line. The host must send trapezoids that do not
-overlap, and must keep every edge of a trapezoid at x of 0 or more and below
-32,768 on the lines that it covers. Eleven fraction bits keep the stepped edge
+overlap and whose left edge never lies right of the right edge, and must keep
+every edge of a trapezoid at x of 0 or more and below 32,768 on the lines that
+it covers. Eleven fraction bits keep the stepped edge
 within 1/8 pixel of the ideal edge over 512 lines.
 
 If the word that should start a trapezoid does not carry the start code, the
@@ -584,8 +585,9 @@ logic behind it is in reset.
    * - rst_n low
      - Everything, registers included. The SPI slave leaves reset at once when
        rst_n rises, the other domains two clocks later.
-     - fig_ready, span_valid, irq, bist_done, bist_fail and spi_miso low. After
-       release, the sweep runs and fig_ready rises about 520 cycles later.
+     - fig_ready, span_valid, irq, bist_done, bist_fail and spi_miso low, and
+       span_clk high, at once. After release, the sweep runs and fig_ready
+       rises about 520 cycles later.
    * - FIGURE_RESET
      - The input FIFO and the trapezoid being assembled.
      - fig_ready low. Words offered meanwhile are ignored.
