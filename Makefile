@@ -153,8 +153,9 @@ signoff: place eqcheck gds
 	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
+# RECORD=1 writes the run's main figures to runs/signoff.csv for the record.
 signoff-run:
-	signoff run $(CONFIG) -D layout=$(FINAL) -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run $(CONFIG) -D layout=$(FINAL) -j $(THREADS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT)/$(TOP)
 
 signoff-bist-power:
 	signoff run $(CONFIG) -D layout=$(FINAL) -D workload=test=bist -D power_mode=bist --only power,ir \
