@@ -538,11 +538,22 @@ module rss_chip_tb;
 
   always @(span_data or span_valid) span_change_time = $realtime;
 
+  // Judge span words only once rst_n has acted
+  // A netlist starts from random register values, so span_valid can be high
+  // at a span_clk edge in the first instant, before rst_n clears it.
+  bit reset_applied = 0;
+
+  initial begin
+    wait (rst_n === 1'b0);
+    #(1.0);
+    reset_applied = 1;
+  end
+
   always @(posedge span_clk) begin
     realtime appear;
     appear = (span_change_time > span_sample_time) ? span_change_time : span_sample_time;
     span_sample_time = $realtime;
-    if (span_valid === 1'b1) monitor_word(span_data, appear);
+    if (reset_applied && span_valid === 1'b1) monitor_word(span_data, appear);
   end
 
   // Forget the line in progress after a reset of the span path
