@@ -443,7 +443,8 @@ Metal2 and Metal4.
      - MX, pins north
      - 191
    * - Row 5
-     - Stitch list and bucket heads, back to back with row 4
+     - Stitch list and bucket heads, back to back with row 4, 5.2 um apart
+       so that the macros' n-wells keep the kit's 1.8 um spacing
      - R0, pins south
      - 191
    * - South channel

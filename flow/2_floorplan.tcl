@@ -270,13 +270,15 @@ set sram_height [microns [$wide_sram getHeight]]
 
 # Stack the macro rows
 # Heights are counted from the core's south edge. Row 4 sits back to back
-# with row 5, on the next row boundary.
+# with row 5, on the first row boundary that leaves the kit's 1.8 um of
+# p-well between the two macros' n-wells.
+set well_gap 1.8
 set south_channel 330.0
 set channel_3 300.0
 set channel_2 100.0
 set channel_1 450.0
 set row_y(5) [snap_up [expr {$core_y + $south_channel}] $row_height]
-set row_y(4) [snap_up [expr {$row_y(5) + $sram_height}] $row_height]
+set row_y(4) [snap_up [expr {$row_y(5) + $sram_height + $well_gap}] $row_height]
 set row_y(3) [snap_up [expr {$row_y(4) + $sram_height + $channel_3}] $row_height]
 set row_y(2) [snap_up [expr {$row_y(3) + $sram_height + $channel_2}] $row_height]
 set row_y(1) [snap_up [expr {$row_y(2) + $sram_height + $channel_1}] $row_height]
