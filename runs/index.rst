@@ -2,7 +2,9 @@ Runs
 ====
 
 Each row is one run of the flow. WNS, TNS and hold are slow-corner setup and
-fast-corner hold in ns, in mode func unless the record says otherwise.
+fast-corner hold in ns, in mode func unless the record says otherwise. From
+run 4 on they are the sign-off command's worst slack over every mode and
+corner, and a positive WNS is the smallest setup slack.
 
 .. list-table::
    :header-rows: 1
@@ -47,3 +49,13 @@ fast-corner hold in ns, in mode func unless the record says otherwise.
      - 0 (router)
      - see record
      - r03_first_route.rst
+   * - 4
+     - ef10968
+     - Routed, GDS, full sign-off
+     - +0.460
+     - 0
+     - +0.084
+     - 0
+     - 636 (sign-off DRC)
+     - 799,071 cells, 4.27 mm2 core
+     - r04_first_signoff.rst
