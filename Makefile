@@ -169,8 +169,10 @@ xcheck-routed:
 
 # GDS and layout picture
 # The last stage's DEF is merged with the kit's cell, pad and SRAM layouts.
-# The kit's seal ring and metal fill then go into the top cell, and the fill
-# is cut out of the monitor corner. Links under the names that the sign-off
+# The kit's seal ring and metal fill then go into the top cell. The project's
+# own fill adds Activ and GatPoly in place of the kit's, which is too slow for
+# this die, and more metal where an 800 um window is short. All fill is then
+# cut out of the monitor corner. Links under the names that the sign-off
 # configuration reads by default point at the last stage's DEF and GDS.
 KLAYOUT = klayout
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
@@ -187,7 +189,7 @@ picture: $(FINAL).png
 # height to the X axis, so the die's height goes in as the width.
 SEAL_SIZE = -rd width=$$height -rd height=$$width
 
-$(FINAL).gds.sha: $(FINAL).odb scripts/write_gds.py scripts/clear_keepout.py FORCE
+$(FINAL).gds.sha: $(FINAL).odb scripts/write_gds.py scripts/fill_density.py scripts/clear_keepout.py FORCE
 	$(call stamp,$^,$(KIT_KLAYOUT) $(KIT_SCRIPTS) $(SEAL_SIZE))
 
 $(FINAL).gds: $(FINAL).gds.sha
@@ -198,10 +200,13 @@ $(FINAL).gds: $(FINAL).gds.sha
 	    $(SEAL_SIZE) -rd output=$(FINAL).sealed.gds,$(FINAL).seal.log)
 	@$(call logged,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL).filled.gds -rd no_activ \
 	  $(FINAL).sealed.gds,$(FINAL).fill.log)
-	@$(call logged,$(KLAYOUT) -zz -r scripts/clear_keepout.py -rd def=$(FINAL).def -rd input=$(FINAL).filled.gds \
+	@$(call logged,$(KLAYOUT) -zz -r scripts/fill_density.py -rd input=$(FINAL).filled.gds -rd def=$(FINAL).def \
+	  -rd output=$(FINAL).dense.gds,$(FINAL).dense.log)
+	@grep -h '^Fill: .* added' $(FINAL).dense.log
+	@$(call logged,$(KLAYOUT) -zz -r scripts/clear_keepout.py -rd def=$(FINAL).def -rd input=$(FINAL).dense.gds \
 	  -rd output=$@,$(FINAL).keepout.log)
 	@grep -h '^Keep-out' $(FINAL).keepout.log
-	@rm -f $(FINAL).merged.gds $(FINAL).sealed.gds $(FINAL).filled.gds
+	@rm -f $(FINAL).merged.gds $(FINAL).sealed.gds $(FINAL).filled.gds $(FINAL).dense.gds
 	@if [ $(FINAL) != $(HANDOFF) ]; then for kind in def gds; do ln -sf $(notdir $(FINAL)).$$kind $(HANDOFF).$$kind; done; fi
 
 $(FINAL).png: $(FINAL).odb scripts/layout_picture.tcl
