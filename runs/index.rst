@@ -59,3 +59,13 @@ corner, and a positive WNS is the smallest setup slack.
      - 636 (sign-off DRC)
      - 799,071 cells, 4.27 mm2 core
      - r04_first_signoff.rst
+   * - 5
+     - 554cb40
+     - Routed, GDS with own fill, full sign-off
+     - +0.304
+     - 0
+     - +0.072
+     - 0
+     - 902 (fill spacing, before 554cb40)
+     - 811,407 cells, 4.27 mm2 core
+     - r05_signoff_after_fixes.rst
