@@ -69,3 +69,11 @@ corner, and a positive WNS is the smallest setup slack.
      - 902 (fill spacing, before 554cb40)
      - 811,407 cells, 4.27 mm2 core
      - r05_signoff_after_fixes.rst
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 554cb40, after run 5. Its files under ``rtl/``
+last changed in commit 61ad083, and runs 4 and 5 asked for no change to them.
+Later runs use this RTL unless a commit names the report, review or failing
+test that calls for a change.
