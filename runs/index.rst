@@ -66,7 +66,7 @@ corner, and a positive WNS is the smallest setup slack.
      - 0
      - +0.072
      - 0
-     - 902 (fill spacing, before 554cb40)
+     - 0 at 554cb40 (902 before)
      - 811,407 cells, 4.27 mm2 core
      - r05_signoff_after_fixes.rst
 

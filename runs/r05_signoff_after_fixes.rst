@@ -46,8 +46,8 @@ Results
      - fail
      - 902 markers: M3Fil.b, M3Fil.c, M4Fil.b, M5Fil.b
    * - drc and lvs, fill of commit 554cb40
-     - see below
-     -
+     - pass
+     - drc 3 of 3 items, lvs 25 of 25, 48 minutes
 
 No NW.b1 marker and no density marker was left: the row spacing of commit
 77e9415 and the project's own Activ, GatPoly and metal fill cleared all 636
@@ -60,7 +60,15 @@ um from a kit fill square across it::
 
     'M3Fil.b' edge-pair: (400.21,2648.7;400.21,2649.7)|(400,2650;400,2648.336)
 
-Commit 554cb40 reads the metal 0.42 um beyond each window.
+Commit 554cb40 reads the metal 0.42 um beyond each window. Its GDS then
+passed drc, main, extra and density rules, and lvs::
+
+    PASS  lvs          25 of 25 items passed, 1222 s
+    PASS  drc          3 of 3 items passed, 2855 s
+
+That run, ``--only drc,lvs --record``, also reported ``ERROR record ... the
+checks that ran gave no figure``, since drc and lvs give none; runs/signoff.csv
+keeps the figures of the whole run.
 
 The project's own checks
 ------------------------
