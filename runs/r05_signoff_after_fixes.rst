@@ -120,3 +120,14 @@ on port paths to their mean arrival, passes.
 The picture ``rss_chip_routed.png`` is the image that ``make picture`` draws
 of this layout, reduced to 600 pixels and 64 colours with ImageMagick's
 ``convert``.
+
+Density margins
+---------------
+
+A run of the kit's density deck alone on a filled copy of the run 4 layout
+gave Activ 36.4% of the die against its 35% minimum, GatPoly 16.3% against
+15%, and Metal2 to Metal5 between 39.7% and 45.7%. The Activ margin is thin:
+the cell rows hold only filler cells without Activ, so Activ fill goes only
+into the pad-ring band and the macro gaps, and a larger core would lose it.
+The metal fill also adds coupling that timing, which reads the DEF, does not
+see.
