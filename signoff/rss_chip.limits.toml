@@ -97,3 +97,14 @@ max = 24
 [[goal]]
 figure = "bench_max_bist_cycles"
 max = 12000
+
+# Outline at RTL freeze: 52% starting core utilization, height set by the
+# east and west pad rows (2,542 x 3,160 um)
+[[goal]]
+figure = "die_area_um2"
+max = 8032720
+
+[[goal]]
+figure = "die_height_over_width"
+value = "die_height_um / die_width_um"
+min = 1.0
