@@ -389,14 +389,39 @@ the die is 3,160 um tall. The core starts 380 um inside the die edge (seal-ring
 margin, bond pad, pad cell and a 60 um gap for the power ring) and is
 2,396.52 um tall.
 
-The core width follows from 52% starting utilization. The eleven macros take
-1,510,361 um2 (nine 512x64 of 784.48 x 191.34 um and two 512x32 of
-416.64 x 191.34 um). The first synthesis gave 589,763 um2 of standard cells,
-and counting every flip-flop as the larger scan flip-flop that replaces it
-after the floorplan gives 708,120 um2. The core is then
-(1,510,361 + 708,120) / 0.52 = 4,266,572 um2, which is 1,780.32 um wide, and
-the die 2,541 um wide. The north and south pad rows (17 and 10 pads) fit in
-that width with room to spare, and the die is taller than wide.
+The core width was set by 52% starting utilization of the netlist frozen with
+the RTL. The eleven macros take 1,510,361 um2 (nine 512x64 of
+784.48 x 191.34 um and two 512x32 of 416.64 x 191.34 um). The frozen netlist
+has 590,952 um2 of standard cells, and counting each of its 8,171 flip-flops
+as the larger scan flip-flop that replaces it after the floorplan gives
+709,556 um2. The core is then (1,510,361 + 709,556) / 0.52 = 4,269,071 um2,
+which is 1,781.76 um wide on the 0.48 um site grid, and the die 2,542 um
+wide. The north and south pad rows (17 and 10 pads) fit in that width with
+room to spare, and the die is taller than wide.
+
+The outline is frozen. The floorplan script holds these numbers, not the
+rule that gave them, so that a later netlist moves neither the pads nor the
+macros:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Box
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 2,542.00, 3,160.00
+     - 2,542.00 x 3,160.00
+   * - Core
+     - 380.16, 381.78
+     - 2,161.92, 2,778.30
+     - 1,781.76 x 2,396.52
+
+The script stops if a netlist needs more than 54% of the core, counted as
+above. The routed-layout check still reports the starting utilization against
+52%.
 
 The SRAMs block Metal1 to Metal4 and have every pin on one long edge, so they
 are laid as horizontal strips in rows, each facing the logic channel that uses

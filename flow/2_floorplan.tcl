@@ -98,20 +98,27 @@ set north_pads [concat \
   [supply_pads north 1]]
 set south_east_pads [concat [supply_pads south 0] [supply_pads south 1]]
 
-# Size the die
-# The east row is the longest, 28 places at the pad pitch, and sets the
-# height. Bond pads lie outside the pad cells, between them and the seal ring.
+# Fix the die and the core
+# The outline was frozen with the RTL: the east row of 28 pad places sets
+# the height, and the core width gave 52% utilization of the frozen netlist
+# with its scan flops (Floorplan, in the plan). The numbers stand here, so
+# that a later netlist moves neither the pad ring nor the macros. Bond pads
+# lie outside the pad cells, between them and the seal ring.
 set pad_pitch 90.0
 set pad_width 80.0
 set pad_height 180.0
 set corner_size 180.0
 set seal_ring_margin 70.0
 set bond_pad_size 70.0
-set ring_gap 60.0
 set pad_ring_offset [expr {$seal_ring_margin + $bond_pad_size}]
-set core_margin [expr {$pad_ring_offset + $pad_height + $ring_gap}]
-set pad_places [llength $east_pads]
-set die_height [expr {2 * ($pad_ring_offset + $corner_size) + $pad_places * $pad_pitch}]
+set die_width 2542.0
+set die_height 3160.0
+set core_x 380.16
+set core_y 381.78
+set core_width 1781.76
+set core_height 2396.52
+set core_right [expr {$core_x + $core_width}]
+set core_top [expr {$core_y + $core_height}]
 
 foreach library [$db getLibs] {
   if {[set site [$library findSite CoreSite]] ne "NULL"} {
@@ -123,24 +130,22 @@ set row_height [microns [$site getHeight]]
 set track_x 0.48
 set track_y 0.42
 
-set core_x [snap_up $core_margin $track_x]
-set core_y [snap_up $core_margin $row_height]
-set core_height [expr {floor(($die_height - $core_y - $core_margin) / $row_height) * $row_height}]
-
-# Size the core
-# The width gives 52% utilization of cells (with scan) and macros.
-set target_utilization 0.52
-set core_width [snap_up [expr {($scan_cell_area + $macro_area) / ($target_utilization * $core_height)}] $site_width]
-set die_width [expr {ceil($core_x + $core_width + $core_margin)}]
-set core_right [expr {$core_x + $core_width}]
-set core_top [expr {$core_y + $core_height}]
+# Check that the netlist fits
+# Placement, the tree and repair add 15 to 20% to the cell area, and the
+# routed layout was checked from a start of 52%, so a netlist that starts
+# above 54% no longer fits the frozen core.
+set most_utilization 54.0
+set utilization [expr {100.0 * ($scan_cell_area + $macro_area) / ($core_width * $core_height)}]
 puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um at (%.2f, %.2f)" \
   $die_width $die_height $core_width $core_height $core_x $core_y]
 puts [format "Floorplan: utilization %.1f%% with scan flops, %.1f%% as synthesized" \
-  [expr {100.0 * ($scan_cell_area + $macro_area) / ($core_width * $core_height)}] \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
-if {$die_height <= $die_width} {
-  error "the die must be taller than wide"
+  $utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+if {$utilization > $most_utilization} {
+  error [format "the netlist needs %.1f%% of the frozen core, more than %.0f%%: it no longer fits" \
+    $utilization $most_utilization]
+}
+if {[llength $east_pads] * $pad_pitch + 2 * ($pad_ring_offset + $corner_size) > $die_height} {
+  error "the east pad row no longer fits the frozen die"
 }
 
 initialize_floorplan -site CoreSite \
