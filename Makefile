@@ -8,7 +8,7 @@ SHELL := bash
 .SHELLFLAGS := -eo pipefail -c
 .DELETE_ON_ERROR:
 .SUFFIXES:
-.PHONY: synth floorplan place layout early eqcheck bench ci signoff clean FORCE
+.PHONY: synth floorplan place layout early equiv bench ci signoff clean FORCE
 
 TOP = rss_chip
 CONFIG = signoff/$(TOP).toml
@@ -121,7 +121,7 @@ early: $(PLACED).checked
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR = $(SYNTH_DIR)/equiv
 
-eqcheck: $(EQUIV_DIR)/proved
+equiv: $(EQUIV_DIR)/proved
 
 $(EQUIV_DIR)/inputs.sha: $(PLACED_NETLIST) $(NETLIST) $(FILE_LIST) $(RTL) tools/equiv.sh FORCE
 	$(call stamp,$^,$(EQUIV_RUN))
@@ -135,7 +135,7 @@ bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
 
 # Continuous integration
-ci: bench place early eqcheck scan scan-case xcheck xcheck-case
+ci: bench place early equiv scan scan-case xcheck xcheck-case
 
 # Full sign-off of the last stage's layout
 # Each step runs even when one before it fails, so that one call gives every
@@ -144,7 +144,7 @@ ci: bench place early eqcheck scan scan-case xcheck xcheck-case
 SIGNOFF_STEPS = signoff-run signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed handoff handoff-case
 .PHONY: $(SIGNOFF_STEPS)
 
-signoff: place eqcheck gds
+signoff: place equiv gds
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
