@@ -418,113 +418,139 @@ write, and bits 6:0 give the register address.
 spi_miso changes after each rising edge of spi_sclk and the host samples it on
 the next rising edge. During a read the chip drives data bit 15 after the 16th
 rising edge, so the host samples bits 15 to 0 at rising edges 17 to 32.
-spi_miso is low at every other time. The register is read at a point between
-the 8th and the 16th rising edge. spi_cs_n high resets the bit counter and the
-shift register, so a new frame can start at any time. A write whose 24th edge
-has passed is carried out even if spi_cs_n rises right after that edge.
+spi_miso is low at every other time. spi_cs_n high resets the bit counter and
+the shift register, so a new frame can start at any time. A write whose 24th
+edge has passed is carried out even if spi_cs_n rises right after that edge.
+
+The core takes each request three to four cycles after the rising edge that
+completes it (the 8th for a read, the 24th for a write). A write takes effect
+in that cycle, and a read returns the register's value in that cycle. core_clk
+must run during an access, because a read that the core has not answered by
+the 16th rising edge returns 0. Each frame carries one request, which the core
+takes long before the next frame can complete its command byte.
 
 Registers
 ---------
 
-Registers are 16 bits wide. Addresses not listed read 0 and ignore writes.
-Bits that a register does not list read 0 and ignore writes.
+Registers are 16 bits wide. Addresses not listed (0x10 to 0x7F) read 0 and
+ignore writes, and so do the bits that a register does not list. R registers
+ignore writes, W1C bits are cleared by writing 1, and BIST_CONTROL reads 0.
+Reading a register has no side effect.
 
 .. list-table::
    :header-rows: 1
 
    * - Address
      - Name
+     - Bits
      - Access
      - Reset
      - Contents
    * - 0x00
      - ID
+     - 15:0
      - R
      - 0x5253
      - Chip identifier.
    * - 0x01
      - CONTROL
+     - 2:0
      - RW
      - 0x0000
      - Bit 0 FIGURE_RESET, bit 1 ENGINE_RESET, bit 2 SPAN_RESET. A unit stays in
-       reset while its bit is 1.
+       reset while its bit is 1 (see `Resets`_).
    * - 0x02
      - STATUS
+     - 3:0
      - R
-     - 0x0000
+     - 0x0004 during the sweep after rst_n, then 0x0001
      - Bit 0 ENGINE_IDLE, bit 1 SWATH_ACTIVE, bit 2 SWEEP_BUSY, bit 3
        BIST_BUSY.
    * - 0x03
      - EVENTS
+     - 10:0
      - R, W1C
      - 0x0000
-     - Event flags, listed below. Writing 1 to a bit clears it.
+     - Event flags, listed below.
    * - 0x04
      - EVENT_ENABLE
+     - 10:0
      - RW
      - 0x0000
      - irq is high while any bit is set in both EVENTS and EVENT_ENABLE.
    * - 0x05
      - SWATH_LINES
+     - 15:0
      - RW
      - 0x0200
      - Lines in a swath, 1 to 65,535.
    * - 0x06
      - SWATH_LEFT
+     - 14:0
      - RW
      - 0x0000
-     - Left stitch line of swath 0, bits 14:0.
+     - Left stitch line of swath 0.
    * - 0x07
      - SWATH_WIDTH
+     - 14:0
      - RW
      - 0x1000
-     - Swath width in pixels, bits 14:0.
+     - Swath width in pixels.
    * - 0x08
      - OVERLAP_WIDTH
+     - 14:0
      - RW
      - 0x0040
-     - Overlap zone width in pixels, bits 14:0. Must be below SWATH_WIDTH.
+     - Overlap zone width in pixels. Must be below SWATH_WIDTH.
    * - 0x09
      - LINE_NUMBER
+     - 15:0
      - R
      - 0x0000
      - Line released by the last line sync, 0 before the first line sync
        of a swath.
    * - 0x0A
      - SWATH_NUMBER
+     - 15:0
      - R
      - 0x0000
      - Number of the swath being printed.
    * - 0x0B
      - BIST_CONTROL
+     - 0
      - W
      - 0x0000
-     - Writing 1 to bit 0 starts BIST. Reads 0.
+     - Writing 1 to bit 0 starts BIST (see `Memory BIST`_).
    * - 0x0C
      - BIST_STATUS
+     - 2:0
      - R
      - 0x0000
      - Bit 0 DONE, bit 1 FAIL, bit 2 BUSY.
    * - 0x0D
      - BIST_FAIL_MAP
+     - 10:0
      - R
      - 0x0000
-     - One fail bit a memory, bits 10:0 (see `Memory BIST`_).
+     - One fail bit a memory (see `Memory BIST`_).
    * - 0x0E
      - GROUP_WIDTH
+     - 15:0
      - R
-     - G
-     - Group width of the sorting network.
+     - 0x0008
+     - Group width G of the sorting network.
    * - 0x0F
      - SCRATCH
+     - 15:0
      - RW
      - 0x0000
      - No function. For host tests.
 
-ENGINE_IDLE is 1 while no swath is running, no trapezoid is being binned or
-replayed, the input FIFO is empty, and neither the sweep nor BIST runs.
-SWATH_ACTIVE is 1 from a swath_sync until the spans of the swath's last line
-have been computed.
+ENGINE_IDLE is 1 while no swath is running, no trapezoid is being assembled,
+binned or replayed, the input FIFO is empty, and neither the sweep nor BIST
+runs. SWATH_ACTIVE is 1 from a swath_sync until the spans of the swath's last
+line have been computed. SWEEP_BUSY and BIST_BUSY are 1 while the bucket sweep
+and BIST run.
 
 .. list-table::
    :header-rows: 1
@@ -566,9 +592,45 @@ have been computed.
      - SWATH_DONE
      - The spans of a swath's last line have been computed.
 
-When the chip sets an event bit in the same cycle as an SPI write clears it,
-the bit stays set. An SPI write to CONTROL takes effect in the core about five
-cycles after the 24th rising edge.
+irq follows EVENTS and EVENT_ENABLE one cycle later.
+
+Host writes that meet the chip's updates
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A host access and the chip's own update can fall into the same cycle. The
+outcome is fixed in every case, and no request is queued.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Chip's update in the same cycle
+     - Outcome
+     - Testbench
+   * - EVENTS
+     - An event sets a bit that the host writes 1 to clear.
+     - The bit stays set, so no event is lost. Written bits that no event
+       sets in that cycle are cleared.
+     - spi run, which clears FRAMING while framing errors go on and reads it
+       back set. It does not force the two into one cycle.
+   * - BIST_CONTROL, BIST_STATUS
+     - A run ends, and BUSY falls.
+     - A start that the core takes while BUSY is 1, in the run's last cycle
+       too, is dropped. A start taken in the cycle after BUSY fell begins a
+       new run.
+     - bist run, which writes a second start in the middle of a run and
+       checks that the run does not start again. The last cycle is not
+       tested.
+   * - STATUS, LINE_NUMBER, SWATH_NUMBER, BIST_STATUS, BIST_FAIL_MAP, EVENTS
+     - The chip changes the value that a read takes.
+     - The read returns the value from before the update, and the next read
+       shows the new one.
+     - Not tested in one cycle.
+   * - CONTROL, EVENT_ENABLE, swath registers, SCRATCH
+     - None. BIST holds the engine in reset without changing CONTROL.
+     - The write takes effect. A swath register written while a swath runs
+       acts on every unit from the next cycle (see `Swath settings`_).
+     - spi run, for the values written and read back.
 
 Resets
 ------
@@ -587,7 +649,7 @@ logic behind it is in reset.
        rst_n rises, the other domains two clocks later.
      - fig_ready, span_valid, irq, bist_done, bist_fail and spi_miso low, and
        span_clk high, at once. After release, the sweep runs and fig_ready
-       rises about 520 cycles later.
+       rises about 520 cycles later, provided that fig_clk runs.
    * - FIGURE_RESET
      - The input FIFO and the trapezoid being assembled.
      - fig_ready low. Words offered meanwhile are ignored.
@@ -617,35 +679,62 @@ numbers in the end-of-line records.
 Memory BIST
 -----------
 
-Writing 1 to BIST_CONTROL bit 0 starts BIST, whatever the engine is doing.
-The chip first puts the engine in reset, which ends all memory traffic, so a
-swath in progress, the queued spans and the stitch list are lost. It then runs
-one March C- pass with a checkerboard background on all eleven memories at
-once, releases the engine, and sweeps the bucket heads. Then it sets
-BIST_STATUS.DONE, BIST_STATUS.FAIL, BIST_FAIL_MAP and the BIST_DONE event, and
-drives bist_done high and bist_fail to the result. Both pins hold until the next
-BIST start or rst_n. A start while BIST runs is ignored. The whole run takes
-about 5,700 cycles, at most 12,000.
+Writing 1 to BIST_CONTROL bit 0 starts BIST, whatever the engine is doing. The
+start clears BIST_STATUS.DONE, BIST_STATUS.FAIL, BIST_FAIL_MAP, bist_done and
+bist_fail, and sets BIST_STATUS.BUSY and STATUS.BIST_BUSY. The chip then runs
+these steps:
+
+1. It puts the engine, the figure port and the span port in reset, which ends
+   all memory traffic. The input FIFO, a swath in progress, the queued spans
+   and the stitch list are lost. fig_ready and span_valid stay low, and line
+   syncs are ignored, until the run ends.
+2. It runs one March C- pass (up w0, up r0 w1, up r1 w0, down r0 w1, down r1
+   w0, up r0) over the 512 words of all eleven memories at once, one operation
+   a cycle, 5,120 cycles in all. The background is a checkerboard that
+   alternates by bit and by address. Each memory compares its own read data
+   and keeps a sticky fail bit.
+3. It releases the engine, which then sweeps the bucket heads in 512 cycles.
+4. In one cycle it clears BUSY, sets DONE, sets FAIL if any memory failed,
+   loads BIST_FAIL_MAP, sets the BIST_DONE event, and drives bist_done high
+   and bist_fail to FAIL.
+
+From the 24th rising edge of the write to bist_done the run must take at most
+12,000 cycles. The result holds on the pins and in the registers until the
+next BIST start or rst_n. A start while BUSY is 1 is ignored (see `Host writes
+that meet the chip's updates`_). While CONTROL.ENGINE_RESET is 1, the run
+waits after step 2 with BUSY set, and steps 3 and 4 follow once ENGINE_RESET
+is written 0.
+
+After the run the chip is in the state that an engine reset leaves. It fills
+band 0 of swath 0, swath numbers restart at 0, and the registers keep the
+values that the host wrote.
 
 .. list-table::
    :header-rows: 1
 
    * - BIST_FAIL_MAP bit
      - Memory
-   * - 3:0
+     - Macro instance
+   * - 0 to 3
      - Edge store banks 0 to 3
-   * - 5:4
+     - u_core/u_edge_store/u_bank_0/u_macro to u_bank_3
+   * - 4, 5
      - Bucket heads 0 and 1
-   * - 9:6
+     - u_core/u_bucket_heads/u_bank_0/u_macro, u_bank_1
+   * - 6 to 9
      - Active list banks 0 to 3
+     - u_core/u_active_list/u_bank_0/u_macro to u_bank_3
    * - 10
      - Stitch list
+     - u_core/u_stitch_list/u_bank_0/u_macro
 
 Scan
 ----
 
 Eight scan chains shift on core_clk while test_mode and scan_en are high. In
 test mode every register is clocked by core_clk and every reset comes from
-rst_n. Chain i takes scan-in from fig_data[i] and gives scan-out on
-span_data[i]. Shift at 25 MHz at most. Pulse core_clk once with scan_en low
-to capture. Chain lengths are listed in the integration notes.
+rst_n, so rst_n low clears every register. Chain i takes scan-in from
+fig_data[i] and gives scan-out on span_data[i], which carries the chain while
+test_mode is high. The shift clock is 25 MHz at most, and one core_clk pulse
+with scan_en low captures. The chain lengths, the tester timing and the
+procedure are given in the Integration notes, section Scan.
