@@ -170,97 +170,6 @@ cycle.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the last layout stage into
-``build/handoff`` and then checks them. The abstract, the timing models and
-the parasitics carry the chip's 50 signal ports under the names of the
-netlist. A view is rewritten only when the content of its database,
-constraints or script changes.
-
-.. list-table::
-   :header-rows: 1
-
-   * - File
-     - Content
-     - How it is made
-     - Corner
-   * - rss_chip.gds
-     - Layout with seal ring and metal fill
-     - Copy of the GDS that ``make gds`` merges from the final DEF
-     -
-   * - rss_chip.lef
-     - Abstract: outline, signal and supply pins, obstructions by layer
-     - Abstract writer of the router, on the final database
-     -
-   * - rss_chip.v
-     - Routed netlist without physical-only cells
-     - Netlist writer of the router, on the final database
-     -
-   * - rss_chip_<corner>.spef
-     - Parasitics of every routed net
-     - Extraction of the final database with the flow platform's rules
-       (``platforms/ihp-sg13g2/rcx_patterns.rules``)
-     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
-   * - rss_chip_<corner>.lib
-     - Timing model of the chip as one cell, functional mode
-     - Timing-model writer, in a session that loads only that corner's
-       libraries and SPEF
-     - slow_1p08V_125C, typ_1p20V_25C, fast_1p32V_m40C
-   * - rss_chip_func.sdc, rss_chip_shift.sdc, rss_chip_bist.sdc
-     - Constraints of each mode after the clock tree
-     - Written by the timer after it has read the mode's constraints with
-       propagated clocks
-     -
-
-Each corner takes the kit libraries below.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Corner
-     - Standard cells
-     - Pads
-     - SRAMs
-   * - slow_1p08V_125C
-     - slow_1p08V_125C
-     - slow_1p08V_3p0V_125C
-     - slow_1p08V_125C
-   * - typ_1p20V_25C
-     - typ_1p20V_25C
-     - typ_1p2V_3p3V_25C
-     - typ_1p20V_25C
-   * - fast_1p32V_m40C
-     - fast_1p32V_m40C
-     - fast_1p32V_3p6V_m40C
-     - fast_1p32V_m55C
-
-The flow platform has a single, nominal extraction rule set. All three SPEF
-files are therefore extracted with the same rules, each in its corner's own
-session, and every net has the same total capacitance in all three. The slow
-and fast views thus carry nominal wires rather than maximum and minimum RC,
-and only the cell libraries differ between the corners.
-
-The timing models are written one corner at a time, because with several
-corners in one session a generated clock's latency mixes them and the fast
-model would hide hold misses. They are written from a copy of the functional
-constraints without the board's set_driving_cell, so that each arc starts at
-the transition that you apply at the pin. The writer leaves out exceptions
-that use -to or -through, which here are those between clocks at the domain
-crossings, so the models can be tighter than the chip. The models give IOVDD
-the core voltage in their voltage maps, while the pads run at 3.0 V (slow),
-3.3 V (typical) and 3.6 V (fast).
-
-The SDC files name every port and pin one by one, with set_propagated_clock
-on each clock, and include the board's drive, load and derates. Use them with
-rss_chip.v, whose flat instance names they follow. The netlist leaves out the
-fillers, decaps, pad fillers, corner cells, bond pads and antenna diodes. The
-SPEF files still name the bond pads and antenna diodes, so a timer that reads
-them with rss_chip.v warns about those nodes. It keeps each net's capacitance,
-and the worst slack of each clock read this way at the typical corner was
-within 3 ps of the slack on the routed database.
-
-The check reads the ports from rss_chip.v and fails if a Liberty, LEF or SPEF
-view lacks one of them or gives it another direction, if an SDC file names a
-port that does not exist, if the GDS has another top cell, or if the netlist
-holds a physical-only cell. ``make handoff-case`` runs it on a timing model
-without spi_miso (``tests/cases/handoff_lib_without_spi_miso.lib``), which must
-fail.
+The views that go to package, board and test (GDS, abstract, netlist,
+parasitics, timing models and constraints) are described in the document
+Hand-off views.
