@@ -2,10 +2,9 @@ Integration notes
 =================
 
 rss_chip is a complete die with its pad ring and seal ring, so you integrate it
-on a board and in a tester rather than in a larger chip. These notes give the
-package, the pad timing, the start-up sequence and the BIST and scan
-procedures. The pins and registers themselves are specified in the interface
-document (Madaripuro-RSS interface), and the package pins in the bonding list.
+on a board and in a tester rather than in a larger chip. The pins and registers
+are specified in the document Madaripuro-RSS interface, and every package pin
+is listed in the Bonding list.
 
 Pads and supplies
 -----------------
@@ -16,26 +15,37 @@ Pads and supplies
    * - Pads
      - Cell
      - Count
+     - Board load
    * - Inputs
      - sg13g2_IOPadIn
      - 27
+     -
    * - span_data, span_valid, span_clk
      - sg13g2_IOPadOut30mA
      - 18
+     - 10 pF each
    * - fig_ready, spi_miso, irq, bist_done, bist_fail
      - sg13g2_IOPadOut16mA
      - 5
+     - 10 pF each
    * - Core supply (VDD, VSS)
      - sg13g2_IOPadVdd, sg13g2_IOPadVss
      - 16
+     -
    * - I/O supply (IOVDD, IOVSS)
      - sg13g2_IOPadIOVdd, sg13g2_IOPadIOVss
      - 16
+     -
 
-Each side has two core pairs and two I/O pairs. The core runs at 1.2 V
-(1.08 V to 1.32 V) and the pads at 3.3 V. Every output is timed into a 10 pF
-board load. The southeast corner of the core, 300 x 300 um, is left free of
-cells and of Metal1 to Metal5 for the process and temperature monitor.
+Each side has two core pairs and two I/O pairs. The core runs at 1.2 V (1.08 V
+to 1.32 V) and the pads at 3.3 V (3.0 V to 3.6 V). The timing of every output
+is signed off with 10 pF on its pin, so keep every board load at 10 pF or
+less. That load is above the capacitance limit of the pads' timing models but
+inside their delay tables, which reach 15 pF for the 16 mA pads and 30 pF for
+the 30 mA pads. Input timing assumes the edge rate of the kit's sg13g2_buf_8 at
+each pin. The
+southeast corner of the core, 300 x 300 um, is left free of cells and of
+Metal1 to Metal5 for the process and temperature monitor.
 
 Port timing
 -----------
@@ -62,110 +72,218 @@ Port timing
      - spi_sclk rising
      - Output delay 0 ns min, 20 ns max
    * - irq, bist_done, bist_fail
-     - core_clk
+     - core_clk rising
      - Output delay 0 ns
-   * - line_sync, swath_sync
+   * - line_sync, swath_sync, rst_n
      - none
      - Asynchronous, synchronized on chip
+   * - scan_en, test_mode
+     - none
+     - Held low in functional use
 
-span_clk is core_clk divided by two and leaves the chip 1.5 core periods after
-the span data launch, so that the head's 7.0 ns setup and 1.0 ns hold both
-have margin.
+span_clk is core_clk divided by two, and its rising edge leaves the chip 1.5
+core periods after the span data launch, so that the head's 7.0 ns setup and
+1.0 ns hold both have margin.
+
+Power and IR drop
+-----------------
+
+The figures below come from the sign-off of run 5 (commit 554cb40). Power is
+taken at the typical corner (1.20 V, 25 C) from the switching activity of one
+testbench run, averaged over the whole run. The static IR drop is computed for that power
+with ideal supplies at the core supply pads, against a limit of 3% on each
+rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Workload
+     - Power
+     - Drop on VDD
+     - Drop on VSS
+   * - Functional, mode func
+     - Testbench run workload: one swath of 41 lines with a line sync every
+       2,048 cycles, which rises to 480 spans a line over its first 30 lines.
+       830 us with the loading of the trapezoids.
+     - 48.7 mW
+     - 0.23% (2.8 mV)
+     - 0.16% (1.9 mV)
+   * - BIST, mode bist, all eleven macros active
+     - Testbench run bist: BIST from idle, a swath of 128 lines, 40 lines of
+       the next swath, BIST in mid-line, a swath of 64 lines. 737 us, of which
+       the two BIST runs take about 97 us.
+     - 56.9 mW
+     - 0.29% (3.5 mV)
+     - 0.19% (2.3 mV)
+
+Both figures are averages over their run, so no figure is given for a BIST
+run alone. Glitch power is left out, since the activity comes from a simulation
+without cell delays. The current of the pads themselves and the IOVDD and
+IOVSS rails are not analysed, and no power figure exists for the slow or fast
+corner.
 
 Start-up
 --------
 
-1. Hold rst_n low for at least four core_clk cycles with core_clk running.
-2. Release rst_n. The bucket sweep takes 512 cycles, after which fig_ready
-   rises.
-3. Write SWATH_LINES, SWATH_LEFT, SWATH_WIDTH and OVERLAP_WIDTH, and
-   EVENT_ENABLE for the events that should raise irq.
+1. Run core_clk and fig_clk, hold test_mode and scan_en low, and hold rst_n
+   low for at least four core_clk cycles. fig_ready needs fig_clk to leave
+   reset.
+2. Release rst_n. The SPI works at once. The bucket sweep takes 512 cycles,
+   after which fig_ready rises.
+3. Read ID (0x5253) to check the SPI link. Write SWATH_LINES, SWATH_LEFT,
+   SWATH_WIDTH and OVERLAP_WIDTH, and EVENT_ENABLE for the events that should
+   raise irq.
 4. Send band 0 of swath 0, then swath_sync, then at least 256 cycles later the
    first line_sync.
 
 Memory BIST
 -----------
 
-1. Write 0x0001 to BIST_CONTROL (address 0x0B). The chip resets the engine at
-   once, so do this between jobs.
-2. Wait for bist_done to rise, or poll BIST_STATUS until DONE is 1. The run
-   takes about 5,650 cycles.
-3. Read bist_fail or BIST_STATUS.FAIL. If it is 1, BIST_FAIL_MAP names the
-   faulty memories.
-4. Rewrite the swath registers if needed and restart the job with band 0 of
-   swath 0.
+BIST runs at the functional core_clk of 116 MHz with test_mode and scan_en
+low. It resets the engine at once, so run it between jobs.
 
-The march is March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0;
-up r0) over 512 words of all eleven memories at once, with a checkerboard
-background that alternates by bit and by address.
-
-Scan
-----
+1. Check that CONTROL.ENGINE_RESET is 0. While it is 1, the run stops after
+   the march and finishes only when ENGINE_RESET is written 0.
+2. Write 0x0001 to BIST_CONTROL. The SPI frame is 24 clocks of 0x0B 0x00 0x01,
+   most significant bit first. bist_done and bist_fail fall within eight
+   cycles, and BIST_STATUS reads 0x0004.
+3. Wait for bist_done to rise, or poll BIST_STATUS until DONE is 1. In run 5
+   the testbench measured 5,647 cycles (48.7 us) from the 24th rising edge of
+   spi_sclk to bist_done, both from idle and in mid-traffic. The limit is
+   12,000 cycles.
+4. Read the result from the pins or the registers, as the table below shows.
+   bist_done and bist_fail change in the same cycle. BIST_FAIL_MAP names the
+   failing memories (Madaripuro-RSS interface, Memory BIST). The BIST_DONE
+   event is set as well, and you clear it by writing 0x0200 to EVENTS.
+5. Restart the job from band 0 of swath 0 and a swath_sync. The engine is in
+   the state that an engine reset leaves, and the swath registers keep their
+   values.
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
-     - test_mode
-     - scan_en
-     - core_clk
-   * - Shift in
-     - 1
-     - 1
-     - 25 MHz at most, for the chain length
-   * - Capture
+   * - State
+     - bist_done
+     - bist_fail
+     - BIST_STATUS
+     - BIST_FAIL_MAP
+   * - No run since rst_n
+     - 0
+     - 0
+     - 0x0000
+     - 0x0000
+   * - Running
+     - 0
+     - 0
+     - 0x0004
+     - 0x0000
+   * - Passed
      - 1
      - 0
-     - One pulse
-   * - Shift out
+     - 0x0001
+     - 0x0000
+   * - Failed
      - 1
      - 1
-     - As shift in
+     - 0x0003
+     - One bit for each failing memory
 
-Hold rst_n high during shift and capture. In test mode every register is
-clocked by core_clk and every reset comes from rst_n, so pulsing rst_n low
-resets the whole chip. Chain i enters at fig_data[i] and leaves at
-span_data[i]. Drive every input, scan-in included, from 8 to 12 ns after a
-rising edge of core_clk, and sample the outputs 5 ns before the next one. An
-earlier drive races the clock tree, whose insertion delay is over 3 ns at the
-slow corner.
+The march is March C- over the 512 words of all eleven memories at once, with
+a checkerboard background. Before it, the engine, the figure port and the span
+port are held in reset, so the input FIFO, the swath in progress, the queued
+spans and the stitch list are lost, and fig_ready and span_valid stay low.
+After it, the engine leaves reset and sweeps the bucket heads, and only then
+are the result and bist_done given.
+
+Scan
+----
+
+Eight chains shift on core_clk while test_mode and scan_en are high. In test
+mode every register takes core_clk through a test clock mux, every reset comes
+from rst_n, and every clock gate passes the clock while scan_en is high. Chain
+i takes scan-in from fig_data[i] and gives scan-out on span_data[i].
 
 .. list-table::
    :header-rows: 1
 
    * - Chain
-     - 0
-     - 1
-     - 2
-     - 3
-     - 4
-     - 5
-     - 6
-     - 7
-   * - Flip-flops
-     - 1019
-     - 1019
-     - 1019
-     - 1020
-     - 1019
-     - 1019
-     - 1019
-     - 1020
-   * - Shift cycles
-     - 1019
-     - 1019
-     - 1019
-     - 1019
-     - 1019
-     - 1019
-     - 1019
-     - 1020
+     - Scan-in (pin)
+     - Scan-out (pin)
+     - Flip-flops
+     - Shift cycles
+   * - 0
+     - fig_data[0] (27)
+     - span_data[0] (54)
+     - 1,021
+     - 1,021
+   * - 1
+     - fig_data[1] (26)
+     - span_data[1] (55)
+     - 1,021
+     - 1,021
+   * - 2
+     - fig_data[2] (25)
+     - span_data[2] (56)
+     - 1,022
+     - 1,022
+   * - 3
+     - fig_data[3] (24)
+     - span_data[3] (57)
+     - 1,021
+     - 1,020
+   * - 4
+     - fig_data[4] (23)
+     - span_data[4] (58)
+     - 1,021
+     - 1,021
+   * - 5
+     - fig_data[5] (22)
+     - span_data[5] (59)
+     - 1,022
+     - 1,022
+   * - 6
+     - fig_data[6] (21)
+     - span_data[6] (60)
+     - 1,021
+     - 1,021
+   * - 7
+     - fig_data[7] (20)
+     - span_data[7] (61)
+     - 1,022
+     - 1,022
 
-The figures come from the placed layout of run 2 and are traced from the
-layout by scripts/scan_chains.tcl. Lockup latches add no cycle. Chain 3 starts
-at span_clock_forward, the only falling-edge flip-flop, which captures within
-the same tester cycle as the flip-flop behind it, so it adds a flip-flop but no
-cycle.
+The lengths were traced from the routed layout of run 5 (commit 554cb40), and
+the scan simulation of its routed netlist shifted a stream through every chain
+and through a capture. A bit that you drive in one tester cycle appears at the
+strobe of the cycle that comes the chain's shift cycles later. Lockup latches
+between clock trees add no cycle. Chain 3 starts at the falling-edge flip-flop
+that forwards span_clk, which takes its bit in the same tester cycle as the
+flip-flop behind it, so the chain has one flip-flop more than it has shift
+cycles. The chains are stitched again at every placement, so take the lengths
+from the layout that you test.
+
+1. Set test_mode high and scan_en high, and hold rst_n high for the whole
+   test, because rst_n low clears every register in test mode. Hold fig_clk
+   and spi_sclk low, since the test clock muxes leave them unused.
+2. Shift with core_clk at 25 MHz at most (40 ns). Drive the scan-in pins,
+   scan_en and every other input from 8 to 12 ns after each rising edge of
+   core_clk at its pin, and strobe span_data[7:0] and every other output 5 ns
+   before the next rising edge. An earlier drive would race the clock tree,
+   whose insertion delay is over 3 ns at the slow corner. Every chain is
+   loaded after 1,022 cycles.
+3. Capture with one tester cycle in which scan_en is low. Keep test_mode and
+   rst_n high and the other inputs at their pattern values, and keep the
+   40 ns period, because the capture paths are timed at the shift clock only.
+4. Set scan_en high again and shift the capture out while the next pattern
+   goes in.
+5. After the test, set test_mode low and start up as above. Every register and
+   every SRAM then holds test data.
+
+The enable, write and address registers of the SRAMs sit in the chains, so the
+shift reads and writes the macros at random. Model the macros' outputs as
+unknown when you generate patterns. The scan simulation of run 5 captured 288
+of its 8,170 bits as unknown.
 
 Hand-off views
 --------------
