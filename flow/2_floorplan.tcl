@@ -90,7 +90,7 @@ set east_pads [concat \
   [bus_pads span_data 0 7] u_pad_span_clk u_pad_span_valid [bus_pads span_data 8 15]]
 set west_pads [concat \
   [bus_pads fig_data 0 7] u_pad_fig_valid u_pad_fig_clk u_pad_fig_ready [bus_pads fig_data 8 15] \
-  {} [supply_pads west 0] [supply_pads west 1]]
+  [supply_pads west 0] [supply_pads west 1]]
 set north_pads [concat \
   [supply_pads north 0] \
   u_pad_spi_sclk u_pad_spi_cs_n u_pad_spi_mosi u_pad_spi_miso \

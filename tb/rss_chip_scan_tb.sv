@@ -6,7 +6,7 @@ module rss_chip_scan_tb;
 
   localparam int chain_count = 8;
   localparam realtime period = 40.0;
-  localparam realtime drive_delay = 5.0;
+  localparam realtime drive_delay = 10.0;
   localparam realtime strobe_delay = 35.0;
   localparam int pattern_margin = 16;
   localparam int minimum_compared = 64;
@@ -62,8 +62,9 @@ module rss_chip_scan_tb;
   logic [7:0] observed [$];
 
   // Run one tester cycle
-  // Scan-in and scan_en change 5 ns after the rising edge, and scan-out is
-  // strobed 5 ns before the next one, as the shift constraints assume.
+  // Scan-in and scan_en change 10 ns after the rising edge, inside the
+  // tester's input window of 8 to 12 ns, and scan-out is strobed 5 ns
+  // before the next edge, as the shift constraints assume.
   task automatic tester_cycle(logic [7:0] scan_in, logic shift);
     @(posedge core_clk);
     #(drive_delay);
