@@ -40,3 +40,29 @@ check-layout-case: $(LAYOUT_CASE) $(LAYOUT_CASE_GDS)
 	    || { echo "check-layout: no FAIL line for: $$expected"; exit 1; }; \
 	done
 	@echo "check-layout: the case failed as it must"
+
+# Worst paths of the last sign-off run
+# Five setup paths at the slow corner and five hold paths at the fast one,
+# over every mode, for the run record.
+WORST_PATHS_DIR = $(CHECK_DIR)/worst_paths
+WORST_PATHS_CASE = tests/cases/worst_paths_no_slack
+
+.PHONY: worst-paths worst-paths-case
+
+worst-paths:
+	@mkdir -p $(WORST_PATHS_DIR)
+	@python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$(TOP)/timing --check setup --corner slow_1p08V_125C \
+	  | tee $(WORST_PATHS_DIR)/setup.txt
+	@python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$(TOP)/timing --check hold --corner fast_1p32V_m40C \
+	  | tee $(WORST_PATHS_DIR)/hold.txt
+
+# Show that a report whose path has no slack fails
+worst-paths-case: scripts/worst_paths.py
+	@mkdir -p $(WORST_PATHS_DIR)
+	@echo "worst-paths: $(WORST_PATHS_CASE) must fail"
+	@if python3 scripts/worst_paths.py --timing $(WORST_PATHS_CASE) --check setup --corner slow_1p08V_125C --modes func \
+	    > $(WORST_PATHS_DIR)/case.log 2>&1; then \
+	  cat $(WORST_PATHS_DIR)/case.log; echo "worst-paths: the case passed, so a cut report goes unseen"; exit 1; \
+	fi
+	@grep -h 'FAIL .*a path without slack' $(WORST_PATHS_DIR)/case.log
+	@echo "worst-paths: the case failed as it must"
