@@ -8,6 +8,13 @@ VIEW_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 VIEW_MODEL_SDC = $(VIEW_WORK)/$(TOP)_func_model.sdc
 VIEW_CASE_DIR = $(VIEW_DIR)/case
 VIEW_CASE = tests/cases/handoff_ports.v tests/cases/handoff_lib_without_spi_miso.lib
+
+# Extract with OpenROAD, as sign-off does
+# The router's own extractor also gives parasitics to the 50 bond-pad nets,
+# which sign-off leaves without, and 2.3% more capacitance to the others.
+# Port slack moved by up to 13 ps even without the bond-pad nets.
+VIEW_EXTRACT_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
+
 VIEWS = \
   $(VIEW_DIR)/$(TOP).v \
   $(VIEW_DIR)/$(TOP).gds \
@@ -47,15 +54,26 @@ $(VIEW_MODEL_SDC): constraints/$(TOP)_func.sdc constraints/$(TOP)_board.sdc
 	  $< > $@
 	@if grep -q 'set_driving_cell\|$(TOP)_board' $@; then echo "handoff: $@ still sets a driving cell"; rm $@; exit 1; fi
 
-# Extract and model each corner, one session a corner
+# Extract each corner, then read its parasitics back and model it
+# Each corner has a session of its own for each step.
 define corner_views
-$(VIEW_WORK)/$(1).sha: $(FINAL).odb scripts/write_timing_views.tcl flow/setup.tcl $(VIEW_MODEL_SDC) $(VIEW_RULES) FORCE
+$(VIEW_WORK)/$(1).spef.sha: $(FINAL).odb scripts/write_parasitics.tcl flow/setup.tcl $(VIEW_RULES) FORCE
+	$$(call stamp,$$^ $(FINAL).def,$$(VIEW_EXTRACT_RUN) $(1))
+
+$(VIEW_DIR)/$(TOP)_$(1).spef: $(VIEW_WORK)/$(1).spef.sha
+	@echo "handoff: $$@"
+	@$$(call logged,RSS_IN=$(FINAL).def RSS_CORNER=$(1) RSS_RULES=$(VIEW_RULES) RSS_OUT=$$@ \
+	  $$(VIEW_EXTRACT_RUN) scripts/write_parasitics.tcl,$(VIEW_WORK)/$(1).spef.log)
+	@grep -h '^Parasitics: .*wrote' $(VIEW_WORK)/$(1).spef.log
+
+$(VIEW_WORK)/$(1).sha: $(FINAL).odb $(VIEW_DIR)/$(TOP)_$(1).spef scripts/write_timing_views.tcl flow/setup.tcl \
+    $(VIEW_MODEL_SDC) FORCE
 	$$(call stamp,$$^,$$(PNR) $(1))
 
-$(VIEW_DIR)/$(TOP)_$(1).spef $(VIEW_DIR)/$(TOP)_$(1).lib &: $(VIEW_WORK)/$(1).sha
-	@echo "handoff: $(VIEW_DIR)/$(TOP)_$(1).spef and .lib"
-	@$$(call logged,RSS_IN=$(FINAL).odb RSS_CORNER=$(1) RSS_SDC=$(VIEW_MODEL_SDC) RSS_RULES=$(VIEW_RULES) \
-	  RSS_OUT=$(VIEW_DIR)/$(TOP)_$(1) $$(PNR_RUN) scripts/write_timing_views.tcl,$(VIEW_WORK)/$(1).log)
+$(VIEW_DIR)/$(TOP)_$(1).lib: $(VIEW_WORK)/$(1).sha
+	@echo "handoff: $$@"
+	@$$(call logged,RSS_IN=$(FINAL).odb RSS_CORNER=$(1) RSS_SDC=$(VIEW_MODEL_SDC) RSS_SPEF=$(VIEW_DIR)/$(TOP)_$(1).spef \
+	  RSS_OUT=$$@ $$(PNR_RUN) scripts/write_timing_views.tcl,$(VIEW_WORK)/$(1).log)
 	@grep -h '^Views:\|^Found' $(VIEW_WORK)/$(1).log
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call corner_views,$(corner))))
@@ -89,3 +107,4 @@ handoff-case: scripts/check_views.py $(VIEW_CASE)
 	@cat $(VIEW_CASE_DIR)/check.log
 	@grep -q 'FAIL handoff_lib_without_spi_miso.lib: missing ports (1): spi_miso$$' $(VIEW_CASE_DIR)/check.log
 	@echo "handoff: the case failed as it must"
+

@@ -1,54 +1,52 @@
-# Parasitics and timing model at one corner
+# Timing model at one corner
 
 source flow/setup.tcl
 
 set database [environment_value RSS_IN build/flow/6_finish.odb]
 set corner [environment_value RSS_CORNER slow_1p08V_125C]
 set constraints [environment_value RSS_SDC constraints/rss_chip_func.sdc]
-set rules [environment_value RSS_RULES $platform_dir/rcx_patterns.rules]
-set stem [environment_value RSS_OUT build/handoff/rss_chip_$corner]
+set parasitics [environment_value RSS_SPEF build/handoff/rss_chip_$corner.spef]
+set output [environment_value RSS_OUT build/handoff/rss_chip_$corner.lib]
 
 # Read this corner's libraries alone
 # With several corners in one session, a generated clock's latency mixes them,
 # and the fast model would get the slow clock-to-output and hide hold misses.
 set corner_liberty [dict create \
-  slow_1p08V_125C { \
-    sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-    sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib} \
-  typ_1p20V_25C { \
-    sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-    sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib} \
-  fast_1p32V_m40C { \
-    sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-    sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-    sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}]
+  slow_1p08V_125C [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib] \
+  typ_1p20V_25C [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib] \
+  fast_1p32V_m40C [list \
+    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+    $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]]
 if {![dict exists $corner_liberty $corner]} {
   error "no libraries for corner $corner"
 }
 foreach liberty [dict get $corner_liberty $corner] {
-  read_liberty $kit_dir/$liberty
+  read_liberty $liberty
 }
 read_db $database
 puts "Views: $corner: read $database"
 
-# Extract the routed layout
-extract_parasitics -ext_model_file $rules
-write_spef $stem.spef
-puts "Views: $corner: wrote $stem.spef with the rules of $rules"
-
-# Time the layout from the written parasitics
-read_spef $stem.spef
+# Read back the corner's parasitics
+read_spef $parasitics
 report_parasitic_annotation
+puts "Views: $corner: read $parasitics"
+
+# Time the layout
 set ::clock_tree_built 1
 read_sdc $constraints
 puts [format "Views: %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
   [worst_slack -max] [worst_slack -min]]
 
 # Write the model
-write_timing_model -library_name rss_chip_$corner -cell_name rss_chip $stem.lib
-puts "Views: $corner: wrote $stem.lib"
+write_timing_model -library_name rss_chip_$corner -cell_name rss_chip $output
+puts "Views: $corner: wrote $output"
