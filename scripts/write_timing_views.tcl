@@ -11,19 +11,21 @@ set output [environment_value RSS_OUT build/handoff/rss_chip_$corner.lib]
 # Read this corner's libraries alone
 # With several corners in one session, a generated clock's latency mixes them,
 # and the fast model would get the slow clock-to-output and hide hold misses.
+# The standard cells come from the flow platform's Liberty, which sign-off
+# times with, rather than the kit's later revision.
 set corner_liberty [dict create \
   slow_1p08V_125C [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib] \
   typ_1p20V_25C [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+    $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
     $kit_dir/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib] \
   fast_1p32V_m40C [list \
-    $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
     $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]]
