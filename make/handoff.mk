@@ -23,7 +23,7 @@ VIEWS = \
   $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.spef) \
   $(MODES:%=$(VIEW_DIR)/$(TOP)_%.sdc)
 
-.PHONY: handoff handoff-case
+.PHONY: handoff handoff-case handoff-compare handoff-compare-case
 
 handoff: $(VIEW_DIR)/checked
 	@ls -l $(VIEWS) | awk '{printf "handoff: %12d  %s\n", $$5, $$9}'
@@ -108,3 +108,46 @@ handoff-case: scripts/check_views.py $(VIEW_CASE)
 	@grep -q 'FAIL handoff_lib_without_spi_miso.lib: missing ports (1): spi_miso$$' $(VIEW_CASE_DIR)/check.log
 	@echo "handoff: the case failed as it must"
 
+# Compare the views with sign-off, port by port
+# SIGNOFF_OUT must hold a whole sign-off run of the same layout. The span
+# outputs get back the clock reconvergence credit that sign-off gives their
+# common core_clk path, because a Liberty arc cannot carry it. The tolerance
+# covers the slow corner, where the model puts the forwarded clock about
+# 15 ps later than the routed layout does.
+COMPARE_DIR = $(VIEW_DIR)/compare
+COMPARE_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)
+COMPARE_TOLERANCE = 0.025
+COMPARE_RUN = python3 scripts/compare_views.py --signoff $(COMPARE_SIGNOFF) --mode func --tolerance $(COMPARE_TOLERANCE)
+COMPARE_CASE = tests/cases/handoff_compare_slow.tsv
+COMPARE_CASE_DIR = $(VIEW_DIR)/compare_case
+
+$(COMPARE_DIR)/%.tsv: $(VIEW_DIR)/$(TOP)_%.lib scripts/time_views.tcl flow/setup.tcl $(SDC)
+	@mkdir -p $(@D)
+	@echo "handoff-compare: $@"
+	@$(call logged,RSS_CORNER=$* RSS_LIBERTY=$< RSS_SDC=constraints/$(TOP)_func.sdc RSS_TOP=$(COMPARE_DIR)/$*_top.v \
+	  RSS_OUT=$@ $(PNR_RUN) scripts/time_views.tcl,$(COMPARE_DIR)/$*.log)
+	@grep -h '^Top:' $(COMPARE_DIR)/$*.log
+
+handoff-compare: $(VIEW_CORNERS:%=$(COMPARE_DIR)/%.tsv) scripts/compare_views.py
+	@echo "handoff-compare: views against $(COMPARE_SIGNOFF)"
+	@$(COMPARE_RUN) --out $(VIEW_DIR)/compare.txt \
+	  $(foreach corner,$(VIEW_CORNERS),--corner $(corner) $(COMPARE_DIR)/$(corner).tsv $(VIEW_DIR)/$(TOP)_$(corner).spef)
+
+# Show that broken slow views fail
+# The case is the slow corner's port slacks with span_valid taken out and the
+# setup slack of fig_data[3] 50 ps higher, read with the typical parasitics,
+# whose wires are 12% lighter than sign-off's slow ones.
+handoff-compare-case: scripts/compare_views.py $(COMPARE_CASE) $(VIEW_DIR)/$(TOP)_typ_1p20V_25C.spef
+	@mkdir -p $(COMPARE_CASE_DIR)
+	@echo "handoff-compare: $(COMPARE_CASE) must fail"
+	@if $(COMPARE_RUN) --out $(COMPARE_CASE_DIR)/compare.txt \
+	    --corner slow_1p08V_125C $(COMPARE_CASE) $(VIEW_DIR)/$(TOP)_typ_1p20V_25C.spef > $(COMPARE_CASE_DIR)/compare.log 2>&1; then \
+	  cat $(COMPARE_CASE_DIR)/compare.log; \
+	  echo "handoff-compare: the case passed, so the comparison misses a broken view"; exit 1; \
+	fi
+	@cat $(COMPARE_CASE_DIR)/compare.log
+	@for expected in 'FAIL slow_1p08V_125C: wire capacitance' 'FAIL slow_1p08V_125C fig_data\[3\] max fig_clk' \
+	    'FAIL slow_1p08V_125C span_valid max span_clk: no views slack' 'FAIL slow_1p08V_125C span_valid min span_clk: no views slack'; do \
+	  grep -q "^compare: $$expected" $(COMPARE_CASE_DIR)/compare.log || { echo "handoff-compare: no line for: $$expected"; exit 1; }; \
+	done
+	@echo "handoff-compare: the case failed as it must"
