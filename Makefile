@@ -141,7 +141,7 @@ ci: bench place early equiv scan scan-case xcheck xcheck-case
 # Each step runs even when one before it fails, so that one call gives every
 # figure, and the call fails if any step failed. The BIST case reruns power
 # and IR drop on the bench's BIST run, with all eleven macros active.
-SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed handoff handoff-case
+SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed handoff handoff-case handoff-compare handoff-compare-case
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff: place equiv gds
