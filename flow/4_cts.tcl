@@ -522,6 +522,122 @@ foreach mux $clock_muxes {
   }
 }
 
+# Balance the leaves of core_clk
+# The free branches alone spread the registers by about 0.33 ns once routed,
+# and the estimate after the tree follows the routed arrival closely. Each
+# leaf whose earliest register comes more than a window ahead of the latest
+# gets a buffer ahead of its driver, for up to three rounds, unless its
+# latest register would then pass the latest of the tree. The hang chains
+# load the tree, so the leaves are balanced after them.
+set leaf_window 0.16
+set leaf_rounds 3
+set leaf_delay_cell sg13g2_buf_1
+set held_registers [concat $status_registers [list $span_divider]]
+
+proc leaf_groups {root held} {
+  set groups [dict create]
+  foreach iterm [registers_under $root] {
+    if {[$iterm getInst] in $held} {
+      continue
+    }
+    set source [[driver [$iterm getNet]] getInst]
+    dict lappend groups [$source getName] $iterm
+  }
+  return $groups
+}
+
+proc leaf_span {iterms} {
+  set values [lmap iterm $iterms {arrival $iterm}]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+
+estimate_parasitics -placement
+set groups [leaf_groups $core_root $held_registers]
+set latest 0.0
+set earliest 1e9
+dict for {name iterms} $groups {
+  lassign [leaf_span $iterms] low high
+  set latest [expr {max($latest, $high)}]
+  set earliest [expr {min($earliest, $low)}]
+}
+set leaf_target [expr {$latest - $leaf_window}]
+puts [format "Tree: core_clk leaves %d, registers %.3f to %.3f ns, leaves that start before %.3f ns are delayed" \
+  [dict size $groups] $earliest $latest $leaf_target]
+set step_delay 0.1
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
+  set delayed 0
+  dict for {name iterms} $groups {
+    lassign [leaf_span $iterms] low high
+    if {$low >= $leaf_target || $high + $step_delay > $latest} {
+      continue
+    }
+    set leaf [[ord::get_db_block] findInst $name]
+    if {[string match sg13g2_slgcp_* [[$leaf getMaster] getName]]} {
+      set input [$leaf findITerm CLK]
+    } else {
+      set input [$leaf findITerm A]
+    }
+    set pin [get_pins [string map {\\ {}} $name]/[[$input getMTerm] getName]]
+    lassign [location $input] x y
+    # A kept clock gate is freed while its input gets the buffer
+    set kept [$leaf isDoNotTouch]
+    if {$kept} {
+      $leaf setDoNotTouch 0
+    }
+    insert_buffer -buffer_cell $leaf_delay_cell -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name leaf_delay_${round}_$delayed -net_name leaf_delay_net_${round}_$delayed
+    if {$kept} {
+      $leaf setDoNotTouch 1
+    }
+    incr delayed
+  }
+  estimate_parasitics -placement
+  set earliest 1e9
+  set latest_now 0.0
+  dict for {name iterms} $groups {
+    lassign [leaf_span $iterms] low high
+    set earliest [expr {min($earliest, $low)}]
+    set latest_now [expr {max($latest_now, $high)}]
+  }
+  puts [format "Tree: leaf round %d delayed %d leaves, registers %.3f to %.3f ns" $round $delayed $earliest $latest_now]
+  if {$delayed == 0} {
+    break
+  }
+}
+set leaf_buffers [get_cells -quiet leaf_delay_*]
+puts "Tree: [llength $leaf_buffers] leaf delay buffers"
+if {[llength $leaf_buffers] > 0} {
+  set_dont_touch $leaf_buffers
+}
+
+# Hang the span divider again
+# Balancing moved the core registers later, and the divider's lead on them
+# is bounded at the ports, so it is tapped anew from the balanced tree. Nets
+# of the other chains are no taps.
+set divider_chain {}
+foreach name $hang_buffers {
+  if {[string match span_divider_* $name]} {
+    lappend divider_chain [[ord::get_db_block] findInst $name]
+  }
+}
+foreach cell $divider_chain {
+  $cell setDoNotTouch 0
+}
+remove_chain [list $divider_clock] $divider_chain
+set hang_buffers [lsearch -all -inline -not -glob $hang_buffers span_divider_*]
+set core_tree [tree_of $core_root]
+dict unset core_tree $core_root
+foreach net [dict keys $core_tree] {
+  if {[[[driver $net] getInst] getName] in $hang_buffers} {
+    dict unset core_tree $net
+  }
+}
+set core_mean [mean_arrival $core_registers]
+hang span_divider [list $divider_clock] [expr {$core_mean - $span_delay}] $core_tree
+set_dont_touch [get_cells [lsearch -all -inline -glob $hang_buffers span_divider_*]]
+puts [format "Tree: core_clk reaches %d registers at %.3f ns on average once balanced" [llength $core_registers] $core_mean]
+
 # Time every mode at both corners
 # With the tree built the constraints are read again, so that clocks are
 # propagated and the port budgets count from the tree. Each mode gets a

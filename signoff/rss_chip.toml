@@ -96,6 +96,11 @@ reason = "the 10 pF board load is above the output pads' Liberty capacitance lim
 name = ["u_core/u_register_file/irq*", "u_core/u_bist_sequencer/done*", "u_core/u_bist_sequencer/fail*"]
 reason = "irq, bist_done and bist_fail have a 0 ns output budget on core_clk and 10 pF pads that take 4.8 ns at the slow corner, so their registers are clocked about 2 ns ahead of the core registers"
 
+# Span divider clocked early
+[[timing.offset]]
+name = ["u_core/u_clock_reset/span_divider*"]
+reason = "the span divider makes span_clk_int, and is clocked ahead of the core registers by its clock-to-output, the span clock mux and the span tree (about 1.2 ns at the slow corner), so that the span_clk_int registers line up with the core_clk registers; in shift mode it is one more chain flop"
+
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
