@@ -1,0 +1,138 @@
+# Slack at one corner and mode
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+
+set database [environment_value RSS_IN build/flow/6_finish.odb]
+set parasitics [environment_value RSS_SPEF build/fill_timing/none.slow.spef]
+set corner [environment_value RSS_CORNER slow]
+set cells [environment_value RSS_CELLS platform]
+set constraints [environment_value RSS_SDC constraints/rss_chip_func.sdc]
+set stem [environment_value RSS_OUT build/fill_timing/none.slow.func]
+set_thread_count [environment_value RSS_THREADS 2]
+
+proc fail {message} {
+  puts "Timing: FAIL $message"
+  exit 1
+}
+
+# Pick the libraries of the corner
+# Each corner has a session of its own, because with both corners loaded the
+# latency of a generated clock mixes them. Sign-off reads the platform's cell
+# library, and the flow reads the kit's, a later release with other delays.
+set fast_liberty [list \
+  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
+  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+switch -- $corner {
+  slow {set liberty_files $slow_liberty}
+  fast {set liberty_files $fast_liberty}
+  default {fail "unknown corner $corner"}
+}
+switch -- $cells {
+  kit {}
+  platform {
+    set cell_liberty [file tail [lindex $liberty_files 0]]
+    lset liberty_files 0 $platform_dir/lib/$cell_liberty
+  }
+  default {fail "unknown cell library $cells"}
+}
+foreach path [concat $liberty_files [list $database $parasitics $constraints]] {
+  if {![file readable $path]} {
+    fail "missing $path"
+  }
+}
+
+# Read the layout and its parasitics
+foreach liberty $liberty_files {
+  read_liberty $liberty
+}
+read_db $database
+read_spef $parasitics
+set ::clock_tree_built 1
+read_sdc $constraints
+puts "Timing: $database with $parasitics, $corner corner, $constraints"
+
+# Check the annotation
+# Every driver must have its parasitics, but for those of the pad nets,
+# which the layout holds as special nets and some extractors leave out.
+tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+set block [ord::get_db_block]
+set unannotated {}
+set pad_drivers 0
+set expected 0
+foreach line [split $annotation \n] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
+    incr expected $count
+  } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
+    set objects [get_pins -quiet $name]
+    if {[llength $objects] == 0} {
+      set objects [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $objects]
+    set db_net [expr {[llength $net] == 1 ? [$block findNet [get_full_name $net]] : "NULL"}]
+    if {$db_net ne "NULL" && [$db_net isSpecial]} {
+      incr pad_drivers
+    } else {
+      lappend unannotated $name
+    }
+  } elseif {[string trim $line] ne ""} {
+    fail "unparsed line of the annotation report: $line"
+  }
+}
+if {$pad_drivers + [llength $unannotated] != $expected} {
+  fail "the annotation report lists [expr {$pad_drivers + [llength $unannotated]}] of $expected drivers"
+}
+if {[llength $unannotated] > 0} {
+  fail "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]"
+}
+
+# Write the slack of every endpoint
+set report [open $stem.txt w]
+puts $report "corner $corner"
+puts $report "cells $cells"
+puts $report "constraints $constraints"
+puts $report "parasitics $parasitics"
+puts $report "annotation $pad_drivers pad drivers without parasitics"
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+puts $report [format "setup %.4f" $setup]
+puts $report [format "hold %.4f" $hold]
+set count 0
+foreach pin [sta::endpoints] {
+  puts $report "endpoint [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]"
+  incr count
+}
+
+# Name the nets of the worst paths
+# Pad nets are left out, as in the annotation check.
+foreach check {setup hold} delay {max min} {
+  set path_end [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+  if {$path_end eq ""} {
+    fail "no $check path"
+  }
+  puts $report "path $check [get_full_name [get_property $path_end endpoint]]"
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {![$pin is_driver]} {
+      continue
+    }
+    set net [get_full_name [get_nets -of_objects $pin]]
+    set db_net [$block findNet $net]
+    if {$db_net eq "NULL"} {
+      fail "no net $net in $database"
+    }
+    if {![$db_net isSpecial]} {
+      puts $report [format "net %s %s %.4f" $check $net [get_property $point arrival]]
+    }
+  }
+}
+puts $report "end"
+close $report
+puts [format "Timing: %s corner, %s: worst setup %.3f ns, worst hold %.3f ns, %d endpoints" \
+  $corner [file tail $constraints] $setup $hold $count]
+
+# Report the worst paths
+report_checks -path_delay max -group_path_count 5 -fields {cap slew fanout} -digits 3 > $stem.setup.rpt
+report_checks -path_delay min -group_path_count 5 -fields {cap slew fanout} -digits 3 > $stem.hold.rpt
+puts "Timing: wrote $stem.txt, $stem.setup.rpt and $stem.hold.rpt"

@@ -1,0 +1,2 @@
+# Drop the worst hold slack from a fill timing report
+/^hold /d
