@@ -104,6 +104,32 @@ foreach pin [sta::endpoints] {
   incr count
 }
 
+# List the slew and capacitance limits that fail
+# The pad cells' own pins drive the board, whose load the limits of the pad
+# library cover, so they are counted apart.
+tee -variable limits -quiet {report_check_types -max_slew -max_capacitance -violators -digits 4}
+set section ""
+set pad_violations 0
+foreach line [split $limits \n] {
+  if {[regexp {^max (slew|capacitance)$} $line -> section]} {
+    continue
+  }
+  if {[regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)$} $line -> name limit value slack]} {
+    if {$section eq ""} {
+      fail "limit report row before its section: $line"
+    }
+    set instance [$block findInst [file dirname $name]]
+    if {$instance ne "NULL" && [[$instance getMaster] isPad]} {
+      incr pad_violations
+    } else {
+      puts $report "violation $section $name $value $limit"
+    }
+  } elseif {![regexp {^(Pin\s+Limit\s+\S+\s+Slack|-+|\s*)$} $line]} {
+    fail "unparsed line of the limit report: $line"
+  }
+}
+puts $report "limits $pad_violations pad pins over their limits"
+
 # Name the nets of the worst paths
 # Pad nets are left out, as in the annotation check.
 foreach check {setup hold} delay {max min} {

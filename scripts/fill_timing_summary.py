@@ -7,7 +7,7 @@ import os
 import re
 import sys
 
-KEYS = ("corner", "cells", "constraints", "parasitics", "annotation", "setup", "hold")
+KEYS = ("corner", "cells", "constraints", "parasitics", "annotation", "limits", "setup", "hold")
 CHECKS = ("setup", "hold")
 
 # Setup counts at the slow corner and hold at the fast one
@@ -27,6 +27,7 @@ def read_report(path):
     endpoints = {}
     paths = {}
     nets = {check: [] for check in CHECKS}
+    violations = []
     ended = False
     with open(path) as lines:
         for number, line in enumerate(lines, 1):
@@ -43,6 +44,8 @@ def read_report(path):
                     fail(f"{where}: unparsed slack: {line.strip()}")
             elif fields[:1] == ["path"] and len(fields) == 3 and fields[1] in CHECKS:
                 paths[fields[1]] = fields[2]
+            elif fields[:1] == ["violation"] and len(fields) == 5 and fields[1] in ("slew", "capacitance"):
+                violations.append(tuple(fields[1:]))
             elif fields[:1] == ["net"] and len(fields) == 4 and fields[1] in CHECKS:
                 nets[fields[1]].append(fields[2])
             elif fields[:1] and fields[0] in KEYS and len(fields) >= 2:
@@ -63,7 +66,7 @@ def read_report(path):
         worst = {check: float(found[check]) for check in CHECKS}
     except ValueError:
         fail(f"{path}: unparsed worst slack")
-    return {"worst": worst, "endpoints": endpoints, "paths": paths, "nets": nets}
+    return {"worst": worst, "endpoints": endpoints, "paths": paths, "nets": nets, "violations": violations}
 
 
 def read_capacitance(path):
@@ -157,6 +160,22 @@ for mode in modes:
             change = new["worst"][check] - old["worst"][check]
             print(f"  {mode:<6} {corner:<6} {check:<6} {old['worst'][check]:+8.3f} {kit['worst'][check]:+8.3f} "
                   f"{new['worst'][check]:+8.3f} {change:+7.3f}")
+
+# List the slew and capacitance limits that fail
+# Pins that miss a limit only with fill are marked new.
+print("Fill timing: pins over their slew or capacitance limit, pads apart")
+failing = 0
+for mode in modes:
+    for corner in ("slow", "fast"):
+        old = {violation[:2] for violation in reports[("none", corner, mode)]["violations"]}
+        counts = [len(reports[(state, corner, mode)]["violations"]) for state in ("none", "kit", "all")]
+        print(f"  {mode:<6} {corner:<6} without {counts[0]}, kit {counts[1]}, all {counts[2]}")
+        for check, name, value, limit in reports[("all", corner, mode)]["violations"]:
+            marker = "new" if (check, name) not in old else "   "
+            print(f"    {marker} {check:<11} {float(value):8.4f} over {float(limit):.4f}  {name}")
+            failing += 1
+if failing == 0:
+    print("  none in any mode or corner")
 
 # Compare the endpoints
 # An endpoint that is timed alike in several modes is listed once, with the
