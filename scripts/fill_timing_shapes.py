@@ -1,9 +1,6 @@
 # Metal fill shapes of the final GDS
 #
 # Run as: klayout -zz -r scripts/fill_timing_shapes.py -rd gds=GDS -rd map=MAP -rd output=FILE
-#
-# Writes one line per fill rectangle, with its layer, its corners in
-# nanometres and its origin, for the extraction to add to the layout.
 
 import os
 import sys
@@ -53,10 +50,10 @@ unit = int(round(unit))
 print(f"Fill shapes: read {globals()['gds']}, top cell {top.name}", flush=True)
 
 # Write the rectangles of each layer
-# Each line also names the fill's origin: own for the tiles of the
-# project's density fill, whose cells carry RSS in their names, and kit for
-# the kit's filler. A fill tile is a rectangle. Any other polygon is cut
-# into rectangles, so that its area is still counted.
+# Each line holds the layer, the corners in nanometres and the origin: own
+# for the tiles of the project's density fill, whose cells carry RSS in
+# their names, and kit for the kit's filler. A polygon that is no rectangle
+# is cut into rectangles, so that its area is still counted.
 counts = {}
 with open(globals()["output"], "w") as listing:
     for layer in LAYERS:
