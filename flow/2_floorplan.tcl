@@ -343,6 +343,20 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
   odb::dbObstruction_create $block [$tech findLayer $layer] {*}$keepout_dbu
 }
 
+# Close the strips beside the corner
+# Between the keep-out and the power ring lie 10 um strips to the south and
+# east, which lead nowhere. The router once ran a net through the south strip,
+# against the end of a Metal1 rail, so both are closed to routing.
+set strip_width 10.0
+set south_strip [list [lindex $keepout 0] [expr {$core_y - $strip_width}] [expr {$core_right + $strip_width}] $core_y]
+set east_strip [list $core_right $core_y [expr {$core_right + $strip_width}] [lindex $keepout 3]]
+foreach strip [list $south_strip $east_strip] {
+  set strip_dbu [lmap value $strip {expr {round($value * $dbu)}}]
+  foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    odb::dbObstruction_create $block [$tech findLayer $layer] {*}$strip_dbu
+  }
+}
+
 # Cut the rows back to the corner's west edge, so that no Metal1 rail is
 # drawn inside it.
 lassign $keepout_dbu keepout_x1 keepout_y1 keepout_x2 keepout_y2
