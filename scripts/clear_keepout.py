@@ -12,9 +12,16 @@ import sys
 import pya
 
 # Find the monitor corner
-# It is the Metal1 routing blockage of the DEF.
+# It is the largest Metal1 routing blockage of the DEF, beside the narrow
+# strips that close its edges.
 units = None
 corner = None
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
 with open(globals()["def"]) as lines:
     for line in lines:
         found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
@@ -22,7 +29,9 @@ with open(globals()["def"]) as lines:
             units = int(found.group(1))
         found = re.match(r"\s*- LAYER Metal1 RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
         if found:
-            corner = [int(value) / units for value in found.groups()]
+            box = [int(value) / units for value in found.groups()]
+            if corner is None or area(box) > area(corner):
+                corner = box
         if line.startswith("END BLOCKAGES"):
             break
 if corner is None:

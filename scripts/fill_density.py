@@ -47,14 +47,21 @@ NOFILL = 23
 SLIT = 24
 
 # Read the DEF
-# The component masters, the rows and the monitor corner (the Metal1
-# blockage) are all that is needed, so the nets are never read.
+# The component masters, the rows and the monitor corner (the largest Metal1
+# blockage, beside the narrow strips that close its edges) are all that is
+# needed, so the nets are never read.
 units = None
 die_area = None
 masters = set()
 rows = []
 corner = None
 section = None
+
+
+def area(box):
+    return (box[2] - box[0]) * (box[3] - box[1])
+
+
 with open(globals()["def"]) as lines:
     for line in lines:
         found = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
@@ -72,7 +79,9 @@ with open(globals()["def"]) as lines:
         elif section == "BLOCKAGES":
             found = re.match(r"\s*- LAYER Metal1 RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
             if found:
-                corner = [int(value) / units for value in found.groups()]
+                box = [int(value) / units for value in found.groups()]
+                if corner is None or area(box) > area(corner):
+                    corner = box
         found = re.match(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
         if found:
             die_area = [int(value) for value in found.groups()]
@@ -225,6 +234,12 @@ for instance in top.each_inst():
 # to Metal5). Big tiles go first and smaller ones into what is left.
 space = microns(0.42)
 sizes = {"big": 3.0, "medium": 2.0, "small": 1.0}
+
+# Keep the tiles 1 um from other metal
+# At the 0.42 um minimum, tiles beside long signal wires added as much
+# capacitance as the kit's fill, with a tenth of its area, and cost about
+# 0.1 ns of setup slack in the worst case, so they keep 1 um away.
+clearance = microns(1.0)
 metal_cells = {}
 for metal, number in METALS.items():
     for kind, size in sizes.items():
@@ -273,11 +288,11 @@ for metal, number in METALS.items():
     for _, index in short:
         reach.insert(windows[index])
     reach.merge()
-    occupied = shapes(number, cells=list(macros)) & reach.sized(space)
+    occupied = shapes(number, cells=list(macros)) & reach.sized(clearance)
     for cell_index, boxes in macros.items():
         if not layout.cell(cell_index).bbox_per_layer(layout.layer(number, 0)).empty():
             occupied.insert(boxes)
-    free = (reach & inside.sized(-space // 2)) - occupied.sized(space // 2)
+    free = (reach & inside.sized(-space // 2)) - occupied.sized(clearance - space // 2)
     free -= trans + no_metal_fill + keepout.sized(space)
     report(f"{metal} {free.area() * dbu * dbu:.0f} um2 free")
 
