@@ -69,6 +69,46 @@ corner, and a positive WNS is the smallest setup slack.
      - 0 at 554cb40 (902 before)
      - 811,407 cells, 4.27 mm2 core
      - r05_signoff_after_fixes.rst
+   * - 6
+     - a9257dc
+     - Clean checkout, routed, GDS, full sign-off
+     - +0.304
+     - 0
+     - +0.072
+     - 0
+     - 0
+     - 811,407 cells, 4.27 mm2 core
+     - r06_clean_checkout_signoff.rst
+   * - 7
+     - ca1e4ba
+     - Hand-off views of the run 6 layout against sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r07_handoff_views.rst
+   * - 8
+     - 8551d1b
+     - Run 6 GDS timed with its metal fill (estimate, upper bound)
+     - +0.029
+     - 0
+     - +0.072
+     - n/a
+     - n/a
+     - n/a
+     - r08_fill_coupling.rst
+   * - 9
+     - fe185da
+     - Clock tree variants to routing, scratch checkout
+     - +0.380 (adopted variant)
+     - 0
+     - +0.093
+     - 0
+     - n/a
+     - see record
+     - r09_clock_skew.rst
 
 RTL freeze
 ----------
