@@ -109,6 +109,16 @@ corner, and a positive WNS is the smallest setup slack.
      - n/a
      - see record
      - r09_clock_skew.rst
+   * - 10
+     - fe185da
+     - Clean checkout, routed, GDS, full sign-off
+     - +0.380
+     - 0
+     - +0.093
+     - 0
+     - 1 (M1.b, one router marker at the same place)
+     - 42,638 signal nets
+     - r10_balanced_tree_signoff.rst
 
 RTL freeze
 ----------
