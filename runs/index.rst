@@ -117,7 +117,7 @@ corner, and a positive WNS is the smallest setup slack.
      - +0.093
      - 0
      - 1 (M1.b, one router marker at the same place)
-     - 42,638 signal nets
+     - 822,800 cells, 4.27 mm2 core
      - r10_balanced_tree_signoff.rst
 
 RTL freeze
