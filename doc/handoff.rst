@@ -71,8 +71,8 @@ The extraction reads the final DEF with the technology LEF, whose cut
 resistances it uses, and the flow platform's extraction rules. The rules hold
 a single nominal model. Maximum and minimum RC are therefore the nominal
 values scaled by 1.12 and 0.88, which the SPEF carries in its C_UNIT line.
-This is how sign-off extracts, and in run 7 the three files held the same
-values as sign-off's own parasitics of the same layout.
+This is how sign-off extracts, and in runs 7 and 11 the three files held the
+same values as sign-off's own parasitics of the same layout.
 
 The SPEF leaves out the following, and you must allow for it yourself:
 
@@ -113,14 +113,15 @@ apply at the pin. Before you time a top with them, add the following.
        so a top derates the core_clk path that span_data and span_clk share
        once early and once late.
      - Nothing restores it. The span outputs read more pessimistic than in
-       sign-off by about the credit, which is 66 ps (fast), 99 ps (typical)
-       and 155 ps (slow) in run 7.
+       sign-off by about the credit, which is 59 ps (fast), 91 ps (typical)
+       and 145 ps (slow) in run 11.
    * - Exceptions with -to or -through, and set_max_delay
        -ignore_clock_latency. line_sync, swath_sync, rst_n and the scan-in
        paths of fig_data[7:0] to core_clk are bounded this way in the chip.
      - Treat these inputs as asynchronous, for example with set_false_path.
        The model's setup arcs for them include the clock insertion delay and
-       read 0.6 to 2.9 ns better than sign-off (run 7).
+       read 0.6 to 2.9 ns better than sign-off (run 7, on the layout of
+       run 6).
    * - The pad supply. The voltage maps give IOVDD the core voltage.
      - The pads run at 3.0 V (slow), 3.3 V (typical) and 3.6 V (fast).
    * - Output loads above the pads' limit. Each output pin carries its pad's
@@ -181,7 +182,7 @@ forwarded clock about 15 ps later than sign-off does in the hold check. The
 checks left out are the asynchronous inputs, the clocks, the scan pins held by
 case analysis and the fig_data[7:0] scan-in paths to core_clk.
 
-The results of run 7 are below. The differences are the views' slack minus
+The results of run 11, the release run, are below. The differences are the views' slack minus
 sign-off's, before the credit.
 
 .. list-table::
@@ -193,20 +194,20 @@ sign-off's, before the credit.
      - Span outputs, with the credit
      - Wire capacitance
    * - slow_1p08V_125C
-     - -7.7 to +11.2 ps
-     - -174.3 to -135.8 ps
-     - -19.0 to +19.5 ps
-     - 686.40 pF, as in sign-off
+     - -7.8 to +17.4 ps
+     - -164.5 to -124.1 ps
+     - -19.8 to +20.6 ps
+     - 635.45 pF, as in sign-off
    * - typ_1p20V_25C
-     - -1.1 to +4.6 ps
-     - -100.4 to -92.4 ps
-     - -1.6 to +6.4 ps
-     - 612.85 pF, as in sign-off
+     - -1.4 to +8.0 ps
+     - -92.0 to -85.7 ps
+     - -1.4 to +4.9 ps
+     - 567.36 pF, as in sign-off
    * - fast_1p32V_m40C
-     - -1.0 to +1.4 ps
-     - -67.0 to -64.0 ps
-     - -1.0 to +2.0 ps
-     - 539.31 pF, as in sign-off
+     - -1.5 to +3.4 ps
+     - -59.8 to -57.9 ps
+     - -0.5 to +1.4 ps
+     - 499.28 pF, as in sign-off
 
 Checks and failing cases
 ------------------------

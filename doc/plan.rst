@@ -538,8 +538,13 @@ east end of channel 1, fig_clk one along the figure pads in the west, and
 spi_sclk one in the north strip.
 
 The registers of each clock edge are to be within 0.3 ns of each other at the
-slow corner after routing, the bound that the tree builder is given. Some
-sinks are tapped ahead of the rest on purpose:
+slow corner after routing, the bound that the tree builder is given. The
+builder alone left the core_clk registers 0.34 ns apart once routed, in its
+free branches as well as behind the clock gates. After the tree, every leaf
+whose earliest register comes more than 0.16 ns ahead of the latest register
+therefore gets a buffer ahead of its driver, up to three, which brings the
+routed spread to about 0.23 ns. Some sinks are tapped ahead of the rest on
+purpose:
 
 .. list-table::
    :header-rows: 1
