@@ -96,5 +96,9 @@ Layout E, the flow of commit fe185da, spreads the core_clk registers from
 leaf buffers add about 0.5% to the design area. The whole sign-off of this
 flow from a clean checkout is run 10.
 
-Not done: the builder's copies of clock gates by region, since it made none,
-and a placement of each gate at the centroid of its registers.
+This closes the one miss of the project scripts class, the skew bound of
+the routed-layout check.
+
+Not done: copies of the clock gates by region, since the builder made none
+when allowed to, and a placement of each gate at the centroid of its
+registers.

@@ -70,4 +70,6 @@ blockage of the DEF as the monitor corner, which was now a strip: commit
 fill 1 um from other metal (run 8), and the kit's density deck passed on the
 refilled GDS of this layout in a run of its own.
 
-The whole sign-off of these fixes from a clean checkout is run 11.
+This closes the class of decks misses (routing and drc, one marker each) at
+its cause in the floorplan. The whole sign-off of these fixes from a clean
+checkout is run 11.
