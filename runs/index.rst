@@ -119,6 +119,16 @@ corner, and a positive WNS is the smallest setup slack.
      - 1 (M1.b, one router marker at the same place)
      - 822,800 cells, 4.27 mm2 core
      - r10_balanced_tree_signoff.rst
+   * - 11
+     - 0c30639
+     - Clean checkout, routed, GDS, full sign-off, release bars
+     - +0.654
+     - 0
+     - +0.099
+     - 0
+     - 0
+     - 804,501 cells, 4.27 mm2 core
+     - r11_release_run.rst
 
 RTL freeze
 ----------
@@ -127,3 +137,10 @@ The RTL was frozen at commit 554cb40, after run 5. Its files under ``rtl/``
 last changed in commit 61ad083, and runs 4 and 5 asked for no change to them.
 Later runs use this RTL unless a commit names the report, review or failing
 test that calls for a change.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit 1fabeeb, the sign-off of run 11 (commit 0c30639, whose
+design files it leaves unchanged) with its recorded figures and layout
+picture.
