@@ -60,12 +60,19 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 #   flow/2_floorplan.tcl  netlist                    -> build/flow/2_floorplan.odb
 #   flow/3_place.tcl      build/flow/2_floorplan.odb -> build/flow/3_place.odb
 # Other scripts in flow/ are shared by the stages, and a change to them reruns
-# every stage.
+# every stage. The ECO stage, flow/7_eco.tcl, is not in the chain: it changes
+# the routed base by the change lists in eco/ (make/eco.mk).
 FLOW_DIR = build/flow
-STAGES := $(sort $(basename $(notdir $(wildcard flow/[0-9]_*.tcl))))
-FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl),$(wildcard flow/*.tcl))
+STAGES := $(sort $(basename $(notdir $(wildcard flow/[2-6]_*.tcl))))
+FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/7_eco.tcl,$(wildcard flow/*.tcl))
 FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_THREADS=$(THREADS)
-FINAL = $(FLOW_DIR)/$(lastword $(STAGES))
+BASE = $(FLOW_DIR)/$(lastword $(STAGES))
+
+# Layout variant
+# VARIANT=base signs off the routed base, VARIANT=eco its metal-only ECO.
+VARIANT ?= base
+ECO_STAGE = $(FLOW_DIR)/7_eco
+FINAL = $(if $(filter eco,$(VARIANT)),$(ECO_STAGE),$(BASE))
 PLACED = $(FLOW_DIR)/3_place
 PLACED_NETLIST = $(PLACED).v
 
@@ -182,32 +189,42 @@ die_size = awk '/^UNITS/ {unit = $$4} /^DIEAREA/ {print ($$7 - $$3) / unit, ($$8
 
 .PHONY: gds picture
 
-gds: $(FINAL).gds
+gds: $(FINAL).gds $(HANDOFF).links
 picture: $(FINAL).png
 
 # The kit's seal-ring script hands its width to the ring's Y axis and its
 # height to the X axis, so the die's height goes in as the width.
 SEAL_SIZE = -rd width=$$height -rd height=$$width
 
-$(FINAL).gds.sha: $(FINAL).odb scripts/write_gds.py scripts/fill_density.py scripts/clear_keepout.py FORCE
-	$(call stamp,$^,$(KIT_KLAYOUT) $(KIT_SCRIPTS) $(SEAL_SIZE))
+# Rules of the GDS of layout $(1)
+define gds_rules
+$(1).gds.sha: $(1).odb scripts/write_gds.py scripts/fill_density.py scripts/clear_keepout.py FORCE
+	$$(call stamp,$$^,$$(KIT_KLAYOUT) $$(KIT_SCRIPTS) $$(SEAL_SIZE))
 
-$(FINAL).gds: $(FINAL).gds.sha
-	@echo "gds: $@"
-	@$(call logged,$(KLAYOUT) -zz -r scripts/write_gds.py -rd def=$(FINAL).def -rd gds=$(FINAL).merged.gds,$(FINAL).gds.log)
-	@read width height < <($(call die_size,$(FINAL).def)); \
-	  $(call logged,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd input=$(FINAL).merged.gds \
-	    $(SEAL_SIZE) -rd output=$(FINAL).sealed.gds,$(FINAL).seal.log)
-	@$(call logged,$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(FINAL).filled.gds -rd no_activ \
-	  $(FINAL).sealed.gds,$(FINAL).fill.log)
-	@$(call logged,$(KLAYOUT) -zz -r scripts/fill_density.py -rd input=$(FINAL).filled.gds -rd def=$(FINAL).def \
-	  -rd output=$(FINAL).dense.gds,$(FINAL).dense.log)
-	@grep -h '^Fill: .* added' $(FINAL).dense.log
-	@$(call logged,$(KLAYOUT) -zz -r scripts/clear_keepout.py -rd def=$(FINAL).def -rd input=$(FINAL).dense.gds \
-	  -rd output=$@,$(FINAL).keepout.log)
-	@grep -h '^Keep-out' $(FINAL).keepout.log
-	@rm -f $(FINAL).merged.gds $(FINAL).sealed.gds $(FINAL).filled.gds $(FINAL).dense.gds
+$(1).gds: $(1).gds.sha
+	@echo "gds: $$@"
+	@$$(call logged,$$(KLAYOUT) -zz -r scripts/write_gds.py -rd def=$(1).def -rd gds=$(1).merged.gds,$(1).gds.log)
+	@read width height < <($$(call die_size,$(1).def)); \
+	  $$(call logged,$$(KIT_KLAYOUT) -r $$(KIT_SCRIPTS)/sealring.py -rd input=$(1).merged.gds \
+	    $$(SEAL_SIZE) -rd output=$(1).sealed.gds,$(1).seal.log)
+	@$$(call logged,$$(KIT_KLAYOUT) -r $$(KIT_SCRIPTS)/filler.py -rd output_file=$(1).filled.gds -rd no_activ \
+	  $(1).sealed.gds,$(1).fill.log)
+	@$$(call logged,$$(KLAYOUT) -zz -r scripts/fill_density.py -rd input=$(1).filled.gds -rd def=$(1).def \
+	  -rd output=$(1).dense.gds,$(1).dense.log)
+	@grep -h '^Fill: .* added' $(1).dense.log
+	@$$(call logged,$$(KLAYOUT) -zz -r scripts/clear_keepout.py -rd def=$(1).def -rd input=$(1).dense.gds \
+	  -rd output=$$@,$(1).keepout.log)
+	@grep -h '^Keep-out' $(1).keepout.log
+	@rm -f $(1).merged.gds $(1).sealed.gds $(1).filled.gds $(1).dense.gds
+endef
+
+$(eval $(call gds_rules,$(BASE)))
+$(eval $(call gds_rules,$(ECO_STAGE)))
+
+# Link the names that the sign-off configuration reads by default
+$(HANDOFF).links: $(FINAL).gds
 	@if [ $(FINAL) != $(HANDOFF) ]; then for kind in def gds; do ln -sf $(notdir $(FINAL)).$$kind $(HANDOFF).$$kind; done; fi
+	@touch $@
 
 $(FINAL).png: $(FINAL).odb scripts/layout_picture.tcl
 	@echo "picture: $@"
