@@ -10,11 +10,6 @@ set_thread_count [environment_value RSS_THREADS 8]
 set report_stem [file rootname $routed_database]
 
 # Read every mode at both corners
-set fast_liberty [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 define_corners slow fast
 foreach liberty $slow_liberty {
   read_liberty -corner slow $liberty

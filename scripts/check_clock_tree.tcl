@@ -26,11 +26,6 @@ proc unmeasured {message} {
 # Read one corner
 # Each corner has a session of its own, because with both corners loaded the
 # latency of a generated clock mixes them.
-set fast_liberty [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 switch -- $corner {
   slow {set liberty_files $slow_liberty}
   fast {set liberty_files $fast_liberty}

@@ -17,23 +17,18 @@ proc fail {message} {
 
 # Pick the libraries of the corner
 # Each corner has a session of its own, because with both corners loaded the
-# latency of a generated clock mixes them. Sign-off reads the platform's cell
-# library, and the flow reads the kit's, a later release with other delays.
-set fast_liberty [list \
-  $kit_dir/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $kit_dir/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
-  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib \
-  $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
+# latency of a generated clock mixes them. Sign-off and the flow read the
+# platform's cell library; the kit's is a later release with other delays.
 switch -- $corner {
   slow {set liberty_files $slow_liberty}
   fast {set liberty_files $fast_liberty}
   default {fail "unknown corner $corner"}
 }
 switch -- $cells {
-  kit {}
-  platform {
+  platform {}
+  kit {
     set cell_liberty [file tail [lindex $liberty_files 0]]
-    lset liberty_files 0 $platform_dir/lib/$cell_liberty
+    lset liberty_files 0 $kit_dir/sg13g2_stdcell/lib/$cell_liberty
   }
   default {fail "unknown cell library $cells"}
 }
