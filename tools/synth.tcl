@@ -3,6 +3,7 @@
 lassign $argv file_list sdc_file out_dir
 set top rss_chip
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 file mkdir $out_dir
 
@@ -10,8 +11,9 @@ set_thread_count $threads
 set_flatten_separator /
 
 # Read the slow corner
+# Cells are timed with the platform's Liberty, which sign-off reads too.
 puts "synth: reading the slow-corner libraries"
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
