@@ -35,6 +35,11 @@ global_placement -timing_driven -routability_driven -density 0.6
 # would pull the flops along their chains.
 source $flow_dir/scan_stitch.tcl
 
+# Add the spare cells
+# They come after the chains are stitched, so that no spare flop joins one.
+set spare_list_file $report_stem.spares
+source $flow_dir/spare_cells.tcl
+
 # Repair slew, load and fanout
 # Nets of inputs under case analysis (scan_en, test_mode) are buffered too,
 # so that scan_en gets its own tree.

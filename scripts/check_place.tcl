@@ -6,6 +6,7 @@ set mode $::env(RSS_MODE)
 set sdc_file $::env(RSS_SDC)
 set netlist [expr {[info exists ::env(RSS_OUT)] ? $::env(RSS_OUT) : ""}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set problems 0
 
 proc report_problem {what items} {
@@ -28,7 +29,7 @@ puts "check_place: $mode: $database with $sdc_file"
 
 # Read the layout and the slow corner
 read_db $database
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $flow_home/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -62,7 +63,9 @@ foreach line [split $said \n] {
 
 # Keep endpoints that no clock and no delay bound reaches
 # An input bounded by set_max_delay alone leaves its first register listed as
-# unconstrained, and a forwarded clock's port has no output delay.
+# unconstrained, and a forwarded clock's port has no output delay. Spare
+# flops have their clock tied low until an ECO uses them, so they are left
+# out here and counted by the layout check.
 set clock_ports {}
 foreach clock [all_clocks] {
     foreach source [$clock sources] {
@@ -74,6 +77,7 @@ dict for {heading items} $found {
     if {![string match "unconstrained endpoint*" $heading]} continue
     foreach name $items {
         if {$name in $clock_ports} continue
+        if {[string match spare_* $name]} continue
         set pin [get_pins -quiet $name]
         if {$pin eq ""} {
             set pin [get_ports -quiet $name]
@@ -96,6 +100,7 @@ set other {}
 dict for {heading items} $found {
     if {[string match "unconstrained endpoint*" $heading]} continue
     foreach item $items {
+        if {[string match spare_* $item]} continue
         lappend other "$heading: $item"
     }
 }
