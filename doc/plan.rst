@@ -515,6 +515,79 @@ micron, so the 211 um of a wide row offer about 880 tracks and row 5 about 780
 less its power straps. Global routing at placement left one overflowing gcell
 edge (run 2).
 
+Spare cells
+-----------
+
+Spare cells let you make a logic fix after tape-out by changing metal and via
+masks alone. They are added after global placement, once the scan chains are
+stitched, so that none of them joins a chain, and dont-touch keeps every
+repair and the filler from moving or removing them. Each cluster holds ten
+spares of the kinds that the netlist already uses most, and five tie cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+   * - NAND2
+     - sg13g2_nand2_1
+     - 2
+   * - NOR2
+     - sg13g2_nor2_1
+     - 2
+   * - Inverter
+     - sg13g2_inv_1
+     - 2
+   * - 2-input multiplexer
+     - sg13g2_mux2_1
+     - 1
+   * - AND-OR-invert (2-2)
+     - sg13g2_a22oi_1
+     - 1
+   * - Buffer, drive 4
+     - sg13g2_buf_4
+     - 1
+   * - Scan flip-flop with reset
+     - sg13g2_sdfrbpq_1
+     - 1
+   * - Tie high and tie low
+     - sg13g2_tiehi, sg13g2_tielo
+     - 1 and 4
+
+Every input is tied low, at most six to a tie-low cell, except the flip-flop's
+RESET_B, which is tied high. Outputs are left open. The clusters lie on a
+180 x 150 um grid over the core: a grid point takes a cluster at the nearest
+place whose two rows are free of macros, blockages (the monitor corner among
+them) and a 12 um halo around them, and that has at least 100 placed cells
+within 40 um, which marks a logic channel. Two more clusters go to each of
+the merge, group buffer, stepper and span emitter, which hold the worst paths
+and the densest logic, halfway between each unit's centre and its outermost
+cells.
+
+Names follow one pattern, spare_<cluster>_<kind>_<index>, with a grid
+cluster named by its column and row (spare_x04_y07_nand2_0) and a unit
+cluster by its unit (spare_merge_1_buf4_0). Tie cells are
+spare_<cluster>_tielo_<index> and spare_<cluster>_tiehi_0 on nets
+spare_<cluster>_low_<index> and spare_<cluster>_high_0. Placement writes the
+list of every spare and tie cell beside its database, and the routed-layout
+check counts the final layout against it.
+
+A spare flip-flop's clock pin is tied low, so the tree builder never sees it
+and it adds no load to a clock. An ECO that uses one moves its CLK pin from
+the tie net to the nearest leaf net of the clock that clocks the logic it
+joins, and its RESET_B to that logic's reset net. The leaf gains one clock
+pin and a short wire, so the routed-layout check's skew bound and sign-off's
+clock checks are run again on the ECO layout. A spare flip-flop stays out of
+the scan chains after an ECO.
+
+Starting utilization keeps its definition, the synthesized cells (flip-flops
+at the size of their scan twins) and the macros over the core, because the
+spares are added after the floorplan. With spares the base layout holds
+82 clusters (74 on the grid and 8 at the units), 820 spare cells and 410 tie
+cells, 15,027 um2 in all: 0.35% of the core, next to 52% starting utilization
+(run 12).
+
 Power grid
 ----------
 

@@ -20,7 +20,8 @@ check-layout:
 
 # Show that a breached corner fails
 # The copy has a buffer, a Metal5 wire and a TopMetal1 wire in the corner,
-# and a square of Metal3 fill in its GDS. Each must give its own FAIL line.
+# and a square of Metal3 fill in its GDS, one spare in use and one removed.
+# Each must give its own FAIL line.
 check-layout-case: $(LAYOUT_CASE) $(LAYOUT_CASE_GDS)
 	@rm -rf $(LAYOUT_CASE_DIR)
 	@mkdir -p $(LAYOUT_CASE_DIR)
@@ -35,7 +36,8 @@ check-layout-case: $(LAYOUT_CASE) $(LAYOUT_CASE_GDS)
 	  echo "check-layout: the case passed, so the check does not see the breach"; exit 1; \
 	fi
 	@for expected in '[1-9][0-9]* cells in the southeast keep-out' '[1-9][0-9]* shapes on Metal1 to Metal5 in the keep-out' \
-	    '[1-9][0-9]* of [0-9]* signal nets .* above Metal5' '[1-9][0-9]* Metal3 shapes in the keep-out'; do \
+	    '[1-9][0-9]* of [0-9]* signal nets .* above Metal5' '[1-9][0-9]* Metal3 shapes in the keep-out' \
+	    '[0-9]* spare clusters of [0-9]* cells, [1-9][0-9]* missing' '[1-9][0-9]* spare pins in use'; do \
 	  grep -h "^FAIL $$expected" $(LAYOUT_CASE_DIR)/check/summary.txt \
 	    || { echo "check-layout: no FAIL line for: $$expected"; exit 1; }; \
 	done

@@ -11,6 +11,8 @@ set database [environment_value RSS_IN build/flow/6_finish.odb]
 set floorplan_def [environment_value RSS_FLOORPLAN_DEF [file join [file dirname $database] 2_floorplan.def]]
 set chain_file [environment_value RSS_CHAINS build/checks/chains.f]
 set region_file [environment_value RSS_OUT build/checks/keepout.txt]
+set spare_file [environment_value RSS_SPARES [file join [file dirname $floorplan_def] 3_place.spares]]
+set used_file [environment_value RSS_SPARES_USED ""]
 
 set failures 0
 proc result {passed message} {
@@ -29,7 +31,7 @@ proc unmeasured {message} {
   exit 1
 }
 
-foreach path [list $database $floorplan_def] {
+foreach path [list $database $floorplan_def $spare_file] {
   if {![file readable $path]} {
     unmeasured "missing $path"
   }
@@ -344,6 +346,107 @@ result [expr {$high_shapes == 0}] \
   [format "%d of %d signal nets (%d routed) have %d wires, vias or pins above Metal5%s" \
     [llength $high_nets] $signal_nets $routed_nets $high_shapes \
     [expr {[llength $high_nets] ? ", first [lindex $high_nets 0]" : ""}]]
+
+# Count the spare cells
+# Every spare listed at placement must still stand, with its own master,
+# clear of macros and the keep-out. One that no ECO list names must still
+# have each input on a tie cell of its cluster and its output open.
+puts "Layout: spare cells from $spare_file"
+set used {}
+if {$used_file ne ""} {
+  if {![file readable $used_file]} {
+    unmeasured "missing $used_file"
+  }
+  set listing [open $used_file]
+  foreach name [split [read $listing]] {
+    if {$name ne ""} {
+      lappend used $name
+    }
+  }
+  close $listing
+}
+set listing [open $spare_file]
+set spares {}
+while {[gets $listing line] >= 0} {
+  if {[string trim $line] eq ""} {
+    continue
+  }
+  if {![regexp {^(spare_(\S+?)_(tiehi|tielo|[a-z0-9]+)_\d+) (sg13g2_\S+)$} $line -> name cluster kind master]} {
+    close $listing
+    unmeasured "unparsed line in $spare_file: $line"
+  }
+  lappend spares [list $name $cluster $kind $master]
+}
+close $listing
+if {[llength $spares] == 0} {
+  unmeasured "no spare cells in $spare_file"
+}
+
+set clusters [dict create]
+set missing {}
+set misplaced {}
+set taken {}
+set spare_area 0.0
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macro_boxes [$inst getBBox]
+  }
+}
+foreach spare $spares {
+  lassign $spare name cluster kind master
+  dict incr clusters $cluster
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} {
+    lappend missing $name
+    continue
+  }
+  set spare_area [expr {$spare_area + [master_area [$inst getMaster]]}]
+  set box [$inst getBBox]
+  set region [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[overlaps $box $keepout]} {
+    lappend misplaced $name
+  }
+  foreach macro $macro_boxes {
+    if {[overlaps $macro $region]} {
+      lappend misplaced $name
+    }
+  }
+  if {$kind in {tiehi tielo} || $name in $used} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "INPUT"} {
+      set tied 0
+      if {$net ne "NULL" && [string match "spare_${cluster}_*" [$net getName]]} {
+        foreach driver [$net getITerms] {
+          if {[string match "sg13g2_tie*" [[[$driver getInst] getMaster] getName]]} {
+            set tied 1
+          }
+        }
+      }
+      if {!$tied} {
+        lappend taken "$name/[$mterm getName]"
+      }
+    } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend taken "$name/[$mterm getName]"
+    }
+  }
+}
+result [expr {[llength $missing] == 0}] \
+  [format "%d spare clusters of %d cells, %d missing or changed%s" [dict size $clusters] [llength $spares] \
+    [llength $missing] [expr {[llength $missing] ? ", first [lindex $missing 0]" : ""}]]
+result [expr {[llength $taken] == 0}] \
+  [format "%d spare pins in use beyond the %d spares that the ECO lists name%s" [llength $taken] [llength $used] \
+    [expr {[llength $taken] ? ", first [lindex $taken 0]" : ""}]]
+result [expr {[llength $misplaced] == 0}] \
+  [format "%d spare cells over a macro or in the keep-out" [llength $misplaced]]
+puts [format "Layout: spare and tie cells take %.0f um2, %.2f%% of the core" $spare_area [expr {100.0 * $spare_area / $core_area}]]
 
 # Compare the scan chain lengths
 # The chains are traced in this database beforehand, into the scan bench's

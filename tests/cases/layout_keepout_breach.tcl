@@ -56,6 +56,33 @@ $encoder addPoint [expr {$middle_x + $step}] [expr {$middle_y + $step}]
 $encoder end
 puts "Case: [$net getName] runs on Metal5, [$up getName] and TopMetal1 in the keep-out"
 
+# Use one spare and remove another
+# The spare check must then fail on the used buffer's input and on the
+# cluster that lost its inverter.
+set spare_buffer [lindex [lsort [lmap inst [$block getInsts] {
+  expr {[string match spare_*_buf4_0 [$inst getName]] ? [$inst getName] : [continue]}
+}]] 0]
+set spare_inverter [lindex [lsort [lmap inst [$block getInsts] {
+  expr {[string match spare_*_inv_1 [$inst getName]] ? [$inst getName] : [continue]}
+}]] end]
+if {$spare_buffer eq "" || $spare_inverter eq ""} {
+  error "no spare buffer or inverter"
+}
+foreach name [list $spare_buffer $spare_inverter] {
+  set inst [$block findInst $name]
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
+set input [[$block findInst $spare_buffer] findITerm A]
+$input disconnect
+$input connect $net
+odb::dbInst_destroy [$block findInst $spare_inverter]
+puts "Case: $spare_buffer takes [$net getName], $spare_inverter removed"
+
 # Write the case and the corner for the GDS case
 write_db $::env(RSS_OUT)
 set output [open $::env(RSS_CORNER) w]
