@@ -267,7 +267,7 @@ foreach {cluster box} $spare_places {
   foreach inst $placed {
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
-      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+      if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
         continue
       }
       if {[$mterm getName] eq "RESET_B"} {
