@@ -6,9 +6,11 @@ ECO_CORNERS = slow_1p08V_125C fast_1p32V_m40C
 ECO_SPEF = $(ECO_CORNERS:%=$(ECO_PARASITICS)/%.spef)
 ECO_RULES = $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/ihp-sg13g2/rcx_patterns.rules
 ECO_EXTRACT_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
+ECO_CASES = $(sort $(wildcard tests/cases/eco_*.eco tests/cases/eco_*.tcl))
+ECO_CASE_DIR = $(FLOW_DIR)/eco_case
 ECO_ENV = $(FLOW_ENV) RSS_IN=$(BASE).odb RSS_PARASITICS=$(ECO_PARASITICS)
 
-.PHONY: eco
+.PHONY: eco eco-case
 
 eco: $(ECO_STAGE).gds
 
@@ -32,3 +34,27 @@ $(ECO_STAGE).odb: $(ECO_STAGE).sha
 	@echo "eco: $@ from $(words $(ECO_LISTS)) change lists"
 	@$(call logged,$(ECO_ENV) RSS_OUT=$@ RSS_ECO="$(ECO_LISTS)" $(PNR_RUN) flow/7_eco.tcl,$(ECO_STAGE).log)
 	@grep -h '^ECO: [0-9]\|^ECO before\|^ECO after\|^ECO: done' $(ECO_STAGE).log
+
+# Show that every bad change list is refused
+# Each case names the refusal that it must end with in a line
+# '# fails with: TEXT', and must leave no database behind.
+eco-case: $(BASE).odb $(ECO_SPEF) flow/7_eco.tcl $(ECO_CASES)
+	@mkdir -p $(ECO_CASE_DIR)
+	@for path in $(ECO_CASES); do \
+	  name=$$(basename $${path%.*}); \
+	  expected=$$(sed -n 's/^# fails with: //p' $$path); \
+	  if [ -z "$$expected" ]; then echo "eco-case: $$path has no '# fails with:' line"; exit 1; fi; \
+	  echo "eco-case: $$name must fail with: $$expected"; \
+	  rm -f $(ECO_CASE_DIR)/$$name.odb; \
+	  if $(ECO_ENV) RSS_OUT=$(ECO_CASE_DIR)/$$name.odb RSS_ECO=$$path $(PNR_RUN) flow/7_eco.tcl \
+	      > $(ECO_CASE_DIR)/$$name.log 2>&1; then \
+	    echo "eco-case: $$name passed, so the stage misses it"; exit 1; \
+	  fi; \
+	  if ! grep '^ECO: refused: ' $(ECO_CASE_DIR)/$$name.log | grep -qF -- "$$expected"; then \
+	    tail -n 20 $(ECO_CASE_DIR)/$$name.log; \
+	    echo "eco-case: $$name failed, but not with its own message"; exit 1; \
+	  fi; \
+	  if [ -e $(ECO_CASE_DIR)/$$name.odb ]; then echo "eco-case: $$name wrote a database"; exit 1; fi; \
+	  grep -h '^ECO: refused: ' $(ECO_CASE_DIR)/$$name.log; \
+	done
+	@echo "eco-case: all $(words $(ECO_CASES)) cases failed as they must"
