@@ -15,8 +15,11 @@ LAYOUT_CASE_DIR = $(CHECK_DIR)/case
 .PHONY: check-layout check-layout-case
 
 # Check the last stage
+# On the ECO variant, the spares that the change lists name may be in use.
 check-layout:
-	@$(CHECK_RUN) $(CHECK_LAYOUT) $(CHECK_FLOORPLAN_DEF) $(CHECK_DIR)/layout
+	@mkdir -p $(CHECK_DIR)
+	@$(if $(filter eco,$(VARIANT)),grep -ohw 'spare_[A-Za-z0-9_]*' $(ECO_LISTS) | sort -u,true) > $(CHECK_DIR)/spares_used.txt
+	@RSS_SPARES_USED=$(CHECK_DIR)/spares_used.txt $(CHECK_RUN) $(CHECK_LAYOUT) $(CHECK_FLOORPLAN_DEF) $(CHECK_DIR)/layout
 
 # Show that a breached corner fails
 # The copy has a buffer, a Metal5 wire and a TopMetal1 wire in the corner,
