@@ -72,7 +72,9 @@
       "+test=span_reset",
       "+test=bist",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=same_cycle",
+      "+test=bist_edges"
     ]
   },
   "spec": "doc/interface.rst",

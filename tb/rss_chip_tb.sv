@@ -320,6 +320,153 @@ module rss_chip_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Accesses aimed at one core cycle
+
+  // Edges are counted in the clock's own process, so a task that runs
+  // between edges always reads the number of the last one.
+  longint edge_number = 0;
+  realtime edge_time = 0;
+
+  always @(posedge core_clk) begin
+    edge_number = edge_number + 1;
+    edge_time = $realtime;
+  end
+
+  function automatic realtime time_of_edge(longint number);
+    return edge_time + (number - edge_number) * period_ns;
+  endfunction
+
+  // Registered pins are sampled at the falling edge, so each level belongs
+  // to the rising edge that launched it.
+  bit done_level = 0;
+  bit irq_level = 0;
+  longint done_rise_edge = -1;
+  longint done_fall_edge = -1;
+  longint irq_rise_edge = -1;
+  bit irq_watch = 0;
+  longint irq_drop_edge = -1;
+
+  always @(negedge core_clk) begin
+    if (bist_done === 1'b1 && !done_level) done_rise_edge = edge_number;
+    if (bist_done !== 1'b1 && done_level) done_fall_edge = edge_number;
+    done_level = (bist_done === 1'b1);
+    if (irq === 1'b1 && !irq_level) irq_rise_edge = edge_number;
+    irq_level = (irq === 1'b1);
+    if (irq_watch && irq !== 1'b1 && irq_drop_edge < 0) irq_drop_edge = edge_number;
+  end
+
+  // Start a frame whose request the core takes at the given edge
+  // The completing sclk edge (the 8th of a read, the 24th of a write) comes
+  // half a period after edge take_edge - 4. The request toggle passes the two
+  // synchronizer stages at the next two edges, the command register loads at
+  // the third, and the register file acts at the fourth, take_edge. A read
+  // returns the registers as they stood just before that edge.
+  task automatic spi_launch_at(input logic [31:0] bits_out, input int clocks, input longint take_edge);
+    realtime completing;
+    realtime start;
+    int completing_edge;
+    completing_edge = (clocks == 32) ? 8 : 24;
+    completing = time_of_edge(take_edge - 4) + period_ns / 2.0;
+    start = completing - SPI_HALF * (2 * completing_edge - 1);
+    wait (!spi_request_pending);
+    if (start < $realtime) begin
+      fail($sformatf("frame for edge %0d must start %0.1f ns ago", take_edge, $realtime - start));
+      start = $realtime;
+    end
+    #(start - $realtime);
+    spi_request_bits = bits_out;
+    spi_request_clocks = clocks;
+    spi_request_stop = clocks;
+    spi_request_early_cs = 1'b0;
+    spi_request_pending = 1;
+  endtask
+
+  task automatic spi_collect(output logic [31:0] bits_in);
+    wait (!spi_request_pending);
+    bits_in = spi_response;
+  endtask
+
+  task automatic register_write_at(logic [6:0] address, logic [15:0] value, longint take_edge);
+    logic [31:0] bits_in;
+    spi_launch_at({8'h00, 1'b0, address, value}, 24, take_edge);
+    spi_collect(bits_in);
+  endtask
+
+  task automatic register_read_at(logic [6:0] address, longint take_edge, output logic [15:0] value);
+    logic [31:0] bits_in;
+    spi_launch_at({1'b1, address, 24'h000000}, 32, take_edge);
+    spi_collect(bits_in);
+    value = bits_in[15:0];
+  endtask
+
+  // Wait until just after the given edge has passed
+  task automatic wait_past_edge(longint number);
+    realtime target;
+    target = time_of_edge(number) + period_ns / 2.0;
+    if (target > $realtime) #(target - $realtime);
+  endtask
+
+  // Check the aim on a pin: irq rises one cycle after EVENT_ENABLE is written
+  task automatic aim_calibrate(string what);
+    longint take_edge;
+    queue_word(16'h1234);
+    bench_events[EVENT_FRAMING] = 1'b1;
+    wait_figure_sent(figure_queued, "framing word");
+    wait_cycles(100);
+    take_edge = edge_number + 300;
+    irq_rise_edge = -1;
+    register_write_at(REG_EVENT_ENABLE, 16'h0001, take_edge);
+    wait_past_edge(take_edge + 2);
+    if (irq_rise_edge != take_edge + 1)
+      fail($sformatf("%s: EVENT_ENABLE aimed at edge %0d, irq rose at edge %0d instead of %0d",
+                     what, take_edge, irq_rise_edge, take_edge + 1));
+    else note($sformatf("%s: EVENT_ENABLE taken at edge %0d as aimed, irq rose one edge later", what, take_edge));
+    register_write(REG_EVENT_ENABLE, 16'h0000);
+    register_write(REG_EVENTS, EVENT_MASK);
+    bench_events = 0;
+    model.events = 0;
+  endtask
+
+  // Start BIST at an edge; a start while bist_done is high shows on the pin
+  task automatic bist_start_at(longint take_edge, string what);
+    bit done_before;
+    done_before = (bist_done === 1'b1);
+    done_fall_edge = -1;
+    register_write_at(REG_BIST_CONTROL, 16'h0001, take_edge);
+    forget_job(0);
+    figure_flush();
+    wait_past_edge(take_edge + 2);
+    if (done_before && done_fall_edge != take_edge + 1)
+      fail($sformatf("%s: BIST start aimed at edge %0d, bist_done fell at edge %0d instead of %0d",
+                     what, take_edge, done_fall_edge, take_edge + 1));
+    bench_events[EVENT_BIST_DONE] = 1'b1;
+  endtask
+
+  // Wait for bist_done and check the edge at which it rose
+  task automatic wait_done_edge(longint expected, string what);
+    longint deadline;
+    deadline = cycle + 20000;
+    while (bist_done !== 1'b1 && cycle < deadline) wait_cycles(1);
+    wait_cycles(1);
+    if (bist_done !== 1'b1) fail($sformatf("%s: bist_done did not rise", what));
+    else if (expected >= 0 && done_rise_edge != expected)
+      fail($sformatf("%s: bist_done rose at edge %0d, expected edge %0d", what, done_rise_edge, expected));
+  endtask
+
+  // Length of a BIST run, from the edge that takes the start to bist_done
+  task automatic bist_run_length(output longint length);
+    longint take_edge;
+    take_edge = edge_number + 300;
+    done_rise_edge = -1;
+    bist_start_at(take_edge, "first BIST");
+    wait_done_edge(-1, "first BIST");
+    length = done_rise_edge - take_edge;
+    note($sformatf("bist: bist_done rose %0d edges after the edge that took the start", length));
+    if (length <= 0 || length > 12000) fail($sformatf("BIST run of %0d cycles", length));
+    check_bist_result();
+  endtask
+
+  // ------------------------------------------------------------------
   // Line and swath syncs
 
   typedef struct {
@@ -1669,6 +1816,202 @@ module rss_chip_tb;
     return make_trapezoid(0, y_first, y_last, left_start, right_start, int'(slope_left), int'(slope_right));
   endfunction
 
+  // Host accesses in the cycle of the chip's own update
+  task automatic run_same_cycle();
+    longint length;
+    longint take_edge;
+    longint done_edge;
+    longint sync_edge;
+    logic [15:0] value;
+    int waited;
+
+    aim_calibrate("same_cycle");
+    bist_run_length(length);
+
+    // Reads as BUSY falls and one cycle later
+    read_at_bist_end(REG_BIST_STATUS, 0, length, BIST_BUSY, "BIST_STATUS in the last BUSY cycle");
+    read_at_bist_end(REG_BIST_STATUS, 1, length, BIST_DONE, "BIST_STATUS in the cycle after BUSY fell");
+    read_at_bist_end(REG_STATUS, 0, length, STATUS_BIST_BUSY, "STATUS in the last BUSY cycle");
+    read_at_bist_end(REG_STATUS, 1, length, STATUS_ENGINE_IDLE, "STATUS in the cycle after BUSY fell");
+
+    // Clear FRAMING and BIST_DONE in the cycle that sets BIST_DONE
+    // irq stays high only if FRAMING was not cleared before BIST_DONE was
+    // set, and EVENTS keeps BIST_DONE only if the clear was not later, so
+    // both together prove that the two met in one cycle.
+    note("same_cycle: EVENTS write-1-to-clear in the cycle of the BIST_DONE event");
+    wait_figure_ready("after BIST", 5000, waited);
+    register_write(REG_EVENTS, EVENT_MASK);
+    queue_word(16'h1234);
+    wait_figure_sent(figure_queued, "framing word");
+    wait_cycles(100);
+    register_expect(REG_EVENTS, 16'h0001, 16'hFFFF, "EVENTS with FRAMING alone");
+    register_write(REG_EVENT_ENABLE, 16'h0201);
+    wait_cycles(8);
+    if (irq !== 1'b1) fail("irq low with FRAMING set and enabled");
+    take_edge = edge_number + 300;
+    bist_start_at(take_edge, "BIST for the clear");
+    done_edge = take_edge + length;
+    irq_drop_edge = -1;
+    irq_watch = 1;
+    register_write_at(REG_EVENTS, 16'h0201, done_edge + 1);
+    wait_done_edge(done_edge, "BIST for the clear");
+    wait_past_edge(done_edge + 4);
+    irq_watch = 0;
+    if (irq_drop_edge >= 0)
+      fail($sformatf("irq fell at edge %0d around a clear aimed at edge %0d, the cycle that sets BIST_DONE", irq_drop_edge, done_edge + 1));
+    register_expect(REG_EVENTS, 16'h0200, 16'hFFFF, "EVENTS after a clear in the cycle that set BIST_DONE");
+    note($sformatf("same_cycle: clear at edge %0d kept BIST_DONE and cleared FRAMING", done_edge + 1));
+    check_bist_result();
+    register_write(REG_EVENT_ENABLE, 16'h0000);
+    register_write(REG_EVENTS, EVENT_MASK);
+    bench_events = 0;
+    model.events = 0;
+
+    // LINE_NUMBER in the cycle of a line release and one cycle later
+    // A line sync rising half a period after edge n passes the synchronizer
+    // at edges n + 1 and n + 2, and the line is released at edge n + 3.
+    wait_figure_ready("after BIST", 5000, waited);
+    configure_swath(16, 0, 4096, 64);
+    send_light_set(0, 16, 200);
+    start_swath(0);
+    print_lines(3);
+    for (int offset = 0; offset < 2; offset++) begin
+      realtime earliest;
+      earliest = last_sync_time + line_gap(print_swath, next_line - 1) * period_ns;
+      sync_edge = edge_number + 100;
+      while (time_of_edge(sync_edge) < earliest) sync_edge++;
+      spi_launch_at({1'b1, REG_LINE_NUMBER, 24'h000000}, 32, sync_edge + 3 + offset);
+      wait_past_edge(sync_edge);
+      issue_line_sync();
+      begin
+        logic [31:0] bits_in;
+        spi_collect(bits_in);
+        value = bits_in[15:0];
+      end
+      if (value !== 16'(next_line - 1 - (offset == 0 ? 1 : 0)))
+        fail($sformatf("LINE_NUMBER read at edge %0d, %0d after the release of line %0d, gives %0d, expected %0d",
+                       sync_edge + 3 + offset, offset, next_line - 1, value, next_line - 1 - (offset == 0 ? 1 : 0)));
+      else note($sformatf("same_cycle: LINE_NUMBER read %0d cycles after the release of line %0d gives %0d",
+                          offset, next_line - 1, value));
+    end
+    finish_swath();
+    check_events(16'h0000, "same_cycle");
+  endtask
+
+  // Read a register in the last BUSY cycle (offset 0) or the cycle after it
+  task automatic read_at_bist_end(logic [6:0] address, int offset, longint length, logic [15:0] expected, string what);
+    longint take_edge;
+    longint done_edge;
+    logic [15:0] value;
+    take_edge = edge_number + 300;
+    bist_start_at(take_edge, what);
+    done_edge = take_edge + length;
+    register_read_at(address, done_edge + offset, value);
+    wait_done_edge(done_edge, what);
+    if (value !== expected)
+      fail($sformatf("%s: register 0x%02h read at edge %0d gives 0x%04h, expected 0x%04h (bist_done rose at edge %0d)",
+                     what, address, done_edge + offset, value, expected, done_rise_edge));
+    else note($sformatf("same_cycle: %s reads 0x%04h", what, value));
+    check_bist_result();
+  endtask
+
+  // BIST starts at the end of a run, and a run held by ENGINE_RESET
+  task automatic run_bist_edges();
+    longint length;
+    longint take_edge;
+    longint done_edge;
+    longint release_edge;
+    logic [15:0] value;
+    logic [31:0] bits_in;
+    int waited;
+
+    aim_calibrate("bist_edges");
+    bist_run_length(length);
+
+    // A start taken in the last BUSY cycle is dropped
+    note("bist_edges: BIST start taken in the last BUSY cycle");
+    take_edge = edge_number + 300;
+    bist_start_at(take_edge, "run before the start in the last BUSY cycle");
+    done_edge = take_edge + length;
+    done_fall_edge = -1;
+    register_write_at(REG_BIST_CONTROL, 16'h0001, done_edge);
+    if (done_rise_edge != done_edge)
+      fail($sformatf("run before the start in the last BUSY cycle: bist_done rose at edge %0d, expected edge %0d", done_rise_edge, done_edge));
+    wait_cycles(300);
+    if (bist_done !== 1'b1 || done_fall_edge >= 0)
+      fail($sformatf("a BIST start taken at edge %0d, the last BUSY cycle, began a run (bist_done fell at edge %0d)",
+                     done_edge, done_fall_edge));
+    register_expect(REG_BIST_STATUS, BIST_DONE, 16'hFFFF, "BIST_STATUS after a start in the last BUSY cycle");
+    check_bist_result();
+
+    // A start taken in the first cycle after BUSY fell begins a run
+    // bist_done then stays high for exactly two cycles, which also proves
+    // that the start was taken at the edge aimed at.
+    note("bist_edges: BIST start taken in the first cycle after BUSY fell");
+    take_edge = edge_number + 300;
+    bist_start_at(take_edge, "run before the start after BUSY fell");
+    done_edge = take_edge + length;
+    done_fall_edge = -1;
+    register_write_at(REG_BIST_CONTROL, 16'h0001, done_edge + 1);
+    if (done_rise_edge != done_edge)
+      fail($sformatf("run before the start after BUSY fell: bist_done rose at edge %0d, expected edge %0d", done_rise_edge, done_edge));
+    if (done_fall_edge != done_edge + 2)
+      fail($sformatf("a BIST start taken at edge %0d, the cycle after BUSY fell at edge %0d: bist_done fell at edge %0d, expected %0d",
+                     done_edge + 1, done_edge, done_fall_edge, done_edge + 2));
+    else note($sformatf("bist_edges: new run started, bist_done high from edge %0d to %0d", done_edge, done_fall_edge));
+    forget_job(0);
+    figure_flush();
+    wait_done_edge(done_edge + 1 + length, "run started in the cycle after BUSY fell");
+    check_bist_result();
+
+    // BIST held after its march by ENGINE_RESET
+    note("bist_edges: BIST held after its march by ENGINE_RESET");
+    take_edge = edge_number + 300;
+    bist_start_at(take_edge, "held run");
+    figure_ready_must_be_low = 1;
+    register_write_at(REG_CONTROL, CONTROL_ENGINE_RESET, take_edge + 1000);
+    wait_past_edge(take_edge + length + 600);
+    if (bist_done !== 1'b0) fail("bist_done high while ENGINE_RESET holds the run");
+    register_expect(REG_BIST_STATUS, BIST_BUSY, 16'hFFFF, "BIST_STATUS while ENGINE_RESET holds the run");
+    register_expect(REG_STATUS, STATUS_BIST_BUSY | STATUS_SWEEP_BUSY, 16'hFFFF, "STATUS while ENGINE_RESET holds the run");
+    if (span_valid !== 1'b0) fail("span_valid high while ENGINE_RESET holds the run");
+
+    // Release, with a figure word offered and a line sync arriving in the
+    // first cycle after it
+    // The sweep takes 512 cycles after the two-edge reset release, and the
+    // run ends one cycle later, so bist_done must rise 515 edges after the
+    // release.
+    release_edge = edge_number + 300;
+    done_edge = release_edge + 515;
+    spi_launch_at({8'h00, 1'b0, REG_CONTROL, 16'h0000}, 24, release_edge);
+    wait_past_edge(release_edge - 2);
+    figure_watch_restart();
+    send_trapezoid(make_trapezoid(0, 2, 6, 300, 340, 0, 0));
+    issue_line_sync();
+    spi_collect(bits_in);
+
+    // Read BIST_STATUS in the first cycle after the held run ends
+    // fig_ready may rise once the sweep is over, one cycle before that.
+    spi_launch_at({1'b1, REG_BIST_STATUS, 24'h000000}, 32, done_edge + 1);
+    wait_past_edge(done_edge - 2);
+    figure_ready_must_be_low = 0;
+    wait_done_edge(done_edge, "run released from ENGINE_RESET");
+    spi_collect(bits_in);
+    value = bits_in[15:0];
+    if (value !== BIST_DONE)
+      fail($sformatf("BIST_STATUS read at edge %0d, the cycle after the held run ended, gives 0x%04h", done_edge + 1, value));
+    else note($sformatf("bist_edges: held run ended at edge %0d, 515 edges after the release", done_rise_edge));
+    check_bist_result();
+    figure_check_restart("after the held BIST");
+
+    // Traffic after the held run
+    configure_swath(16, 0, 4096, 64);
+    send_light_set(0, 16, 400);
+    start_swath(0);
+    finish_swath();
+    check_events(16'h0000, "bist_edges");
+  endtask
+
   // ------------------------------------------------------------------
   // Main
 
@@ -1703,6 +2046,8 @@ module rss_chip_tb;
       "span_reset": run_span_reset();
       "bist": run_bist();
       "random": run_random();
+      "same_cycle": run_same_cycle();
+      "bist_edges": run_bist_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
