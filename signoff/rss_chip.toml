@@ -171,3 +171,20 @@ scheme = "reset"
 from = ["rst_n", "u_core.u_register_file.figure_reset", "u_core.u_register_file.engine_reset", "u_core.u_bist_sequencer.engine_hold"]
 modes = ["func", "bist"]
 reason = "rst_n and the soft resets assert at once and are released on each domain's clock by its reset synchronizer"
+
+# Faults that the bench runs of same-cycle accesses must catch
+[[fault]]
+patch = "tests/cases/events_clear_beats_set.patch"
+fails = "bench:run/test=same_cycle"
+
+[[fault]]
+patch = "tests/cases/read_one_cycle_late.patch"
+fails = "bench:run/test=same_cycle"
+
+[[fault]]
+patch = "tests/cases/bist_start_in_last_cycle.patch"
+fails = "bench:run/test=bist_edges"
+
+[[fault]]
+patch = "tests/cases/sweep_hidden_in_reset.patch"
+fails = "bench:run/test=bist_edges"
