@@ -11,7 +11,6 @@ SHELL := bash
 .PHONY: synth floorplan place layout early equiv bench ci signoff clean FORCE
 
 TOP = rss_chip
-CONFIG = signoff/$(TOP).toml
 MODES = func bist shift
 SDC = $(wildcard constraints/*.sdc)
 SIGNOFF_OUT = build/signoff
@@ -69,10 +68,13 @@ FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_THREAD
 BASE = $(FLOW_DIR)/$(lastword $(STAGES))
 
 # Layout variant
-# VARIANT=base signs off the routed base, VARIANT=eco its metal-only ECO.
-VARIANT ?= base
+# VARIANT=eco, the release, signs off the metal-only ECO of the routed base
+# with its own configuration, and VARIANT=base the base itself.
+VARIANT ?= eco
 ECO_STAGE = $(FLOW_DIR)/7_eco
 FINAL = $(if $(filter eco,$(VARIANT)),$(ECO_STAGE),$(BASE))
+BASE_CONFIG = signoff/$(TOP).toml
+CONFIG = signoff/$(TOP)$(if $(filter eco,$(VARIANT)),_eco).toml
 PLACED = $(FLOW_DIR)/3_place
 PLACED_NETLIST = $(PLACED).v
 
@@ -123,7 +125,7 @@ $(PLACED_NETLIST): $(PLACED).checked
 
 # Early sign-off of the placed layout
 early: $(PLACED).checked
-	signoff run $(CONFIG) --early $(PLACED).def -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).early
+	signoff run $(BASE_CONFIG) --early $(PLACED).def -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).early
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR = $(SYNTH_DIR)/equiv
@@ -139,7 +141,7 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha
 
 # Testbench on the RTL
 bench:
-	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
+	signoff run $(BASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
 
 # Continuous integration
 ci: bench place early equiv scan scan-case xcheck xcheck-case
@@ -148,7 +150,8 @@ ci: bench place early equiv scan scan-case xcheck xcheck-case
 # Each step runs even when one before it fails, so that one call gives every
 # figure, and the call fails if any step failed. The BIST case reruns power
 # and IR drop on the bench's BIST run, with all eleven macros active.
-SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed handoff handoff-case handoff-compare handoff-compare-case
+SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed handoff handoff-case handoff-compare handoff-compare-case \
+  $(if $(filter eco,$(VARIANT)),eco-case)
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff: place equiv gds

@@ -19,3 +19,11 @@ start = "$base.def"
 keep = ["base_layers", "pins", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "a metal-only ECO connects spare cells placed in the base, and reroutes only signal nets on Metal1 to Metal5"
+
+# The ECO's aim
+# The base's worst setup path at the slow corner had 0.776 ns of slack; the
+# ECO gives its weakest driver a drive-4 spare, and the next paths lie just
+# above 1 ns.
+[[goal]]
+figure = "setup_slack_ns"
+min = 1.0
