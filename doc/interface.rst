@@ -611,26 +611,32 @@ outcome is fixed in every case, and no request is queued.
      - An event sets a bit that the host writes 1 to clear.
      - The bit stays set, so no event is lost. Written bits that no event
        sets in that cycle are cleared.
-     - spi run, which clears FRAMING while framing errors go on and reads it
-       back set. It does not force the two into one cycle.
+     - same_cycle run, which clears FRAMING and BIST_DONE in the cycle that
+       sets BIST_DONE and reads back BIST_DONE alone. The spi run clears
+       FRAMING while framing errors go on.
    * - BIST_CONTROL, BIST_STATUS
      - A run ends, and BUSY falls.
      - A start that the core takes while BUSY is 1, in the run's last cycle
        too, is dropped. A start taken in the cycle after BUSY fell begins a
        new run.
-     - bist run, which writes a second start in the middle of a run and
-       checks that the run does not start again. The last cycle is not
-       tested.
+     - bist_edges run, with one start taken in the last BUSY cycle and one
+       in the cycle after BUSY fell. The bist run writes a second start in
+       the middle of a run.
    * - STATUS, LINE_NUMBER, SWATH_NUMBER, BIST_STATUS, BIST_FAIL_MAP, EVENTS
      - The chip changes the value that a read takes.
      - The read returns the value from before the update, and the next read
        shows the new one.
-     - Not tested in one cycle.
+     - same_cycle run, which reads STATUS and BIST_STATUS in the last BUSY
+       cycle and the cycle after it, and LINE_NUMBER in the cycle that
+       releases a line and the cycle after it. SWATH_NUMBER, BIST_FAIL_MAP
+       and EVENTS are not read in the cycle of their update.
    * - CONTROL, EVENT_ENABLE, swath registers, SCRATCH
      - None. BIST holds the engine in reset without changing CONTROL.
      - The write takes effect. A swath register written while a swath runs
        acts on every unit from the next cycle (see `Swath settings`_).
-     - spi run, for the values written and read back.
+     - spi run, for the values written and read back. The bist_edges run
+       writes ENGINE_RESET during a BIST run's march and releases it after
+       the march.
 
 Resets
 ------

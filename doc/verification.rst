@@ -10,6 +10,12 @@ the project check what sign-off does not run: ``tb/rss_chip_scan_tb.sv``
 shifts a stream through every scan chain, and ``tb/rss_chip_xcheck_tb.sv``
 looks for unknown control outputs after reset in four-state simulation.
 
+The bench sees the chip at its pins only. Sign-off's design check fails a
+bench that names a signal inside the design, because the same bench runs on
+the netlists and on the mutants, whose internal names differ from the RTL's.
+Where a run must hit one core cycle, the proof that it did is a pin, as
+described under `Accesses in one cycle`_.
+
 Bench runs
 ----------
 
@@ -42,12 +48,97 @@ Bench runs
      - March C- over all eleven macros, result on pads and in the registers.
    * - random, seeds 1 and 2
      - Random trapezoids, against the model.
+   * - same_cycle
+     - An EVENTS clear in the cycle that sets BIST_DONE, and reads of
+       BIST_STATUS, STATUS and LINE_NUMBER in the cycle of their update and
+       in the cycle after it.
+   * - bist_edges
+     - BIST starts taken in the last BUSY cycle and in the first cycle after
+       it, and a BIST run held after its march by ENGINE_RESET, then
+       released.
+
+Accesses in one cycle
+---------------------
+
+The same_cycle and bist_edges runs time each SPI frame so that the core takes
+its request at a chosen core_clk edge. The bench counts core_clk edges and
+puts the frame's completing sclk edge (the 8th of a read, the 24th of a
+write) half a period after edge n - 4. The request toggle then passes the two
+synchronizer stages at edges n - 3 and n - 2, the command register loads at
+n - 1, and the access is taken at edge n: a write takes effect there, and a
+read returns the registers as they stood just before it. A chip update that
+also takes effect at edge n is in the same cycle as the access.
+
+Every aim is checked on a pin, so a run fails when it misses its cycle. Each
+run first writes EVENT_ENABLE at a chosen edge with FRAMING pending, and irq
+must rise exactly one edge later. A BIST start taken at edge n while
+bist_done is high must make bist_done fall at edge n + 1. Each run measures
+the length of a BIST run once, from the edge that takes the start to the
+edge at which bist_done rises (5,642 edges), and every later run must end
+exactly that many edges after its start. In the table, D is the edge at which
+BUSY falls and bist_done rises. The BIST_DONE event is set one edge later, at
+D + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Access
+     - Proof of the cycle
+     - Outcome checked
+   * - EVENTS clear with a new event
+     - Write 0x0201 to EVENTS at D + 1, with FRAMING set and FRAMING and
+       BIST_DONE enabled.
+     - irq stays high through the clear, which rules out a clear before the
+       set, and BIST_DONE stays set, which rules out a clear after it.
+     - EVENTS reads 0x0200.
+   * - BIST_STATUS and STATUS as BUSY falls
+     - Read at D, and in another BIST run at D + 1 (four runs in all).
+     - bist_done rises at the predicted edge D.
+     - BIST_STATUS reads 0x0004, then 0x0001. STATUS reads 0x0008, then
+       0x0001.
+   * - LINE_NUMBER as a line is released
+     - line_sync rises half a period after edge m, which releases the line
+       at m + 3. Read at m + 3 on line 3, and at m + 4 on line 4.
+     - The two reads bracket the update: the first sees the old number and
+       the second the new one.
+     - 2, then 4.
+   * - BIST start in the last BUSY cycle
+     - Write 1 to BIST_CONTROL at D.
+     - bist_done rises at D.
+     - bist_done stays high and BIST_STATUS reads 0x0001.
+   * - BIST start in the first cycle after BUSY fell
+     - Write 1 to BIST_CONTROL at D + 1.
+     - bist_done falls at D + 2, a pulse of two cycles that only a start at
+       D + 1 gives.
+     - The new run ends at D + 1 + 5,642.
+   * - BIST held by ENGINE_RESET
+     - Write ENGINE_RESET during the march, 1,000 edges after the start, and
+       0 at edge r after the march. Offer a figure word, and let a line sync
+       arrive, in the first cycle after r.
+     - bist_done rises at r + 515: two edges of reset release, the 512-cycle
+       sweep and one cycle for the result.
+     - While held, bist_done is low, BIST_STATUS reads 0x0004 and STATUS
+       0x000C. fig_ready stays low and no span word follows the line sync.
+       BIST_STATUS reads 0x0001 at r + 516, and the figure word is taken at
+       the first fig_clk edge after fig_ready rises.
+
+At 20 MHz two SPI requests lie more than 40 core cycles apart, because the
+next frame must clock in a whole command byte. The release of ENGINE_RESET is
+itself an SPI write, so no register access can be taken in the cycle after
+it. The figure word and the line sync stand for the access in that cycle,
+and the first register access comes in the first cycle after the held run
+ends.
 
 Results
 -------
 
-The figures below come from the CI run of commit 7a6234e
-(``make bench``).
+The figures below come from ``signoff run signoff/rss_chip.toml`` with
+``--only design,bench``, ``--only coverage``, ``--only mutants`` and
+``--only faults``, each with ``-j 4`` and its own ``--out`` folder under
+``build/bench_work`` (``bench``, ``coverage``, ``mutants`` and ``faults``), on
+the RTL frozen at commit 554cb40 and the bench and faults of commit f970a08.
+You can repeat any of them with the same command and a folder of your own.
 
 .. list-table::
    :header-rows: 1
@@ -57,50 +148,117 @@ The figures below come from the CI run of commit 7a6234e
      - Result
    * - Bench runs passing on the RTL
      - all
-     - 10 of 10, 19 s of simulation
+     - 12 of 12, 22.0 s of simulation
    * - Lines reached
      - 90%
-     - 98.3%
+     - 98.3% (1,183 of 1,203)
    * - Branches reached
      - 90%
-     - 97.0%
+     - 97.0% (490 of 505)
    * - Mutants caught, all modules
      - 26 of 30
-     - 27 of 30
+     - 27 of 30 (10 and 29 set aside by rule and redrawn)
    * - Mutants caught, control logic
      - 14 of 20
      - 19 of 20
+   * - Planted faults caught
+     - all
+     - 4 of 4
+
+The planted faults are patches under ``tests/cases/``, listed as
+``[[fault]]`` entries in the sign-off configuration. Sign-off applies each to
+a copy of the project and requires the named run to go from pass to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Fault
+     - Run
+     - Failure seen
+   * - ``events_clear_beats_set.patch``
+     - A write of 1 to EVENTS clears a bit that an event sets in the same
+       cycle.
+     - same_cycle
+     - irq fell one edge after the clear.
+   * - ``read_one_cycle_late.patch``
+     - A read returns the register one cycle after the core took the
+       request.
+     - same_cycle
+     - BIST_STATUS read in the last BUSY cycle gave 0x0001.
+   * - ``bist_start_in_last_cycle.patch``
+     - A BIST start is taken in the last BUSY cycle once the sweep is over.
+     - bist_edges
+     - bist_done fell one edge after the start.
+   * - ``sweep_hidden_in_reset.patch``
+     - sweep_busy reads low while the engine is in reset.
+     - bist_edges
+     - bist_done rose while ENGINE_RESET held the run.
 
 Surviving mutants
 -----------------
 
-Each survivor was run by hand on all ten runs with every output pin logged.
-None of the four changes any pin against the unchanged RTL, so none has a
-test yet.
+Four mutants survive in the mutants run above, the same four as before the
+two new runs. The changes below are those that ``mutants/mutants.csv`` in
+the out folder gives for each number. No bench run can show them, and
+an assertion on the internal signal is ruled out for the reason given at the
+top of this document. Each is answered by the argument in the table, which
+shows that it changes no pin for any input that keeps to the interface.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
      - Change
-     - Why no pin shows it
+     - Why the other registers' next states do not change
    * - 11
-     - The stepper's order clamp on previous_valid is off.
-     - The clamp acts only when a stepped edge passes the one before it,
-       which trapezoids that keep to the interface never cause.
+     - In the logic of the stepper's previous_valid, pass_start is
+       inverted, so previous_valid is cleared in every cycle but the pass
+       start and the order clamp never acts.
+     - The clamp replaces a stepped x that lies below the x written before
+       it. The list enters the stepper in key order, and two edges at the
+       same x are ordered by slope, so a stepped edge can pass its
+       predecessor only where two edges cross between two lines. That needs
+       a left edge right of its right edge or two overlapping trapezoids,
+       which the interface rules out. write_x then equals step_x in both
+       designs, and previous_valid, whose only reader is the clamp, is the
+       one register that differs.
    * - 22
-     - The figure read-side reset synchronizer releases one cycle early.
-     - A word needs at least five fig_clk edges after that release to reach
-       the core side.
+     - In the core_clk reset synchronizer of the figure path, sync_stage_0
+       is stuck at 1, so the FIFO's read side and the assembler leave reset
+       one edge early.
+     - The figure side stores its first word no sooner than seven fig_clk
+       edges after the reset request ends (two for its own synchronizer, two
+       for the accept synchronizer, one each for fig_ready, the capture and
+       the write), at least 60 ns. The early release gives the core side one
+       extra edge within 17.24 ns, when the write pointer is still 0, so the
+       read pointer, the write pointer synchronizer and the assembler keep
+       their reset values at that edge. From the next edge on both designs
+       hold the same state. Only the synchronizer's second stage differs, for
+       one cycle.
    * - 26
-     - The span clock mux passes core_clk in functional mode.
-     - The span holding register loads every other core cycle, so the pin
-       registers give the same waveform. The fault breaks timing and scan,
+     - The select of the span clock mux is inverted, so in functional mode
+       the span pin registers and the span reset synchronizer run on
+       core_clk, and in test mode on span_clk_int.
+     - The holding register changes only at the core_clk edges where
+       span_clk_int falls. At such an edge the pin registers load the value
+       from before it, which they already took at the rising edge of
+       span_clk_int before, so they keep their value. The span reset
+       synchronizer releases up to three edges earlier, while the holding
+       register is still at its reset value. After a soft reset the holding
+       register takes its first word no sooner than three edges after the
+       span port's core_clk side leaves reset, and after rst_n only once the
+       sweep is over. The same holds in test mode with the clocks
+       exchanged. The fault would break the layout's timing and scan chains,
        which the RTL bench does not see.
    * - 97
      - The merge's stale_second register has no reset.
-     - Every reset lasts at least two core_clk edges, and pass_start
-       overwrites the register before the merge reads it.
+     - stale_second loads stale_first at every core_clk edge, also while
+       reset is asserted, when stale_first is 0. After the first edge of any
+       reset it therefore equals the unchanged design's value. Before that
+       edge it is read only through take_new, take_active and take_end, which
+       pass_running holds low, because pass_running is reset to 0 and set
+       only by pass_start.
 
 Known weaknesses
 ----------------
@@ -108,8 +266,14 @@ Known weaknesses
 - Trapezoids whose left edge crosses the right edge, or edges of two
   trapezoids that cross inside one pixel, make the RTL and the model disagree
   by up to 2 pixels. The interface forbids both, and no run sends them.
+  Mutant 11 could show only with such input.
 - The bench judges span words only from 1 ns after rst_n first falls, because
   a netlist starts from random register values.
 - The resets run catches a span_clk forward register without its
   asynchronous clear every time. The spi run catches it only because of
   where its reset happens to fall.
+- No pin marks the edge at which LINE_NUMBER changes, so the same_cycle run
+  proves that edge only by the pair of reads around it, one on each of two
+  lines.
+- SWATH_NUMBER, BIST_FAIL_MAP and EVENTS are not read in the cycle of their
+  own update.
