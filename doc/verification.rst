@@ -135,9 +135,11 @@ Results
 
 The figures below come from ``signoff run signoff/rss_chip.toml`` with
 ``--only design,bench``, ``--only coverage``, ``--only mutants`` and
-``--only faults``, each with ``-j 4`` and its own ``--out`` folder under
-``build/bench_work`` (``bench``, ``coverage``, ``mutants`` and ``faults``), on
-the RTL frozen at commit 554cb40 and the bench and faults of commit f970a08.
+``--only faults`` and ``--only gatesim``, each with ``-j 4`` and its own
+``--out`` folder under ``build/bench_work`` (``bench``, ``coverage``,
+``mutants``, ``faults`` and ``gatesim``), on the RTL frozen at commit 554cb40
+and the bench and faults of commit f970a08. The gatesim run took the
+synthesized and routed netlists that ``build/`` held at the time.
 You can repeat any of them with the same command and a folder of your own.
 
 .. list-table::
@@ -149,6 +151,10 @@ You can repeat any of them with the same command and a folder of your own.
    * - Bench runs passing on the RTL
      - all
      - 12 of 12, 22.0 s of simulation
+   * - Bench runs passing on both netlists, from three random starts and
+       from all ones
+     - all
+     - 24 of 24 items, 2,195 s
    * - Lines reached
      - 90%
      - 98.3% (1,183 of 1,203)
