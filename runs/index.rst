@@ -129,6 +129,16 @@ corner, and a positive WNS is the smallest setup slack.
      - 0
      - 804,501 cells, 4.27 mm2 core
      - r11_release_run.rst
+   * - 12
+     - 1f45452
+     - 1.1 base: platform Liberty, spare cells; clean checkout, full sign-off
+     - +0.776
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 817,458 cells, 4.27 mm2 core
+     - r12_base_with_spares.rst
 
 RTL freeze
 ----------
