@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding below came
 with a concrete failing case. A second reading of the plan against the
-requirements added S1 to S6, and the interface work added D1 to D4. The
+requirements added S1 to S6, and the interface work added D1 to D4. E1 to
+E4 came from reading release 1.0 as the owner of a fix after tape-out. The
 "Covered by" column names the bench run (``+test=NAME``) or the layout run that
 shows the fix.
 
@@ -164,3 +165,41 @@ shows the fix.
      - The port finishes the record in progress before it discards the rest of
        the line.
      - limits
+   * - E1
+     - A logic fix after tape-out needs a new full mask set: the layout has
+       no spare cells, and the flow has no ECO stage.
+     - high
+     - 82 clusters of spare cells on a grid over the logic channels and at
+       the busiest units, counted by the layout check (which fails on a
+       missing cluster or a used spare). ``make eco`` makes a metal-only
+       change from a change list and refuses any cell that moves, and the ECO
+       variant's sign-off holds the base layers, pins and outline to the
+       base.
+     - runs 12 and 13; ``make check-layout-case`` and ``make eco-case``
+   * - E2
+     - The flow repairs timing with the kit's later standard-cell Liberty,
+       while sign-off and the hand-off views time with the platform's copy,
+       so the flow closes against tables that sign-off does not use.
+     - medium
+     - Every estimating and repairing stage, and synthesis, reads the
+       platform's Liberty at both corners. On sign-off's worst path the flow
+       then read 253 ps more slack than sign-off, from the slow corner's
+       capacitance scale that the flow's extraction lacks.
+     - run 12
+   * - E3
+     - A host access in the cycle of the chip's own update, and BIST held by
+       CONTROL.ENGINE_RESET, have a stated outcome but no test.
+     - medium
+     - Bench runs aim SPI accesses at one core cycle and prove the hit on
+       the pins. Four planted faults (an EVENTS clear that beats a set, a
+       read answered one cycle late, a start taken in the last BUSY cycle,
+       a sweep hidden in reset) are each caught. The RTL passed unchanged.
+     - same_cycle, bist_edges
+   * - E4
+     - The worst setup path runs through a drive-1 buffer left by repair,
+       which drives a cross-core wire with a 1.2 to 1.3 ns slew.
+     - low
+     - A metal-only ECO moves the load to the drive-4 spare of the nearest
+       cluster. Worst setup slack rose from +0.776 to +1.080 ns, with hold
+       and every electrical limit met.
+     - run 13

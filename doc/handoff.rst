@@ -33,6 +33,14 @@ layout, constraints or script changes.
      - Written by the timer after it has read the mode's constraints with
        propagated clocks
 
+The views follow the variant that ``make signoff`` signs off. For release
+1.1 that is the metal-only ECO (``build/flow/7_eco``), and the abstract,
+netlist, parasitics and timing models are written from it. Its netlist holds
+the spare cells, with inputs tied and outputs open except for those that the
+ECO uses. ``make handoff VARIANT=base`` writes the views of the base instead.
+After a later ECO, every view but the abstract's outline and pins changes,
+so take all of them again.
+
 Corners
 -------
 

@@ -285,6 +285,39 @@ shift reads and writes the macros at random. Model the macros' outputs as
 unknown when you generate patterns. The scan simulation of run 11 captured 384
 of its 8,170 bits as unknown.
 
+Spare cells and metal-only ECOs
+-------------------------------
+
+Release 1.1 carries 82 clusters of spare cells for a fix after tape-out: 74
+on a 180 x 150 um grid over the logic channels and two at each of the merge,
+group buffer, stepper and span emitter. None lies over a macro or in the
+monitor corner. Each cluster has two NAND2, two NOR2, two inverters, a MUX2,
+an AND-OR-invert, a drive-4 buffer and a scan flip-flop with reset, all with
+inputs tied and outputs open. The design plan gives their names and how a
+spare flip-flop takes a clock, and ``build/flow/3_place.spares`` lists every
+one with its cell.
+
+A metal-only ECO connects spares and moves loads onto their outputs, and
+changes no cell, place or fill on the base layers, so only metal and via
+masks are renewed. You make one as follows:
+
+1. Write a change list ``eco/NN_name.eco`` (format in the ECO guide,
+   ``eco/README.rst``), naming spares and nets of the routed base.
+2. Run ``make eco``. The stage checks every line against the base, times the
+   base on sign-off's extraction, makes the edits, reroutes the touched nets
+   on Metal1 to Metal5, and stops if any cell moved or any rule of the list
+   was broken.
+3. Run ``make signoff``, which signs off the ECO variant with
+   ``signoff/rss_chip_eco.toml``. Its frozen check compares the layout with
+   the base's DEF: the same cells in the same places, the same pins and
+   outline, and TopVia1 to TopMetal2 unchanged. The equivalence check compares
+   the ECO netlist with the synthesized netlist, which a functional change
+   must replace by the resynthesized RTL.
+
+Release 1.1 is such an ECO on the 1.1 base: the drive-4 spare of cluster
+x03_y14 drives the base's worst setup path in place of a drive-1 buffer
+(run 13).
+
 Hand-off views
 --------------
 

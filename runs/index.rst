@@ -139,6 +139,16 @@ corner, and a positive WNS is the smallest setup slack.
      - 0
      - 817,458 cells, 4.27 mm2 core
      - r12_base_with_spares.rst
+   * - 13
+     - 20120d7
+     - Metal-only ECO of run 12's base, sign-off of slack, frozen, structure
+     - +1.080
+     - 0
+     - +0.039
+     - 0
+     - n/a
+     - 0 cells added, 27 nets rerouted
+     - r13_metal_only_eco.rst
 
 RTL freeze
 ----------
