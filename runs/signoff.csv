@@ -2,17 +2,34 @@ name,figure,value
 rss_chip,bench_bist_cycles,5647
 rss_chip,bench_line_latency_cycles,4
 rss_chip,bench_spans_per_line,480
-rss_chip,cell_area_um2,804501
+rss_chip,cell_area_um2,817458
 rss_chip,core_area_um2,4.27002e+06
 rss_chip,die_area_um2,8.03272e+06
 rss_chip,die_height_over_width,1.24312
-rss_chip,excepted_endpoints,1100
+rss_chip,excepted_endpoints,1096
 rss_chip,exceptions,14
-rss_chip,hold_slack_ns,0.099359
+rss_chip,hold_slack_ns,0.039461
 rss_chip,max_delays_ns,8.62
 rss_chip,period_ns,8.62
-rss_chip,power_mw,49.6928
-rss_chip,setup_slack_ns,0.653663
-rss_chip,synth_cells,29739
+rss_chip,power_mw,48.9378
+rss_chip,setup_slack_ns,0.775768
+rss_chip,synth_cells,29883
 rss_chip,timed_endpoints,86382
-rss_chip,wire_length_um,3.74413e+06
+rss_chip,wire_length_um,3.99422e+06
+rss_chip-eco,bench_bist_cycles,5647
+rss_chip-eco,bench_line_latency_cycles,4
+rss_chip-eco,bench_spans_per_line,480
+rss_chip-eco,cell_area_um2,817458
+rss_chip-eco,core_area_um2,4.27002e+06
+rss_chip-eco,die_area_um2,8.03272e+06
+rss_chip-eco,die_height_over_width,1.24312
+rss_chip-eco,excepted_endpoints,1096
+rss_chip-eco,exceptions,14
+rss_chip-eco,hold_slack_ns,0.039461
+rss_chip-eco,max_delays_ns,8.62
+rss_chip-eco,period_ns,8.62
+rss_chip-eco,power_mw,48.9378
+rss_chip-eco,setup_slack_ns,1.08028
+rss_chip-eco,synth_cells,29883
+rss_chip-eco,timed_endpoints,86382
+rss_chip-eco,wire_length_um,3.99337e+06
