@@ -50,23 +50,42 @@ puts "Timing: $database with $parasitics, $corner corner, $constraints"
 
 # Check the annotation
 # Every driver must have its parasitics, but for those of the pad nets,
-# which the layout holds as special nets and some extractors leave out.
+# which the layout holds as special nets and some extractors leave out, and
+# open outputs, such as those of the spare cells and of a buffer that an ECO
+# has retired, which have no wire to annotate.
 tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
 set block [ord::get_db_block]
 set unannotated {}
 set pad_drivers 0
+set open_drivers 0
 set expected 0
+
+proc driver_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm ne "NULL"} {
+    return [$bterm getNet]
+  }
+  set cut [string last / $name]
+  set inst [$block findInst [string range $name 0 [expr {$cut - 1}]]]
+  if {$cut < 0 || $inst eq "NULL"} {
+    fail "no pin or port $name in the layout"
+  }
+  set iterm [$inst findITerm [string range $name [expr {$cut + 1}] end]]
+  if {$iterm eq "NULL"} {
+    fail "no pin $name in the layout"
+  }
+  return [$iterm getNet]
+}
+
 foreach line [split $annotation \n] {
   if {[regexp {^Found (\d+) (partially )?unannotated drivers\.$} $line -> count]} {
     incr expected $count
   } elseif {[regexp {^\s+(\S+)$} $line -> name]} {
-    set objects [get_pins -quiet $name]
-    if {[llength $objects] == 0} {
-      set objects [get_ports -quiet $name]
-    }
-    set net [get_nets -quiet -of_objects $objects]
-    set db_net [expr {[llength $net] == 1 ? [$block findNet [get_full_name $net]] : "NULL"}]
-    if {$db_net ne "NULL" && [$db_net isSpecial]} {
+    set db_net [driver_net $name]
+    if {$db_net eq "NULL" || [llength [$db_net getITerms]] + [llength [$db_net getBTerms]] < 2} {
+      incr open_drivers
+    } elseif {[$db_net isSpecial]} {
       incr pad_drivers
     } else {
       lappend unannotated $name
@@ -75,8 +94,8 @@ foreach line [split $annotation \n] {
     fail "unparsed line of the annotation report: $line"
   }
 }
-if {$pad_drivers + [llength $unannotated] != $expected} {
-  fail "the annotation report lists [expr {$pad_drivers + [llength $unannotated]}] of $expected drivers"
+if {$pad_drivers + $open_drivers + [llength $unannotated] != $expected} {
+  fail "the annotation report lists [expr {$pad_drivers + $open_drivers + [llength $unannotated]}] of $expected drivers"
 }
 if {[llength $unannotated] > 0} {
   fail "[llength $unannotated] drivers without parasitics, first [lindex $unannotated 0]"
@@ -88,7 +107,7 @@ puts $report "corner $corner"
 puts $report "cells $cells"
 puts $report "constraints $constraints"
 puts $report "parasitics $parasitics"
-puts $report "annotation $pad_drivers pad drivers without parasitics"
+puts $report "annotation $pad_drivers pad drivers and $open_drivers open outputs without parasitics"
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 puts $report [format "setup %.4f" $setup]
