@@ -46,7 +46,8 @@ Corners
 
 Each corner is extracted and modelled in sessions of its own, with the
 libraries below. The standard cells are the flow platform's revision of the
-kit's Liberty, which sign-off times with.
+kit's Liberty, which sign-off times with and, from release 1.1 on, every
+stage of the flow too.
 
 .. list-table::
    :header-rows: 1
@@ -121,8 +122,8 @@ apply at the pin. Before you time a top with them, add the following.
        so a top derates the core_clk path that span_data and span_clk share
        once early and once late.
      - Nothing restores it. The span outputs read more pessimistic than in
-       sign-off by about the credit, which is 59 ps (fast), 91 ps (typical)
-       and 145 ps (slow) in run 11.
+       sign-off by about the credit, which is 67 ps (fast), 99 ps (typical)
+       and 155 ps (slow) in run 14.
    * - Exceptions with -to or -through, and set_max_delay
        -ignore_clock_latency. line_sync, swath_sync, rst_n and the scan-in
        paths of fig_data[7:0] to core_clk are bounded this way in the chip.
@@ -190,8 +191,8 @@ forwarded clock about 15 ps later than sign-off does in the hold check. The
 checks left out are the asynchronous inputs, the clocks, the scan pins held by
 case analysis and the fig_data[7:0] scan-in paths to core_clk.
 
-The results of run 11, the release run, are below. The differences are the views' slack minus
-sign-off's, before the credit.
+The results of run 14, the release run of 1.1, are below. The differences
+are the views' slack minus sign-off's, before the credit.
 
 .. list-table::
    :header-rows: 1
@@ -202,20 +203,20 @@ sign-off's, before the credit.
      - Span outputs, with the credit
      - Wire capacitance
    * - slow_1p08V_125C
-     - -7.8 to +17.4 ps
-     - -164.5 to -124.1 ps
-     - -19.8 to +20.6 ps
-     - 635.45 pF, as in sign-off
+     - -7.6 to +18.0 ps
+     - -166.7 to -137.4 ps
+     - -12.2 to +17.1 ps
+     - 681.95 pF, as in sign-off
    * - typ_1p20V_25C
-     - -1.4 to +8.0 ps
-     - -92.0 to -85.7 ps
-     - -1.4 to +4.9 ps
-     - 567.36 pF, as in sign-off
+     - -0.7 to +8.5 ps
+     - -99.9 to -94.8 ps
+     - -1.4 to +3.7 ps
+     - 608.88 pF, as in sign-off
    * - fast_1p32V_m40C
-     - -1.5 to +3.4 ps
-     - -59.8 to -57.9 ps
-     - -0.5 to +1.4 ps
-     - 499.28 pF, as in sign-off
+     - -0.5 to +3.7 ps
+     - -67.4 to -65.7 ps
+     - -0.8 to +0.9 ps
+     - 535.82 pF, as in sign-off
 
 Checks and failing cases
 ------------------------

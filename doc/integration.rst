@@ -88,7 +88,7 @@ core periods after the span data launch, so that the head's 7.0 ns setup and
 Power and IR drop
 -----------------
 
-The figures below come from the sign-off of run 11, the release run. Power is
+The figures below come from the sign-off of run 14, the release run of 1.1. Power is
 taken at the typical corner (1.20 V, 25 C) from the switching activity of one
 testbench run, averaged over the whole run. The static IR drop is computed for that power
 with ideal supplies at the core supply pads, against a limit of 3% on each
@@ -106,16 +106,16 @@ rail.
      - Testbench run workload: one swath of 41 lines with a line sync every
        2,048 cycles, which rises to 480 spans a line over its first 30 lines.
        830 us with the loading of the trapezoids.
-     - 49.7 mW
+     - 48.9 mW
      - 0.24% (2.9 mV)
-     - 0.16% (1.9 mV)
+     - 0.16% (2.0 mV)
    * - BIST, mode bist, all eleven macros active
      - Testbench run bist: BIST from idle, a swath of 128 lines, 40 lines of
        the next swath, BIST in mid-line, a swath of 64 lines. 737 us, of which
        the two BIST runs take about 97 us.
-     - 57.8 mW
+     - 57.1 mW
      - 0.29% (3.5 mV)
-     - 0.19% (2.2 mV)
+     - 0.20% (2.3 mV)
 
 Both figures are averages over their run, so no figure is given for a BIST
 run alone. Glitch power is left out, since the activity comes from a simulation
@@ -148,7 +148,7 @@ low. It resets the engine at once, so run it between jobs.
 2. Write 0x0001 to BIST_CONTROL. The SPI frame is 24 clocks of 0x0B 0x00 0x01,
    most significant bit first. bist_done and bist_fail fall within eight
    cycles, and BIST_STATUS reads 0x0004.
-3. Wait for bist_done to rise, or poll BIST_STATUS until DONE is 1. In run 11
+3. Wait for bist_done to rise, or poll BIST_STATUS until DONE is 1. In run 14
    the testbench measured 5,647 cycles (48.7 us) from the 24th rising edge of
    spi_sclk to bist_done, both from idle and in mid-traffic. The limit is
    12,000 cycles.
@@ -253,7 +253,7 @@ i takes scan-in from fig_data[i] and gives scan-out on span_data[i].
      - 1,022
      - 1,022
 
-The lengths were traced from the routed layout of run 11, the release run, and
+The lengths were traced from the routed layout of run 14, the release run of 1.1, and
 the scan simulation of its routed netlist shifted a stream through every chain
 and through a capture. A bit that you drive in one tester cycle appears at the
 strobe of the cycle that comes the chain's shift cycles later. Lockup latches
@@ -282,7 +282,7 @@ from the layout that you test.
 
 The enable, write and address registers of the SRAMs sit in the chains, so the
 shift reads and writes the macros at random. Model the macros' outputs as
-unknown when you generate patterns. The scan simulation of run 11 captured 384
+unknown when you generate patterns. The scan simulation of run 14 captured 448
 of its 8,170 bits as unknown.
 
 Spare cells and metal-only ECOs

@@ -149,6 +149,16 @@ corner, and a positive WNS is the smallest setup slack.
      - n/a
      - 0 cells added, 27 nets rerouted
      - r13_metal_only_eco.rst
+   * - 14
+     - 20120d7
+     - Clean checkout, base and metal-only ECO, full sign-off, release bars
+     - +1.080
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 817,458 cells, 4.27 mm2 core
+     - r14_eco_release_run.rst
 
 RTL freeze
 ----------
@@ -164,3 +174,15 @@ Release 1.0
 Release 1.0 is commit 1fabeeb, the sign-off of run 11 (commit 0c30639, whose
 design files it leaves unchanged) with its recorded figures and layout
 picture.
+
+To rebuild release 1.0, check out commit 0c30639 into an empty folder and
+run ``make signoff THREADS=8``.
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5f29251: the metal-only ECO of run 13 on the 1.1 base
+of run 12, signed off from a clean checkout of 20120d7 in run 14, with the
+recorded figures of runs 12 and 14 and the ECO layout's picture. Commit
+20120d7 builds both with ``make signoff`` (the ECO variant is the default);
+``make signoff VARIANT=base`` signs off the base alone.
