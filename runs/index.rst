@@ -159,6 +159,16 @@ corner, and a positive WNS is the smallest setup slack.
      - 0
      - 817,458 cells, 4.27 mm2 core
      - r14_eco_release_run.rst
+   * - 15
+     - 359c347
+     - Trial of a second change list on run 12's base: slack, frozen, structure, electrical, equiv, fill timing
+     - +1.081
+     - 0
+     - +0.039
+     - 0
+     - n/a
+     - 0 cells added, 37 nets rerouted
+     - r15_second_eco_trial.rst
 
 RTL freeze
 ----------
