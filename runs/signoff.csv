@@ -28,8 +28,8 @@ rss_chip-eco,exceptions,14
 rss_chip-eco,hold_slack_ns,0.039461
 rss_chip-eco,max_delays_ns,8.62
 rss_chip-eco,period_ns,8.62
-rss_chip-eco,power_mw,48.9378
-rss_chip-eco,setup_slack_ns,1.08028
+rss_chip-eco,power_mw,48.9377
+rss_chip-eco,setup_slack_ns,1.08067
 rss_chip-eco,synth_cells,29883
 rss_chip-eco,timed_endpoints,86382
-rss_chip-eco,wire_length_um,3.99337e+06
+rss_chip-eco,wire_length_um,3.99176e+06
