@@ -33,8 +33,8 @@ layout, constraints or script changes.
      - Written by the timer after it has read the mode's constraints with
        propagated clocks
 
-The views follow the variant that ``make signoff`` signs off. For release
-1.1 that is the metal-only ECO (``build/flow/7_eco``), and the abstract,
+The views follow the variant that ``make signoff`` signs off. For releases
+1.1 and 1.2 that is the metal-only ECO (``build/flow/7_eco``), and the abstract,
 netlist, parasitics and timing models are written from it. Its netlist holds
 the spare cells, with inputs tied and outputs open except for those that the
 ECO uses. ``make handoff VARIANT=base`` writes the views of the base instead.

@@ -316,7 +316,9 @@ masks are renewed. You make one as follows:
 
 Release 1.1 is such an ECO on the 1.1 base: the drive-4 spare of cluster
 x03_y14 drives the base's worst setup path in place of a drive-1 buffer
-(run 13).
+(run 13). Release 1.2 adds a second list, in which the drive-4 spare of
+cluster x04_y14 takes the load of another drive-1 buffer that the fill could
+push over its load limit (runs 15 and 16).
 
 Hand-off views
 --------------

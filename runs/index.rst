@@ -169,6 +169,16 @@ corner, and a positive WNS is the smallest setup slack.
      - n/a
      - 0 cells added, 37 nets rerouted
      - r15_second_eco_trial.rst
+   * - 16
+     - 64c6d11
+     - Clean checkout, base and both change lists, full sign-off, release bars
+     - +1.081
+     - 0
+     - +0.039
+     - 0
+     - 0
+     - 817,458 cells, 4.27 mm2 core
+     - r16_second_eco_release_run.rst
 
 RTL freeze
 ----------
@@ -196,3 +206,11 @@ of run 12, signed off from a clean checkout of 20120d7 in run 14, with the
 recorded figures of runs 12 and 14 and the ECO layout's picture. Commit
 20120d7 builds both with ``make signoff`` (the ECO variant is the default);
 ``make signoff VARIANT=base`` signs off the base alone.
+
+Release 1.2
+-----------
+
+Release 1.2 is commit 8a6171a: the 1.1 base of run 12 with both change
+lists, the second tried in run 15, signed off from a clean checkout of
+64c6d11 in run 16, with the recorded figures of runs 12 and 16 and the
+layout's picture. Commit 64c6d11 builds it with ``make signoff``.
