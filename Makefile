@@ -12,6 +12,25 @@ SHELL := bash
 
 TOP = rss_chip
 MODES = func bist shift
+
+# Speed grade
+# The one layout is closed at the speed grade's 7.5 ns and signed off under
+# both grades. GRADE picks the configuration, design file and core period of
+# every sign-off step: 133 (rss_chip_133, 7.5 ns, the default) or 116
+# (rss_chip, 8.62 ns). Synthesis and the layout stages always take
+# LAYOUT_PERIOD. The constraints read the period from RSS_CORE_PERIOD.
+LAYOUT_PERIOD = 7.5
+GRADE ?= 133
+grade_name_133 = $(TOP)_133
+grade_name_116 = $(TOP)
+grade_period_133 = 7.5
+grade_period_116 = 8.62
+GRADE_NAME = $(grade_name_$(GRADE))
+RSS_CORE_PERIOD := $(grade_period_$(GRADE))
+ifeq ($(RSS_CORE_PERIOD),)
+$(error GRADE must be 133 or 116)
+endif
+export RSS_CORE_PERIOD
 SDC = $(wildcard constraints/*.sdc)
 SIGNOFF_OUT = build/signoff
 json = $(shell python3 -c 'import json; print(*(json.load(open("design.json"))$(1) or []))' 2>/dev/null)
@@ -44,11 +63,11 @@ $(FILE_LIST): design.json
 	@printf '%s\n' $(INCLUDES:%=+incdir+%) $(RTL) > $@
 
 $(SYNTH_DIR)/inputs.sha: $(FILE_LIST) $(RTL) $(HEADERS) tools/synth.tcl $(SDC) FORCE
-	$(call stamp,$^,$(SYNTH_RUN))
+	$(call stamp,$^,$(SYNTH_RUN) $(LAYOUT_PERIOD))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: $(TOP) from $(words $(RTL)) files"
-	@$(call logged,$(SYNTH_RUN) $(FILE_LIST) constraints/$(TOP)_func.sdc $(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
+	@$(call logged,RSS_CORE_PERIOD=$(LAYOUT_PERIOD) $(SYNTH_RUN) $(FILE_LIST) constraints/$(TOP)_func.sdc $(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 
 # Layout stages
@@ -64,17 +83,19 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 FLOW_DIR = build/flow
 STAGES := $(sort $(basename $(notdir $(wildcard flow/[2-6]_*.tcl))))
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/7_eco.tcl,$(wildcard flow/*.tcl))
-FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_THREADS=$(THREADS)
+FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_CORE_PERIOD=$(LAYOUT_PERIOD) RSS_THREADS=$(THREADS)
 BASE = $(FLOW_DIR)/$(lastword $(STAGES))
 
 # Layout variant
-# VARIANT=eco, the release, signs off the metal-only ECO of the routed base
-# with its own configuration, and VARIANT=base the base itself.
-VARIANT ?= eco
+# VARIANT=base, the release, signs off the routed base, and VARIANT=eco the
+# metal-only ECO of it with the ECO configuration, which judges the standard
+# grade.
+VARIANT ?= base
 ECO_STAGE = $(FLOW_DIR)/7_eco
 FINAL = $(if $(filter eco,$(VARIANT)),$(ECO_STAGE),$(BASE))
-BASE_CONFIG = signoff/$(TOP).toml
-CONFIG = signoff/$(TOP)$(if $(filter eco,$(VARIANT)),_eco).toml
+BASE_CONFIG = signoff/$(GRADE_NAME).toml
+CONFIG = $(if $(filter eco,$(VARIANT)),signoff/$(TOP)_eco.toml,$(BASE_CONFIG))
+SIGNOFF_RUN_DIR = $(SIGNOFF_OUT)/$(GRADE_NAME)$(if $(filter eco,$(VARIANT)),_eco)
 PLACED = $(FLOW_DIR)/3_place
 PLACED_NETLIST = $(PLACED).v
 
@@ -125,7 +146,7 @@ $(PLACED_NETLIST): $(PLACED).checked
 
 # Early sign-off of the placed layout
 early: $(PLACED).checked
-	signoff run $(BASE_CONFIG) --early $(PLACED).def -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).early
+	signoff run $(BASE_CONFIG) --early $(PLACED).def -j $(THREADS) --out $(SIGNOFF_RUN_DIR).early
 
 # Equivalence of the placed netlist with the RTL
 EQUIV_DIR = $(SYNTH_DIR)/equiv
@@ -140,18 +161,30 @@ $(EQUIV_DIR)/proved: $(EQUIV_DIR)/inputs.sha
 	@touch $@
 
 # Testbench on the RTL
+# bench runs the grade's bench, coverage and mutants; bench-grades runs the
+# design check and bench of both grades.
+.PHONY: bench-grades
 bench:
-	signoff run $(BASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bench
+	signoff run $(BASE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(SIGNOFF_RUN_DIR).bench
+
+bench-grades:
+	@for grade in 133 116; do \
+	  $(MAKE) --no-print-directory bench-grade GRADE=$$grade || exit 1; \
+	done
+
+.PHONY: bench-grade
+bench-grade:
+	signoff run $(BASE_CONFIG) --only design,bench -j $(THREADS) --out $(SIGNOFF_RUN_DIR).design
 
 # Continuous integration
-ci: bench place early equiv scan scan-case xcheck xcheck-case
+ci: bench bench-grades place early equiv scan scan-case xcheck xcheck-case
 
 # Full sign-off of the last stage's layout
 # Each step runs even when one before it fails, so that one call gives every
 # figure, and the call fails if any step failed. The BIST case reruns power
 # and IR drop on the bench's BIST run, with all eleven macros active.
-SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed handoff handoff-case handoff-compare handoff-compare-case \
-  $(if $(filter eco,$(VARIANT)),eco-case)
+SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed \
+  fill-timing fill-timing-case handoff handoff-case handoff-compare handoff-compare-case eco-case
 .PHONY: $(SIGNOFF_STEPS)
 
 signoff: place equiv gds
@@ -165,11 +198,11 @@ signoff: place equiv gds
 
 # RECORD=1 writes the run's main figures to runs/signoff.csv for the record.
 signoff-run:
-	signoff run $(CONFIG) -D layout=$(FINAL) -j $(THREADS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT)/$(TOP)
+	signoff run $(CONFIG) -D layout=$(FINAL) -j $(THREADS) $(if $(RECORD),--record) --out $(SIGNOFF_RUN_DIR)
 
 signoff-bist-power:
 	signoff run $(CONFIG) -D layout=$(FINAL) -D workload=test=bist -D power_mode=bist --only power,ir \
-	  -j $(THREADS) --out $(SIGNOFF_OUT)/$(TOP).bist_power
+	  -j $(THREADS) --out $(SIGNOFF_RUN_DIR).bist_power
 
 scan-routed:
 	@$(MAKE) --no-print-directory scan scan-case SCAN_STAGE=$(notdir $(FINAL))

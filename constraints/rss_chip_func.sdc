@@ -1,7 +1,17 @@
 # Functional mode
 
+# Core period
+# The speed grade sets it: 8.62 ns in the standard grade, 7.5 ns in rss_chip_133.
+# It comes from RSS_CORE_PERIOD, which the sign-off configuration of each grade
+# and the build set; without it the constraints stop, so that no run falls back
+# to the other grade's period.
+if {![info exists ::env(RSS_CORE_PERIOD)] || ![string is double -strict $::env(RSS_CORE_PERIOD)]} {
+    error "RSS_CORE_PERIOD must give the core period in ns"
+}
+set core_period $::env(RSS_CORE_PERIOD)
+
 # Core clock
-create_clock -name core_clk -period 8.62 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 
 # Span clock
 # The divider register toggles on every rising core_clk edge. Its clock is defined on the
@@ -11,9 +21,10 @@ create_generated_clock -name span_clk_int -source [get_ports core_clk] -divide_b
 
 # Forwarded span clock
 # span_clock_forward samples the divider on falling core_clk and its inverse drives the pad.
-# With span_clk_int rising at 0 ns, the register rises at 4.31 ns (core_clk edge 2) and
-# falls at 12.93 ns (edge 4), so the pad rises at 12.93 ns and falls at 21.55 ns (edge 6).
-# Its rising edge thus comes one and a half core periods after the span data launch.
+# With span_clk_int rising at 0 ns, the register rises at core_clk edge 2 (half a period)
+# and falls at edge 4 (one and a half periods), so the pad rises at edge 4 and falls at
+# edge 6. Its rising edge thus comes one and a half core periods after the span data
+# launch: 12.93 ns in the standard grade, 11.25 ns in rss_chip_133.
 create_generated_clock -name span_clk -source [get_ports core_clk] -edges {4 6 8} \
     [get_ports span_clk]
 
@@ -65,7 +76,7 @@ set_output_delay -clock core_clk -min 0.0 [get_ports {irq bist_done bist_fail}]
 # line_sync and swath_sync enter through two-register synchronizers, and rst_n clears
 # registers directly and is released through reset synchronizers. None has a clock at the
 # board, so the wire to the first register is bounded by one core period and hold is not checked.
-set_max_delay 8.62 -ignore_clock_latency -from [get_ports {line_sync swath_sync rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {line_sync swath_sync rst_n}]
 set_false_path -hold -from [get_ports {line_sync swath_sync rst_n}]
 
 # Clock domain crossings
@@ -73,10 +84,10 @@ set_false_path -hold -from [get_ports {line_sync swath_sync rst_n}]
 # a Gray-coded FIFO pointer or data held stable under a synchronized handshake. Each is
 # bounded by one core period, which keeps the bits of a pointer within one capture cycle
 # of each other, and hold is not checked across the crossing.
-set_max_delay 8.62 -ignore_clock_latency -from [get_clocks fig_clk] -to [get_clocks core_clk]
-set_max_delay 8.62 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fig_clk]
-set_max_delay 8.62 -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
-set_max_delay 8.62 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks fig_clk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks fig_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks spi_sclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks spi_sclk]
 set_false_path -hold -from [get_clocks fig_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fig_clk]
 set_false_path -hold -from [get_clocks spi_sclk] -to [get_clocks core_clk]

@@ -49,16 +49,16 @@ check-layout-case: $(LAYOUT_CASE) $(LAYOUT_CASE_GDS)
 # Worst paths of the last sign-off run
 # Five setup paths at the slow corner and five hold paths at the fast one,
 # over every mode, for the run record.
-WORST_PATHS_DIR = $(CHECK_DIR)/worst_paths
+WORST_PATHS_DIR = $(CHECK_DIR)/worst_paths/$(GRADE_NAME)
 WORST_PATHS_CASE = tests/cases/worst_paths_no_slack
 
 .PHONY: worst-paths worst-paths-case
 
 worst-paths:
 	@mkdir -p $(WORST_PATHS_DIR)
-	@python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$(TOP)/timing --check setup --corner slow_1p08V_125C \
+	@python3 scripts/worst_paths.py --timing $(SIGNOFF_RUN_DIR)/timing --check setup --corner slow_1p08V_125C \
 	  | tee $(WORST_PATHS_DIR)/setup.txt
-	@python3 scripts/worst_paths.py --timing $(SIGNOFF_OUT)/$(TOP)/timing --check hold --corner fast_1p32V_m40C \
+	@python3 scripts/worst_paths.py --timing $(SIGNOFF_RUN_DIR)/timing --check hold --corner fast_1p32V_m40C \
 	  | tee $(WORST_PATHS_DIR)/hold.txt
 
 # Show that a report whose path has no slack fails

@@ -9,7 +9,7 @@
 FILL_TIMING_LAYOUT ?= $(FINAL)
 FILL_TIMING_EXTRACTOR ?= openrcx
 FILL_TIMING_CELLS ?= platform
-FILL_TIMING_DIR = build/fill_timing/$(FILL_TIMING_EXTRACTOR)_$(FILL_TIMING_CELLS)
+FILL_TIMING_DIR = build/fill_timing/$(GRADE_NAME)/$(FILL_TIMING_EXTRACTOR)_$(FILL_TIMING_CELLS)
 FILL_TIMING_MAP = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 FILL_TIMING_RULES = $(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
 FILL_TIMING_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2

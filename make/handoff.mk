@@ -1,6 +1,8 @@
 # Hand-off views
 
-VIEW_DIR = build/handoff
+# The timing views and constraints follow the grade, so each grade has its
+# own folder.
+VIEW_DIR = build/handoff/$(GRADE_NAME)
 VIEW_WORK = $(VIEW_DIR)/work
 VIEW_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 FLOW_HOME ?= /opt/orfs/flow
@@ -109,13 +111,13 @@ handoff-case: scripts/check_views.py $(VIEW_CASE)
 	@echo "handoff: the case failed as it must"
 
 # Compare the views with sign-off, port by port
-# SIGNOFF_OUT must hold a whole sign-off run of the same layout. The span
+# SIGNOFF_RUN_DIR must hold a whole sign-off run of the same layout and grade. The span
 # outputs get back the clock reconvergence credit that sign-off gives their
 # common core_clk path, because a Liberty arc cannot carry it. The tolerance
 # covers the slow corner, where the model puts the forwarded clock about
 # 15 ps later than the routed layout does.
 COMPARE_DIR = $(VIEW_DIR)/compare
-COMPARE_SIGNOFF = $(SIGNOFF_OUT)/$(TOP)
+COMPARE_SIGNOFF = $(SIGNOFF_RUN_DIR)
 COMPARE_TOLERANCE = 0.025
 COMPARE_RUN = python3 scripts/compare_views.py --signoff $(COMPARE_SIGNOFF) --mode func --tolerance $(COMPARE_TOLERANCE)
 COMPARE_CASE = tests/cases/handoff_compare_slow.tsv
