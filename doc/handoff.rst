@@ -1,10 +1,10 @@
 Hand-off views
 ==============
 
-``make handoff`` writes the views of the final layout into ``build/handoff``
-and checks each of them against the ports of the netlist. The abstract, the
-timing models and the parasitics carry the chip's 50 signal ports under the
-names of the netlist. A view is rewritten only when the content of its
+``make handoff`` writes the views of the final layout into a folder of the
+speed grade and checks each of them against the ports of the netlist. The
+abstract, the timing models and the parasitics carry the chip's 50 signal
+ports under the names of the netlist. A view is rewritten only when the content of its
 layout, constraints or script changes.
 
 .. list-table::
@@ -34,12 +34,43 @@ layout, constraints or script changes.
        propagated clocks
 
 The views follow the variant that ``make signoff`` signs off. For releases
-1.1 and 1.2 that is the metal-only ECO (``build/flow/7_eco``), and the abstract,
-netlist, parasitics and timing models are written from it. Its netlist holds
-the spare cells, with inputs tied and outputs open except for those that the
-ECO uses. ``make handoff VARIANT=base`` writes the views of the base instead.
-After a later ECO, every view but the abstract's outline and pins changes,
-so take all of them again.
+1.1 and 1.2 that was the metal-only ECO (``build/flow/7_eco``). The layout
+closed at 7.5 ns is signed off as the routed base, which is now the default,
+and ``make handoff VARIANT=eco`` writes the views of the ECO variant instead.
+Either netlist holds the spare cells, with inputs tied and outputs open
+except for those that an ECO uses. After a later ECO, every view but the
+abstract's outline and pins changes, so take all of them again.
+
+Speed grades
+------------
+
+The one layout is signed off in two speed grades, and each grade gets its own
+folder of views under the same file names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Grade
+     - Views
+     - Sign-off run compared
+   * - ``make handoff GRADE=133`` (the default)
+     - rss_chip_133, core_clk 7.5 ns
+     - ``build/handoff/rss_chip_133``
+     - ``build/signoff/rss_chip_133``
+   * - ``make handoff GRADE=116``
+     - rss_chip, core_clk 8.62 ns
+     - ``build/handoff/rss_chip``
+     - ``build/signoff/rss_chip``
+
+The GDS, the abstract, the netlist and the parasitics are views of the same
+layout and do not differ between the folders. The timing models and the
+functional and BIST constraints follow the grade's core period, and with it
+the span clocks and the crossing bounds. The shift constraints run core_clk
+at 40 ns in both grades. Take the timing models and constraints from the
+folder of the grade that you build in, and create core_clk at that grade's
+period when you time a top with the models. ``make handoff-compare`` takes
+the same GRADE and compares the views with the sign-off run of that grade.
 
 Corners
 -------
@@ -160,8 +191,9 @@ Comparison with sign-off
 ------------------------
 
 ``make handoff-compare`` shows that the views agree with sign-off. It needs a
-whole sign-off run of the same layout under ``SIGNOFF_OUT`` (``build/signoff``
-by default) and writes its table to ``build/handoff/compare.txt``.
+whole sign-off run of the same layout and grade under ``SIGNOFF_OUT``
+(``build/signoff`` by default), in the folder named in `Speed grades`_, and
+writes its table to ``compare.txt`` in the grade's folder of views.
 
 For each corner, it times a top that holds one rss_chip cell with that
 corner's model, under the functional constraints without the commands that
@@ -191,8 +223,9 @@ forwarded clock about 15 ps later than sign-off does in the hold check. The
 checks left out are the asynchronous inputs, the clocks, the scan pins held by
 case analysis and the fig_data[7:0] scan-in paths to core_clk.
 
-The results of run 14, the release run of 1.1, are below. The differences
-are the views' slack minus sign-off's, before the credit.
+The results of run 14, the release run of 1.1 in the standard grade, are
+below. The differences are the views' slack minus sign-off's, before the
+credit.
 
 .. list-table::
    :header-rows: 1

@@ -47,6 +47,43 @@ each pin. The
 southeast corner of the core, 300 x 300 um, is left free of cells and of
 Metal1 to Metal5 for the process and temperature monitor.
 
+Speed grades
+------------
+
+One die serves two speed grades. Its layout is closed at the speed grade's
+7.5 ns and signed off under both grades, which differ only in the core clock
+and the span clock divided from it. Port budgets and every count of cycles
+are the same in both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Standard grade, rss_chip
+     - Speed grade, rss_chip_133
+   * - core_clk, functional and BIST
+     - 116 MHz (8.62 ns)
+     - 133 MHz (7.5 ns)
+   * - core_clk, scan shift
+     - 25 MHz (40 ns) at most
+     - 25 MHz (40 ns) at most
+   * - span_clk
+     - 58 MHz (17.24 ns)
+     - 66.7 MHz (15.0 ns)
+   * - fig_clk
+     - 100 MHz at most
+     - 100 MHz at most
+   * - spi_sclk
+     - 20 MHz at most
+     - 20 MHz at most
+
+You pick the grade when you run the sign-off. ``make signoff GRADE=133``, the
+default, signs off the speed grade with ``signoff/rss_chip_133.toml`` and
+writes its results to ``build/signoff/rss_chip_133``. ``make signoff
+GRADE=116`` signs off the standard grade with ``signoff/rss_chip.toml`` into
+``build/signoff/rss_chip``. Synthesis and the layout stages use 7.5 ns in
+both cases, so the second grade's sign-off does not rebuild the layout.
+
 Port timing
 -----------
 
@@ -81,9 +118,33 @@ Port timing
      - none
      - Held low in functional use
 
-span_clk is core_clk divided by two, and its rising edge leaves the chip 1.5
-core periods after the span data launch, so that the head's 7.0 ns setup and
-1.0 ns hold both have margin.
+span_clk is core_clk divided by two. Its rising edge leaves the chip one and
+a half core periods after the span data launch, and the data and the clock
+pass the same 30 mA pad type. The receiver therefore sees the data change
+about half a core period after each rising edge of span_clk, and sign-off
+holds the window at its pins in both grades:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Span port
+     - Standard grade, 58 MHz
+     - Speed grade, 66.7 MHz
+   * - span_clk period
+     - 17.24 ns
+     - 15.0 ns
+   * - Launch to the rising edge of span_clk
+     - 12.93 ns
+     - 11.25 ns
+   * - Data valid before the rising edge, at least
+     - 7.0 ns
+     - 7.0 ns
+   * - Data held after the rising edge, at least
+     - 1.0 ns
+     - 1.0 ns
+   * - Left to the chip's own paths, setup and hold
+     - 5.93 ns, 3.31 ns
+     - 4.25 ns, 2.75 ns
 
 Power and IR drop
 -----------------
@@ -140,8 +201,8 @@ Start-up
 Memory BIST
 -----------
 
-BIST runs at the functional core_clk of 116 MHz with test_mode and scan_en
-low. It resets the engine at once, so run it between jobs.
+BIST runs at the grade's functional core_clk (116 or 133 MHz) with test_mode
+and scan_en low. It resets the engine at once, so run it between jobs.
 
 1. Check that CONTROL.ENGINE_RESET is 0. While it is 1, the run stops after
    the march and finishes only when ENGINE_RESET is written 0.
@@ -149,8 +210,8 @@ low. It resets the engine at once, so run it between jobs.
    most significant bit first. bist_done and bist_fail fall within eight
    cycles, and BIST_STATUS reads 0x0004.
 3. Wait for bist_done to rise, or poll BIST_STATUS until DONE is 1. In run 14
-   the testbench measured 5,647 cycles (48.7 us) from the 24th rising edge of
-   spi_sclk to bist_done, both from idle and in mid-traffic. The limit is
+   the testbench measured 5,647 cycles (48.7 us at 116 MHz) from the 24th
+   rising edge of spi_sclk to bist_done, both from idle and in mid-traffic. The limit is
    12,000 cycles.
 4. Read the result from the pins or the registers, as the table below shows.
    bist_done and bist_fail change in the same cycle. BIST_FAIL_MAP names the

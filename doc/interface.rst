@@ -8,8 +8,9 @@ registers. A testbench that follows it needs nothing else.
 
 Numbers in this document use these conventions. A line is a scanline, counted
 from 0 within its swath. A pixel coordinate x is an unsigned 15-bit integer
-(0 to 32,767). A cycle is one period of core_clk (8.62 ns). The group width G
-is 8 in this chip and can be read from the GROUP_WIDTH register.
+(0 to 32,767). A cycle is one period of core_clk, whose length depends on
+the speed grade (see `Clocks`_). The group width G is 8 in this chip and can
+be read from the GROUP_WIDTH register.
 
 Pins
 ----
@@ -48,7 +49,7 @@ Pins
    * - span_clk
      - out
      - own
-     - Forwarded span clock, core_clk divided by two (58 MHz).
+     - Forwarded span clock, core_clk divided by two.
    * - line_sync
      - in
      - async
@@ -88,7 +89,7 @@ Pins
    * - core_clk
      - in
      - own
-     - Core clock, 116 MHz (8.62 ns).
+     - Core clock.
    * - rst_n
      - in
      - async
@@ -96,6 +97,26 @@ Pins
 
 Line and swath syncs are synchronized inside the chip. A sync pulse must be high
 and then low for at least two cycles each.
+
+Clocks
+~~~~~~
+
+The chip comes in two speed grades from the same die. They differ only in the
+core clock and the span clock that is divided from it. Every limit that is
+counted in cycles is the same in both grades.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Standard grade, rss_chip
+     - Speed grade, rss_chip_133
+   * - core_clk
+     - 116 MHz (8.62 ns)
+     - 133 MHz (7.5 ns)
+   * - span_clk
+     - 58 MHz (17.24 ns)
+     - 66.7 MHz (15.0 ns)
 
 Figure port
 -----------
@@ -298,10 +319,10 @@ Span port
 ---------
 
 The chip sends each line as a sequence of records, and each record as two
-16-bit words, word 0 first. span_data and span_valid change about half a
-span_clk period before its rising edge, on which the host samples them. A word is
-transferred at each rising edge of span_clk at which span_valid is high.
-Words of one record can be separated by cycles with span_valid low.
+16-bit words, word 0 first. The host samples span_data and span_valid on the
+rising edge of span_clk, and a word is transferred at each rising edge at
+which span_valid is high. Words of one record can be separated by cycles with
+span_valid low.
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +371,28 @@ Words of one record can be separated by cycles with span_valid low.
      - 1
      - 11:0
      - Number of span records that the chip made for this line.
+
+The chip launches span_data and span_valid one and a half core periods ahead
+of the rising edge of span_clk, and the data and the clock leave through the
+same pad type. At the pins the data therefore change about half a core period
+after each rising edge of span_clk. The valid window below holds at every
+corner with 10 pF on each pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - At the pins
+     - Standard grade, 58 MHz
+     - Speed grade, 66.7 MHz
+   * - Launch to the rising edge of span_clk
+     - 12.93 ns
+     - 11.25 ns
+   * - Data valid before the rising edge, at least
+     - 7.0 ns
+     - 7.0 ns
+   * - Data held after the rising edge, at least
+     - 1.0 ns
+     - 1.0 ns
 
 Spans of a line
 ~~~~~~~~~~~~~~~

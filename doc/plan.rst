@@ -265,6 +265,9 @@ hold up the start of a line. The limit is 24 cycles.
 Clocks
 ------
 
+The periods below are those of the standard grade, rss_chip. The speed grade
+runs core_clk at 7.5 ns on the same layout (see `Speed grade rss_chip_133`_).
+
 .. list-table::
    :header-rows: 1
 
@@ -639,3 +642,111 @@ purpose:
 
 ``make check-layout`` reports the insertion delay and skew of every clock at
 both corners.
+
+Speed grade rss_chip_133
+------------------------
+
+The scanner's faster model has a line rate of 65.10 kHz, and 2,048 core
+cycles a line then need a core clock of 133.3 MHz. The speed grade, signed
+off as rss_chip_133, therefore runs core_clk at 7.5 ns. It is the same die as
+the standard grade, with the same RTL, pads, outline, memories, modes and
+clock names. Synthesis and every layout stage work at 7.5 ns, and the one
+layout is signed off under the configuration of each grade, so that a die
+can be used as either part.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Standard grade, rss_chip
+     - Speed grade, rss_chip_133
+   * - core_clk, functional and BIST
+     - 8.62 ns (116 MHz)
+     - 7.5 ns (133 MHz)
+   * - core_clk, scan shift
+     - 40 ns
+     - 40 ns
+   * - span_clk_int, span_clk
+     - 17.24 ns (58 MHz)
+     - 15.0 ns (66.7 MHz)
+   * - fig_clk, spi_sclk
+     - 10 ns, 50 ns
+     - 10 ns, 50 ns
+   * - Crossing and asynchronous input bound (set_max_delay)
+     - 8.62 ns
+     - 7.5 ns
+
+Port budgets, uncertainties, corners, derates, cycle counts, the IR-drop
+limit, the routing layers and the outline are the same in both grades. The
+constraints read the core period from the environment variable
+RSS_CORE_PERIOD and derive the span clocks and the crossing bounds from it.
+Each grade's sign-off configuration sets the variable for every mode. The
+build sets it from GRADE (133, the default, or 116), except in synthesis and
+layout, which always use 7.5 ns.
+
+Budgets at 7.5 ns
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Standard grade
+     - Speed grade
+   * - SRAM read, left for the capture register's setup and wire
+     - 2.53 ns
+     - 1.41 ns
+   * - SRAM inputs, up to the macro's setup time
+     - 7.47 ns
+     - 6.35 ns
+   * - Span data, setup side
+     - 5.93 ns
+     - 4.25 ns
+   * - Span data, hold side
+     - 3.31 ns
+     - 2.75 ns
+   * - Status outputs, left for clock insertion, register and wire
+     - 3.57 ns
+     - 2.45 ns
+
+The SRAM clock pins are tapped 0.9 ns ahead of the core registers because the
+macro needs its inputs held for 1 ns after its clock edge. The read gains that
+lead. With the 5% late derate the macro's clock-to-output grows to 6.74 ns,
+and the register that captures the read data gets
+7.5 + 0.9 - 0.25 - 6.74 = 1.41 ns for its setup time and the wire from the
+macro, which leaves about 1.1 ns. The inputs lose the lead. Address, write
+data and the BIST broadcast have 7.5 - 0.9 - 0.25 = 6.35 ns from the core
+register to the macro's setup time. The broadcast is not registered at the
+macros and drives all eleven of them, so its critical path is the one to
+row 5, about 1.8 mm south of the BIST sequencer in the north strip.
+
+The span data launch on span_clk_int, and span_clk rises at its pad one and a
+half core periods later, which is 11.25 ns in the speed grade. Against the
+7.0 ns output budget the chip keeps 11.25 - 7.0 = 4.25 ns for its own path.
+The next launch comes 15.0 ns after the one before, so the hold side keeps
+15.0 - 11.25 - 1.0 = 2.75 ns. span_data, span_valid and span_clk leave
+through the same 30 mA pad type, and the pad delay largely cancels.
+
+Every crossing between core_clk and fig_clk or spi_sclk, and the wire from
+line_sync, swath_sync and rst_n to its first register, is bounded by one core
+period, which is 7.5 ns in the speed grade. The bits of a Gray-coded pointer
+thus still reach the other side within one capture cycle of each other.
+
+irq, bist_done and bist_fail have a 0 ns output budget on core_clk, and their
+10 pF pads take 4.8 ns at the slow corner. At 7.5 ns this leaves
+7.5 - 0.25 - 4.8 = 2.45 ns, before derates, for the insertion delay of their
+clock, the register and the wire to the pad. The core_clk tree alone takes
+over 3 ns at the slow corner, so these registers are tapped ahead of the core
+registers as far as the tree allows, and the sign-off configuration lists
+them with an offset of about 2 ns and its reason.
+
+Logic sets the grade's ceiling, not the memories or the ports. Sign-off's
+worst setup path runs across channel 1 from a group buffer lane to a merge
+pair register (run 12). In run 16 the worst setup slack was +1.081 ns at
+8.62 ns. With the same delays it would be about -0.04 ns at 7.5 ns, and the
+fill-timing upper bound of run 15 (an estimate) read 0.17 ns less than
+sign-off on the same DEF. The layout closed at 7.5 ns therefore aims for
+about +0.2 ns of sign-off setup slack on the group buffer to merge paths, so
+that the fill-timing upper bound stays positive. The flow read this path
+0.25 ns more optimistically than sign-off in run 12, and its own slack must
+be higher by about as much.
