@@ -18,12 +18,14 @@ foreach liberty $slow_liberty {
 }
 read_db $floorplan_database
 read_sdc $constraints
-source $wire_rc_script
+set_corner_wire_rc {}
 
 # Keep repair to plain logic cells
 # Pads, clock gates and bus holders are never used as repair cells, and
-# sg13g2_dfrbp_2 is barred as in the kit's own flow.
-set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# sg13g2_dfrbp_2 is barred as in the kit's own flow. The drive-1 buffer is
+# barred too, because repair left it driving up to 250 fF of wire on the
+# worst paths.
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 # Place the cells
 # The channels hold only about a third of their area in cells, so a density
@@ -43,8 +45,10 @@ source $flow_dir/spare_cells.tcl
 # Repair slew, load and fanout
 # Nets of inputs under case analysis (scan_en, test_mode) are buffered too,
 # so that scan_en gets its own tree.
+# Long wires get a buffer and no net keeps more than half the slew limit,
+# so that no weak driver is left on a long wire for timing repair to find.
 estimate_parasitics -placement
-repair_design -case_ports
+repair_design -case_ports -slew_margin 50 -max_wire_length 500
 
 # Legalize the cells
 # Global placement leaves cells overlapping each other and the edges of the

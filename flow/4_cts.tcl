@@ -19,12 +19,7 @@ foreach liberty $fast_liberty {
 }
 read_db $placed_database
 read_sdc $constraints
-source $wire_rc_script
-
-# Price Metal1 like Metal2
-# The platform gives Metal1 a capacitance of nearly zero, so wires that the
-# router lays on Metal1 would be missed by every estimate and repair.
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.69121E-04
+set_corner_wire_rc
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 set block [ord::get_db_block]
@@ -664,9 +659,11 @@ proc report_scenes {stage} {
 # Repair timing on the built tree
 # Setup is repaired at the slow corner and hold at the fast one. The hold
 # margin covers the SRAM inputs, which hold their data 1 ns after the clock.
+# The drive-1 buffer serves the leaf delays above, and is barred from here on.
+set_dont_use {sg13g2_buf_1}
 estimate_parasitics -placement
 report_scenes Tree
-repair_design
+repair_design -slew_margin 50
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement

@@ -24,13 +24,8 @@ foreach mode {func shift bist} {
   define_scene ${mode}_slow -mode $mode -liberty $slow_liberty
   define_scene ${mode}_fast -mode $mode -liberty $fast_liberty
 }
-source $wire_rc_script
-
-# Price Metal1 like Metal2
-# The platform gives Metal1 a capacitance of nearly zero, so wires that the
-# router lays on Metal1 would be missed by every estimate and repair.
-set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1.69121E-04
-set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_corner_wire_rc
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
 proc report_scenes {stage} {
   foreach mode {func shift bist} {
@@ -118,17 +113,35 @@ puts "Route: global routing fits, $over_adjusted tracks over the cut capacity wi
 # Repair timing on the global routes
 estimate_parasitics -global_routing
 report_scenes "Route global"
-# Detailed routes come out longer than the global ones, and sign-off
-# extracts 12% more capacitance at the slow corner, so slew keeps a fifth of
-# its limit in hand and load close to half.
+# Detailed routes come out longer than the global ones, so load keeps close
+# to half its limit in hand. Slew keeps half, as in placement, so that no
+# weak driver is left on a long wire.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 45
+repair_design -slew_margin 50 -cap_margin 45
 repair_timing -setup
 repair_timing -hold -hold_margin 0.1
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_scenes "Route repaired"
+
+# Stop after global routing when asked
+# With RSS_GLOBAL_ONLY set, the repaired global routes are written and the
+# stage stops, so that a change can be judged before detailed routing.
+if {[environment_value RSS_GLOBAL_ONLY 0]} {
+  write_db $routed_database
+  write_guides $report_stem.guide
+  report_checks -path_delay max -scenes {func_slow shift_slow bist_slow} -group_path_count 400 -endpoint_path_count 1 \
+    -sort_by_slack -fields {slew cap fanout} -digits 3 > $report_stem.paths.rpt
+  report_checks -path_delay min -scenes {func_fast shift_fast bist_fast} -group_path_count 100 -endpoint_path_count 1 \
+    -sort_by_slack -digits 3 >> $report_stem.paths.rpt
+  foreach mode {func shift bist} {
+    write_slack_table $report_stem.${mode}_slow.tsv ${mode}_slow max
+    write_slack_table $report_stem.${mode}_fast.tsv ${mode}_fast min
+  }
+  puts "Route: wrote the global routes to $routed_database and stopped"
+  exit 0
+}
 
 # Repair antennas
 # Diodes go in on the global routes, so the detailed router starts from nets
@@ -140,15 +153,22 @@ check_placement
 # Route in detail
 detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
-# Repair load on the extracted wires
+# Repair on the extracted wires
 # A few long nets still come out over the load limit once extracted, so
 # the drivers of those are sized or buffered, and their nets routed again.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# Hold is repaired again to 80 ps, because the detailed routes and the
+# fast corner's 0.88 capacitance scale take up to 50 ps from the margin
+# that the global routes showed.
+extract_corner_parasitics $report_stem
+report_scenes "Route extracted"
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 15
+repair_timing -hold -hold_margin 0.08
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+extract_corner_parasitics $report_stem
+report_scenes "Route final"
 set report [open $report_stem.drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report

@@ -24,7 +24,7 @@ foreach mode {func shift bist} {
   define_scene ${mode}_slow -mode $mode -liberty $slow_liberty
   define_scene ${mode}_fast -mode $mode -liberty $fast_liberty
 }
-source $wire_rc_script
+set_corner_wire_rc
 
 # Fill the rows
 # Plain filler cells only: the kit's decap cells break rule M1.b.
@@ -75,7 +75,7 @@ write_verilog $report_stem.v
 puts "Finish: wrote $final_database, $report_stem.def and $report_stem.v"
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_corner_parasitics $report_stem
 
 proc report_scenes {stage} {
   foreach mode {func shift bist} {

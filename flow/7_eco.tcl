@@ -41,7 +41,7 @@ foreach mode {func shift bist} {
   define_scene ${mode}_slow -mode $mode -liberty $slow_liberty
   define_scene ${mode}_fast -mode $mode -liberty $fast_liberty
 }
-source $wire_rc_script
+set_corner_wire_rc
 set block [ord::get_db_block]
 
 # Find objects by their report names
@@ -323,7 +323,7 @@ report_scenes "ECO before" _base
 # Extract the base with the router's rules
 # The layout after the ECO is timed on this extraction, which differs from
 # sign-off's on the pad nets, so the base is timed on it as well.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_corner_parasitics $report_stem
 report_scenes "ECO before, extracted"
 
 # Make the edits
@@ -464,7 +464,7 @@ if {$violations > 0} {
 }
 
 # Time the extracted layout
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_corner_parasitics $report_stem
 report_scenes "ECO after"
 report_checks -path_delay max -scenes {func_slow shift_slow bist_slow} -group_path_count 20 -sort_by_slack -format end > $report_stem.timing.rpt
 report_checks -path_delay min -scenes {func_fast shift_fast bist_fast func_slow} -group_path_count 20 -sort_by_slack -format end >> $report_stem.timing.rpt

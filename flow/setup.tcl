@@ -40,3 +40,105 @@ set fast_liberty [list \
   $kit_dir/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]
 
 set wire_rc_script $platform_dir/setRC.tcl
+
+# Wire parasitics by corner
+# Sign-off extracts one nominal model and scales every capacitance by 1.12 at
+# the slow corner and by 0.88 at the fast one. Estimates and the flow's own
+# extraction take the same scales, so that repair sees the wires that
+# sign-off times.
+set capacitance_scales {slow 1.12 fast 0.88}
+
+# Estimates
+# The platform's values, each corner's capacitance scaled. The platform gives
+# Metal1 a capacitance of nearly zero, so wires that the router lays on Metal1
+# would be missed by every estimate and repair: Metal1 is priced like Metal2.
+# With no corners named, the session's one corner takes the slow scale.
+proc set_corner_wire_rc {{corners {slow fast}}} {
+  set stream [open $::wire_rc_script]
+  set lines [split [read $stream] \n]
+  close $stream
+  set commands {}
+  set metal2 ""
+  foreach line $lines {
+    set line [string trim $line]
+    if {![regexp {^(set_layer_rc|set_wire_rc)\s} $line]} {
+      continue
+    }
+    set words [split [regsub -all {\s+} $line " "] " "]
+    if {[lindex $words 1] eq "-layer" && [lindex $words 2] eq "Metal2"} {
+      set metal2 [lindex $words [expr {[lsearch -exact $words -capacitance] + 1}]]
+    }
+    lappend commands $words
+  }
+  if {$metal2 eq "" || [llength $commands] < 10} {
+    error "$::wire_rc_script: expected the platform's layer and wire values"
+  }
+  set sessions [expr {[llength $corners] ? $corners : {{}}}]
+  foreach corner $sessions {
+    set scale [dict get $::capacitance_scales [expr {$corner eq "" ? "slow" : $corner}]]
+    foreach words $commands {
+      set index [lsearch -exact $words -capacitance]
+      if {[lindex $words 1] eq "-layer" && [lindex $words 2] eq "Metal1"} {
+        set words [lreplace $words $index+1 $index+1 $metal2]
+      }
+      if {$index >= 0} {
+        set value [expr {[lindex $words $index+1] * $scale}]
+        set words [lreplace $words $index+1 $index+1 $value]
+      }
+      if {$corner ne ""} {
+        lappend words -corner $corner
+      }
+      {*}$words
+    }
+  }
+  puts "Wire RC: platform values, capacitance scaled [join [lmap corner $sessions {format {%s %s} [expr {$corner eq "" ? "session" : $corner}] [dict get $::capacitance_scales [expr {$corner eq "" ? "slow" : $corner}]]}] {, }]"
+}
+
+# Extraction
+# The layout is extracted once with the platform's rules and read back at
+# each corner with the corner's capacitance unit, as sign-off does. A scene
+# times a file read by name only if it names it, so each mode's scenes are
+# defined again on their corner's file.
+proc extract_corner_parasitics {stem {modes {func shift bist}}} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $stem.spef
+  set stream [open $stem.spef]
+  set text [read $stream]
+  close $stream
+  foreach {corner scale} $::capacitance_scales {
+    set scaled $text
+    if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled] != 1} {
+      error "$stem.spef has no C_UNIT line of 1 PF"
+    }
+    set stream [open $stem.$corner.spef w]
+    fconfigure $stream -translation lf
+    puts -nonewline $stream $scaled
+    close $stream
+    read_spef -name extracted_$corner $stem.$corner.spef
+    foreach mode $modes {
+      define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_liberty] -spef extracted_$corner
+    }
+  }
+  file delete $stem.spef
+  puts "Extraction: $stem.slow.spef and $stem.fast.spef, capacitance scaled [dict get $::capacitance_scales slow] and [dict get $::capacitance_scales fast]"
+}
+
+# Slack table
+# One line for each endpoint of a scene, in the form that the path classes
+# script reads: slack, side, kind, slack in ns, endpoint, startpoint.
+proc write_slack_table {file scene side} {
+  set stream [open $file w]
+  set count 0
+  foreach end [find_timing_paths -scenes $scene -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    set endpoint [get_full_name [get_property $end endpoint]]
+    set startpoint [get_full_name [get_property $end startpoint]]
+    set kind [expr {$side eq "max" ? "setup" : "hold"}]
+    if {[string match */RESET_B $endpoint]} {
+      set kind [expr {$side eq "max" ? "recovery" : "removal"}]
+    }
+    puts $stream [join [list slack $side $kind 0 [format %.4f [get_property $end slack]] $endpoint $startpoint] \t]
+    incr count
+  }
+  close $stream
+  puts "Slack table: $file, $count endpoints of $scene"
+}
