@@ -118,6 +118,22 @@ chain = $(if $(word 2,$(1)),$(eval $(call stage_rules,$(word 2,$(1)),$(word 1,$(
 $(eval $(call stage_rules,$(firstword $(STAGES)),))
 $(call chain,$(STAGES))
 
+# Global routes alone
+# The routing stage stops at its repaired global routes, so that a change is
+# judged before detailed routing. The worst slack of each path class is
+# printed for setup at the slow corner and hold at the fast one.
+GLOBAL_ROUTES = $(FLOW_DIR)/5_route_global
+global_tables = $(foreach mode,$(MODES),$(mode)=$(GLOBAL_ROUTES).$(mode)_$(1).tsv)
+.PHONY: route-global
+
+route-global: $(FLOW_DIR)/4_cts.odb
+	@echo "route-global: $(GLOBAL_ROUTES).odb"
+	@$(call logged,$(FLOW_ENV) RSS_IN=$(FLOW_DIR)/4_cts.odb RSS_OUT=$(GLOBAL_ROUTES).odb RSS_GLOBAL_ONLY=1 \
+	  $(PNR_RUN) flow/5_route.tcl,$(GLOBAL_ROUTES).log)
+	@grep -h '^Route' $(GLOBAL_ROUTES).log
+	@python3 scripts/path_classes.py $(call global_tables,slow)
+	@python3 scripts/path_classes.py --side min $(call global_tables,fast)
+
 # Placement checks
 # Each mode is checked for unconstrained endpoints and constraints that match
 # nothing, and the layout for illegal macros and unconnected supplies. The
@@ -183,7 +199,7 @@ ci: bench bench-grades place early equiv scan scan-case xcheck xcheck-case
 # Each step runs even when one before it fails, so that one call gives every
 # figure, and the call fails if any step failed. The BIST case reruns power
 # and IR drop on the bench's BIST run, with all eleven macros active.
-SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed \
+SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case correlate correlate-case path-classes path-classes-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed \
   fill-timing fill-timing-case handoff handoff-case handoff-compare handoff-compare-case eco-case
 .PHONY: $(SIGNOFF_STEPS)
 

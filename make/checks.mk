@@ -71,3 +71,55 @@ worst-paths-case: scripts/worst_paths.py
 	fi
 	@grep -h 'FAIL .*a path without slack' $(WORST_PATHS_DIR)/case.log
 	@echo "worst-paths: the case failed as it must"
+
+# Flow timing of sign-off's worst paths
+# The five worst setup and hold paths of the sign-off run are timed again in
+# the router's session, with the flow's extraction and corner scales.
+CORRELATION_DIR = $(CHECK_DIR)/correlation/$(GRADE_NAME)
+CORRELATION_CASE = tests/cases/correlate_no_such_path.txt
+CORRELATION_RUN = $(patsubst $(THREADS),4,$(PNR_RUN)) scripts/correlate_paths.tcl
+
+.PHONY: correlate correlate-case
+
+correlate: $(WORST_PATHS_DIR)/setup.txt $(WORST_PATHS_DIR)/hold.txt
+	@mkdir -p $(CORRELATION_DIR)
+	@echo "correlate: sign-off's worst paths on $(FINAL).odb"
+	@$(call logged,RSS_IN=$(FINAL).odb RSS_PATHS="$^" RSS_OUT=$(CORRELATION_DIR)/paths.txt RSS_THREADS=4 \
+	  $(CORRELATION_RUN),$(CORRELATION_DIR)/correlate.log)
+	@cat $(CORRELATION_DIR)/paths.txt
+	@grep -h '^Correlation:' $(CORRELATION_DIR)/correlate.log
+
+# Show that a path that the layout does not have fails
+correlate-case: $(CORRELATION_CASE)
+	@mkdir -p $(CORRELATION_DIR)/case
+	@echo "correlate: $(CORRELATION_CASE) must fail"
+	@if RSS_IN=$(FINAL).odb RSS_PATHS=$(CORRELATION_CASE) RSS_OUT=$(CORRELATION_DIR)/case/paths.txt RSS_THREADS=4 \
+	    $(CORRELATION_RUN) > $(CORRELATION_DIR)/case/correlate.log 2>&1; then \
+	  echo "correlate: the case passed, so a missing path goes unseen"; exit 1; \
+	fi
+	@grep -h 'no port, pin or cell u_core/u_merge/no_such_register' $(CORRELATION_DIR)/case/correlate.log | head -1
+	@echo "correlate: the case failed as it must"
+
+# Worst slack of each path class
+# Read from every endpoint's slack in the sign-off run: setup at the slow
+# corner and hold at the fast one, over every mode.
+PATH_CLASS_DIR = $(CHECK_DIR)/path_classes/$(GRADE_NAME)
+PATH_CLASS_CASE = tests/cases/path_classes_without_slack.tsv
+path_tables = $(foreach mode,$(MODES),$(mode)=$(SIGNOFF_RUN_DIR)/timing/$(mode)/$(1)/sta.tsv)
+
+.PHONY: path-classes path-classes-case
+
+path-classes:
+	@mkdir -p $(PATH_CLASS_DIR)
+	@python3 scripts/path_classes.py $(call path_tables,slow_1p08V_125C) | tee $(PATH_CLASS_DIR)/setup.txt
+	@python3 scripts/path_classes.py --side min $(call path_tables,fast_1p32V_m40C) | tee $(PATH_CLASS_DIR)/hold.txt
+
+# Show that a table without slack lines fails
+path-classes-case: scripts/path_classes.py $(PATH_CLASS_CASE)
+	@mkdir -p $(PATH_CLASS_DIR)
+	@echo "path-classes: $(PATH_CLASS_CASE) must fail"
+	@if python3 scripts/path_classes.py func=$(PATH_CLASS_CASE) > $(PATH_CLASS_DIR)/case.log 2>&1; then \
+	  cat $(PATH_CLASS_DIR)/case.log; echo "path-classes: the case passed, so an empty table goes unseen"; exit 1; \
+	fi
+	@grep -h 'FAIL .*no max slack lines' $(PATH_CLASS_DIR)/case.log
+	@echo "path-classes: the case failed as it must"
