@@ -62,6 +62,11 @@ A ``#`` starts a comment, which runs to the end of the line. Instances, pins
 and nets are named as the timing reports print them (``u_core/u_merge/_123_/A``),
 and a pin is its instance's name, a slash and the pin's name.
 
+The two lists of release 1.2 lie in ``eco/release_1.2``. They name nets of
+that release's base layout, so the stage never applies them to a later base.
+To rebuild release 1.2, check out its own commit, where they still lie in this
+folder.
+
 .. list-table::
    :header-rows: 1
 
