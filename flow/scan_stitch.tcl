@@ -123,15 +123,32 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
   lappend members {*}[lrange $core $start end]
 
-  # Never end a chain on the first stage of a synchronizer
-  if {[string match *sync_stage_0* [[lindex $members end 2] getName]]} {
-    for {set index [expr {[llength $members] - 2}]} {$index >= 0} {incr index -1} {
-      set candidate [lindex $members $index]
-      if {![string match *sync_stage_0* [[lindex $candidate 2] getName]] && [lrange $candidate 0 1] eq [lrange [lindex $members end] 0 1]} {
-        set members [lreplace $members $index $index]
-        lappend members $candidate
+  # Keep each synchronizer's first stage off the chain's end and off a lockup latch
+  # Its output may feed nothing but the second stage. The scan output and a
+  # lockup latch would be loads of their own, while the next flop's scan
+  # input is closed by scan_en. Such a stage changes places with the nearest
+  # flop before it on the same edge and tree.
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set member [lindex $members $index]
+    if {![string match *sync_stage_0* [[lindex $member 2] getName]]} {
+      continue
+    }
+    set next [lindex $members [expr {$index + 1}]]
+    if {$next ne "" && !([lindex $member 0] eq "rise" && [lindex $next 0] eq "rise" && [lindex $next 1] ne [lindex $member 1])} {
+      continue
+    }
+    set swapped 0
+    for {set other [expr {$index - 1}]} {$other >= 0} {incr other -1} {
+      set candidate [lindex $members $other]
+      if {![string match *sync_stage_0* [[lindex $candidate 2] getName]] && [lrange $candidate 0 1] eq [lrange $member 0 1]} {
+        set members [lreplace $members $other $other $member]
+        set members [lreplace $members $index $index $candidate]
+        set swapped 1
         break
       }
+    }
+    if {!$swapped} {
+      error "scan chain $chain: no flop to take the place of [[lindex $member 2] getName]"
     }
   }
 
