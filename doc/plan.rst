@@ -636,7 +636,7 @@ purpose:
      - Its clock-to-output and the span_clk_int tree
      - The span port registers line up with the core registers.
    * - irq, bist_done and bist_fail registers
-     - About 1 ns, as close to the root as the tree allows
+     - About 2 ns, as close to the root as the tree allows
      - Their 10 pF pads take 4.8 ns of the 0 ns output budget at the slow
        corner.
 
@@ -748,5 +748,16 @@ fill-timing upper bound of run 15 (an estimate) read 0.17 ns less than
 sign-off on the same DEF. The layout closed at 7.5 ns therefore aims for
 about +0.2 ns of sign-off setup slack on the group buffer to merge paths, so
 that the fill-timing upper bound stays positive. The flow read this path
-0.25 ns more optimistically than sign-off in run 12, and its own slack must
-be higher by about as much.
+0.25 ns more optimistically than sign-off in run 12. Since its estimates and
+extraction take sign-off's capacitance scale by corner, it reads the worst
+setup paths 46 to 77 ps more harshly than sign-off and the worst hold paths
+within 11 ps (run 17).
+
+The skew target of core_clk stays 0.3 ns at the slow corner, the same in both
+grades. Skew eats setup and hold alike and does not shrink with the period,
+and 0.3 ns is 4% of the speed grade's period. The hold repair aims for
+0.1 ns on the global routes and again for 80 ps on the extracted routes, so
+that the flow's remaining difference from sign-off (11 ps on hold) leaves
+a margin of several tens of ps in sign-off. The registers that are clocked
+apart on purpose (SRAM clock pins, span divider, status registers) are not
+counted in the skew.
