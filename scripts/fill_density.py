@@ -255,7 +255,8 @@ store = pya.DeepShapeStore()
 store.threads = 4
 trans = shapes(TRANS).sized(microns(1.0))
 no_metal_fill = shapes(NOMETFILLER)
-for metal, number in METALS.items():
+def fill_metal(metal, number, clearance, target):
+    """Fill the windows of one metal that are under the target; return the lowest ratio before."""
     datatypes = {}
     for index in layout.layer_indexes():
         info = layout.get_info(index)
@@ -275,9 +276,9 @@ for metal, number in METALS.items():
     # Pick the short windows
     ratios = [(density.area(box) / box.area(), index) for index, box in enumerate(windows)]
     short = sorted(entry for entry in ratios if entry[0] < target)
-    report(f"{metal} {len(short)} windows under {target:.0%}, lowest {min(ratios)[0]:.1%}")
+    report(f"{metal} {len(short)} windows under {target:.0%}, lowest {min(ratios)[0]:.1%}, clearance {clearance * dbu:.2f} um")
     if not short:
-        continue
+        return min(ratios)[0]
 
     # Find the free area of the short windows
     # Every datatype of the layer blocks fill, no-fill areas included. Pads
@@ -329,6 +330,19 @@ for metal, number in METALS.items():
             added[square] = area
             need -= area
     report(f"{metal} {sum(added.values()) * dbu * dbu:.0f} um2 added in {len(added)} squares")
+    return min(ratios)[0]
+
+
+# Fill each metal
+# A first pass keeps the tiles 1 um from other metal. Where a window is
+# still short, a second pass fills it at the deck's 0.42 um spacing, and a
+# third reading must find every window at the deck's 25% at least.
+for metal, number in METALS.items():
+    fill_metal(metal, number, clearance, 0.30)
+    fill_metal(metal, number, space, 0.30)
+    lowest = fill_metal(metal, number, space, 0.25)
+    if lowest < 0.25:
+        fail(f"{metal} has a window at {lowest:.1%} after fill, under the deck's 25%")
 
 layout.write(globals()["output"])
 report(f"wrote {globals()['output']}")
