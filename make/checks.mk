@@ -97,7 +97,7 @@ correlate-case: $(CORRELATION_CASE)
 	    $(CORRELATION_RUN) > $(CORRELATION_DIR)/case/correlate.log 2>&1; then \
 	  echo "correlate: the case passed, so a missing path goes unseen"; exit 1; \
 	fi
-	@grep -h 'no port, pin or cell u_core/u_merge/no_such_register' $(CORRELATION_DIR)/case/correlate.log | head -1
+	@grep -h 'no port or cell u_core/u_merge/no_such_register' $(CORRELATION_DIR)/case/correlate.log | head -1
 	@echo "correlate: the case failed as it must"
 
 # Worst slack of each path class

@@ -47,14 +47,13 @@ proc path_point {name kind} {
   if {[llength $port]} {
     return $port
   }
-  set pins [get_pins -quiet "$name/[expr {$kind eq "from" ? "CLK" : "D"}]"]
-  if {[llength $pins] == 0} {
-    set pins [get_cells -quiet $name]
+  # A register names the path's clock pin as its start and any data pin as
+  # its end, the scan input included.
+  set cells [get_cells -quiet $name]
+  if {[llength $cells] == 0} {
+    error "no port or cell $name"
   }
-  if {[llength $pins] == 0} {
-    error "no port, pin or cell $name"
-  }
-  return $pins
+  return $cells
 }
 
 # Find every path end before the extraction
