@@ -5,7 +5,9 @@ The plan was reviewed before design work by reviewers who had no part in it
 and worked only from the requirements and the plan. Each finding below came
 with a concrete failing case. A second reading of the plan against the
 requirements added S1 to S6, and the interface work added D1 to D4. E1 to
-E4 came from reading release 1.0 as the owner of a fix after tape-out. The
+E4 came from reading release 1.0 as the owner of a fix after tape-out. F1 to
+F3 came from reading release 1.2 for a faster layout, and G1 to G3 from the
+review of the speed grade's plan. The
 "Covered by" column names the bench run (``+test=NAME``) or the layout run that
 shows the fix.
 
@@ -203,3 +205,63 @@ shows the fix.
        cluster. Worst setup slack rose from +0.776 to +1.080 ns, with hold
        and every electrical limit met.
      - run 13
+   * - F1
+     - The flow extracts the slow corner without sign-off's 1.12 capacitance
+       scale and read the base's worst path 253 ps more kindly than sign-off
+       (run 12). At 7.5 ns that hides the closure.
+     - high
+     - Estimates and extraction take sign-off's scale by corner (1.12 slow,
+       0.88 fast), and each corner's extraction is read back by scene. On
+       release 1.2's layout the flow then read sign-off's five worst setup
+       paths 46 to 77 ps more harshly and the hold paths within 11 ps.
+       ``make correlate`` repeats the table on every sign-off run.
+     - runs 17 and 18; ``make correlate-case``
+   * - F2
+     - At the 1.1 base the hold margin fell from 99 to 39 ps (span port,
+       span_clk_int) and core_clk skew rose to 0.287 ns, with no run saying
+       why.
+     - medium
+     - The hold repair on the global routes met 0.1 ns in the flow, but the
+       detailed routes took up to 60 ps from it and nothing repaired hold
+       again. The routing stage now repairs hold to 80 ps on the extracted
+       routes. Worst sign-off hold rose to 0.113 ns. The skew target stays
+       0.3 ns with its reason in the plan.
+     - run 18
+   * - F3
+     - The worst setup paths (group buffer to merge) ran through drive-1
+       buffers that repair left 150 to 190 um from their loads; two needed
+       metal-only ECOs.
+     - high
+     - Repair before detailed routing keeps slew to half its limit and
+       wires to 500 um, and the drive-1 buffer is barred from repair. No
+       change list is needed on the new layout. The class still sets the
+       speed grade: three attempts to place the group buffer beside the merge
+       missed (run 17), and it misses 7.5 ns by 0.408 ns.
+     - runs 17 and 18
+   * - G1
+     - The plan named the memory read as the speed grade's ceiling, while
+       the released layout's worst path is logic (group buffer to merge),
+       -0.04 ns at 7.5 ns on release 1.2 and -0.34 ns on its base.
+     - high
+     - The plan names this class as the ceiling and asks for about +0.2 ns
+       of sign-off slack there. At 7.5 ns every other class passes and this
+       one misses by 0.408 ns, which stays open.
+     - runs 17 and 18; ``make path-classes``
+   * - G2
+     - The memory budget ignored the tree: the SRAM clock pins lead the core
+       registers by 0.9 ns, so the read has about 1.1 ns to spare while the
+       inputs, the BIST broadcast to all eleven macros included, have only
+       6.35 ns.
+     - medium
+     - The plan gives both sides with the lead. At 7.5 ns the SRAM read
+       capture class has +0.951 ns and the SRAM inputs, broadcast included,
+       +0.710 ns in sign-off.
+     - run 18
+   * - G3
+     - irq, bist_done and bist_fail have a 0 ns output budget behind 10 pF
+       pads that take 4.8 ns; their registers' lead was given as about 1 ns
+       in the plan and about 2 ns in the configuration.
+     - low
+     - The plan gives about 2 ns, as the tree builds it. At 7.5 ns the status
+       outputs have +0.410 ns of sign-off setup slack.
+     - run 18

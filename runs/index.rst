@@ -179,6 +179,26 @@ corner, and a positive WNS is the smallest setup slack.
      - 0
      - 817,458 cells, 4.27 mm2 core
      - r16_second_eco_release_run.rst
+   * - 17
+     - 25ba53a to c6c0941
+     - Speed grade at 7.5 ns: correlation, bench, six placements to global route
+     - -1.184 (7.5 ns, global routes)
+     - n/a
+     - +0.100
+     - 0 to 101 tracks
+     - n/a
+     - n/a
+     - r17_speed_grade_global_routes.rst
+   * - 18
+     - 8e19700 (layout), 56c8e6d (fill)
+     - Clean checkout, layout closed at 7.5 ns, sign-off of both grades, release bars
+     - +0.712 (8.62 ns); -0.408 (7.5 ns)
+     - 0; -5.383
+     - +0.113
+     - 0
+     - see record
+     - 853,657 cells, 4.27 mm2 core
+     - r18_speed_grade_layout.rst
 
 RTL freeze
 ----------
