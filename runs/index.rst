@@ -234,3 +234,17 @@ Release 1.2 is commit 8a6171a: the 1.1 base of run 12 with both change
 lists, the second tried in run 15, signed off from a clean checkout of
 64c6d11 in run 16, with the recorded figures of runs 12 and 16 and the
 layout's picture. Commit 64c6d11 builds it with ``make signoff``.
+
+Release 2.0
+-----------
+
+Release 2.0 is commit 312e715: the layout of run 18, closed at 7.5 ns,
+built from a clean checkout of 8e19700 with its GDS built again with the
+fill of 56c8e6d, and signed off for the standard grade by the release bars
+on 312e715. The speed grade rss_chip_133 stays open on setup (-0.408 ns at
+7.5 ns, ``signoff/pending``). To rebuild the release, check out 312e715
+into an empty folder beside the locked limits and run
+``make signoff GRADE=116 THREADS=8``.
+
+To rebuild release 1.2, check out 64c6d11 and run ``make signoff THREADS=8``
+there; it signs off the ECO layout of the standard grade.

@@ -25,8 +25,11 @@ Steps
    ``SIGNOFF OPEN``, setup at 7.5 ns is the only item that fails.
 #. The layout stages of 8e19700 were taken over unchanged (their inputs are
    the same in 56c8e6d and later, so their stamps match) and the GDS was
-   built again with the new fill. The release bars and the speed grade's
-   sign-off ran on that GDS; see the run index for their verdicts.
+   built again with the new fill. On 312e715,
+   ``signoff run signoff/rss_chip.toml --release`` gave ``SIGNOFF PASS``
+   over 31 checks on that layout (drc 3 of 3, lvs 25 of 25, record 19 of
+   19; frozen, rebuilt and levels not applicable). That is release 2.0.
+   ``signoff run signoff/rss_chip_133.toml`` ran on the same GDS beside it.
 
 Results
 -------
@@ -157,6 +160,41 @@ the extracted routes, and the worst hold path is a span port register into a
 lockup latch. core_clk skew at the slow corner rose to 0.354 ns against the
 project's own 0.3 ns bound, which ``make check-layout`` reports as a
 failure; sign-off's clock check passes (27 of 27).
+
+Project steps
+-------------
+
+``make signoff GRADE=116`` on 8e19700 ended with
+``signoff: failed: signoff-run correlate check-layout handoff-compare``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - signoff-run
+     - failed on the one M2Fil.h marker; every other check passed
+   * - worst-paths, path-classes, their cases
+     - passed (tables above)
+   * - correlate
+     - failed: a hold path ending on a scan input was not found; corrected
+       in f4c2a71, whose run on the same layout gives the table above
+   * - signoff-bist-power
+     - 58.6 mW, IR drop 0.30% (3.6 mV)
+   * - check-layout
+     - failed on core_clk skew 0.354 ns at the slow corner (0.3 ns own
+       bound); 41 other checks passed, spares 87 clusters of 1,305 cells
+   * - scan-routed, xcheck-routed, their cases
+     - passed; every chain shifts, 288 of 8,170 captured bits unknown
+   * - fill-timing (estimate, grounded fill, standard grade)
+     - setup +0.710 to +0.576 ns with all fill, hold +0.111 ns, no pin over
+       a slew or load limit
+   * - handoff, handoff-compare
+     - views written and checked; 245 of 246 port checks within 25 ps, the
+       miss being spi_cs_n hold at the slow corner (+31.5 ps on 26.5 ns of
+       slack)
+   * - eco-case, the other failing cases
+     - passed
 
 What was not done
 -----------------
