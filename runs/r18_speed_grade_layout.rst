@@ -29,7 +29,10 @@ Steps
    ``signoff run signoff/rss_chip.toml --release`` gave ``SIGNOFF PASS``
    over 31 checks on that layout (drc 3 of 3, lvs 25 of 25, record 19 of
    19; frozen, rebuilt and levels not applicable). That is release 2.0.
-   ``signoff run signoff/rss_chip_133.toml`` ran on the same GDS beside it.
+   ``signoff run signoff/rss_chip_133.toml --record`` ran on the same GDS
+   beside it: ``SIGNOFF OPEN``, 29 checks passed (drc, lvs and power
+   included) and slack open; functional power at 133 MHz 57.4 mW, IR drop
+   0.28%. The speed grade's BIST power case was not run.
 
 Results
 -------
@@ -68,7 +71,7 @@ on the same DEF.
    * - Power and IR drop, functional workload
      - 48.9 mW, 0.24%
      - 50.4 mW, 0.25% (2.9 mV)
-     - see the run index
+     - 57.4 mW, 0.28%
    * - core_clk register skew at the slow corner (own target 0.3 ns)
      - 0.287 ns
      - 0.354 ns (missed)
