@@ -83,6 +83,11 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 FLOW_DIR = build/flow
 STAGES := $(sort $(basename $(notdir $(wildcard flow/[2-6]_*.tcl))))
 FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/7_eco.tcl,$(wildcard flow/*.tcl))
+# Extraction
+# The layout stages, the ECO and the correlation extract with OpenROAD's
+# extractor, as sign-off does, through scripts/write_parasitics.tcl.
+FLOW_EXTRACTION = scripts/write_parasitics.tcl
+export RSS_EXTRACT_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_CORE_PERIOD=$(LAYOUT_PERIOD) RSS_THREADS=$(THREADS)
 BASE = $(FLOW_DIR)/$(lastword $(STAGES))
 
@@ -105,7 +110,7 @@ layout: $(FINAL).odb
 
 # Rules of stage $(1), which reads the database of stage $(2) if there is one
 define stage_rules
-$(FLOW_DIR)/$(1).sha: $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) flow/$(1).tcl $$(FLOW_SHARED) $$(SDC) FORCE
+$(FLOW_DIR)/$(1).sha: $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) flow/$(1).tcl $$(FLOW_SHARED) $$(FLOW_EXTRACTION) $$(SDC) FORCE
 	$$(call stamp,$$^,$$(PNR_RUN) $$(FLOW_ENV))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha

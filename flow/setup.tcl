@@ -95,13 +95,27 @@ proc set_corner_wire_rc {{corners {slow fast}}} {
 }
 
 # Extraction
-# The layout is extracted once with the platform's rules and read back at
-# each corner with the corner's capacitance unit, as sign-off does. A scene
-# times a file read by name only if it names it, so each mode's scenes are
-# defined again on their corner's file.
+# The layout is extracted once and read back at each corner with the
+# corner's capacitance unit, as sign-off does. The router's own extractor
+# gave long wires up to a third less resistance than OpenROAD's, which
+# sign-off runs, and so read a group buffer to merge path 0.29 ns better
+# than sign-off. The layout is therefore written as DEF and extracted by
+# OpenROAD with scripts/write_parasitics.tcl, whose command RSS_EXTRACT_RUN
+# gives. A scene times a file read by name only if it names it, so each
+# mode's scenes are defined again on their corner's file.
+set extraction_script [file normalize [file join [file dirname [info script]] .. scripts write_parasitics.tcl]]
 proc extract_corner_parasitics {stem {modes {func shift bist}}} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $stem.spef
+  set command [environment_value RSS_EXTRACT_RUN ""]
+  if {$command eq ""} {
+    error "RSS_EXTRACT_RUN must give the command that runs the extraction script"
+  }
+  write_def $stem.extract.def
+  set failed [catch {exec env RSS_IN=$stem.extract.def RSS_CORNER=typ_1p20V_25C RSS_OUT=$stem.spef \
+    {*}$command $::extraction_script > $stem.extract.log 2>@1} message]
+  if {$failed || ![file exists $stem.spef]} {
+    error "extraction of $stem.extract.def failed ($message); see $stem.extract.log"
+  }
+  file delete $stem.extract.def
   set stream [open $stem.spef]
   set text [read $stream]
   close $stream

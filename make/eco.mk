@@ -27,7 +27,7 @@ endef
 $(foreach corner,$(ECO_CORNERS),$(eval $(call eco_parasitics,$(corner))))
 
 # Apply the change lists to the base
-$(ECO_STAGE).sha: $(BASE).odb flow/7_eco.tcl $(FLOW_SHARED) $(SDC) $(ECO_LISTS) $(ECO_SPEF) FORCE
+$(ECO_STAGE).sha: $(BASE).odb flow/7_eco.tcl $(FLOW_SHARED) $(FLOW_EXTRACTION) $(SDC) $(ECO_LISTS) $(ECO_SPEF) FORCE
 	$(call stamp,$^,$(PNR_RUN) $(FLOW_ENV) $(ECO_LISTS))
 
 $(ECO_STAGE).odb: $(ECO_STAGE).sha
