@@ -24,6 +24,13 @@ foreach mode {func shift bist} {
   define_scene ${mode}_slow -mode $mode -liberty $slow_liberty
   define_scene ${mode}_fast -mode $mode -liberty $fast_liberty
 }
+
+# Layout repair exceptions
+# Port paths that this flow reads far more harshly than sign-off would
+# otherwise stop setup repair; see the file.
+foreach mode {func bist} {
+  read_sdc -mode $mode [file join [file dirname $constraints] rss_chip_flow.sdc]
+}
 set_corner_wire_rc
 set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_1}
 
@@ -156,12 +163,17 @@ detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -to
 # Repair on the extracted wires
 # A few long nets still come out over the load limit once extracted, so
 # the drivers of those are sized or buffered, and their nets routed again.
-# Hold is repaired again to 80 ps, because the detailed routes and the
-# fast corner's 0.88 capacitance scale take up to 50 ps from the margin
-# that the global routes showed.
+# Setup is repaired first, aiming 0.25 ns past the period, while the
+# timer still reads the extraction: detailed routes cost the group buffer
+# to merge paths up to 0.5 ns against the global ones, and repair_design
+# times every net by its global route again. Hold is repaired again to
+# 80 ps, because the detailed routes and the fast corner's 0.88
+# capacitance scale take up to 50 ps from the margin that the global
+# routes showed.
 extract_corner_parasitics $report_stem
 report_scenes "Route extracted"
 global_route -start_incremental
+repair_timing -setup -setup_margin 0.25
 repair_design -slew_margin 10 -cap_margin 15
 repair_timing -hold -hold_margin 0.08
 detailed_placement
