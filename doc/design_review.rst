@@ -214,8 +214,12 @@ shows the fix.
        0.88 fast), and each corner's extraction is read back by scene. On
        release 1.2's layout the flow then read sign-off's five worst setup
        paths 46 to 77 ps more harshly and the hold paths within 11 ps.
-       ``make correlate`` repeats the table on every sign-off run.
-     - runs 17 and 18; ``make correlate-case``
+       The router's own extractor still gave long wires up to a third less
+       resistance than sign-off's, and read a repaired path 0.29 ns too
+       kindly; the layout stages now extract with OpenROAD's extractor, as
+       sign-off does. ``make correlate`` repeats the table on every sign-off
+       run.
+     - runs 17 to 19; ``make correlate-case``
    * - F2
      - At the 1.1 base the hold margin fell from 99 to 39 ps (span port,
        span_clk_int) and core_clk skew rose to 0.287 ns, with no run saying
@@ -234,19 +238,22 @@ shows the fix.
      - high
      - Repair before detailed routing keeps slew to half its limit and
        wires to 500 um, and the drive-1 buffer is barred from repair. No
-       change list is needed on the new layout. The class still sets the
-       speed grade: three attempts to place the group buffer beside the merge
-       missed (run 17), and it misses 7.5 ns by 0.408 ns.
-     - runs 17 and 18
+       change list is needed on the new layout. Three attempts to place the
+       group buffer beside the merge missed (run 17), and the class missed
+       7.5 ns by 0.408 ns (run 18). The cause was in the flow: port paths
+       that it misreads stopped setup repair, and the repair after detailed
+       routing timed global routes. With both fixed the class meets 7.5 ns.
+     - runs 17 to 19
    * - G1
      - The plan named the memory read as the speed grade's ceiling, while
        the released layout's worst path is logic (group buffer to merge),
        -0.04 ns at 7.5 ns on release 1.2 and -0.34 ns on its base.
      - high
      - The plan names this class as the ceiling and asks for about +0.2 ns
-       of sign-off slack there. At 7.5 ns every other class passes and this
-       one misses by 0.408 ns, which stays open.
-     - runs 17 and 18; ``make path-classes``
+       of sign-off slack there. In run 18 every other class passed at
+       7.5 ns and this one missed by 0.408 ns; in run 19 it meets 7.5 ns
+       with +0.236 ns.
+     - runs 17 to 19; ``make path-classes``
    * - G2
      - The memory budget ignored the tree: the SRAM clock pins lead the core
        registers by 0.9 ns, so the read has about 1.1 ns to spare while the

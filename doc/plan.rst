@@ -753,6 +753,20 @@ extraction take sign-off's capacitance scale by corner, it reads the worst
 setup paths 46 to 77 ps more harshly than sign-off and the worst hold paths
 within 11 ps (run 17).
 
+Three flow faults kept the layout of run 18 at -0.408 ns, and run 19
+removes them:
+
+- Setup repair stopped on port paths that the flow reads 1.0 to 1.7 ns
+  worse than sign-off (scan inputs in the functional mode, status outputs).
+  The routing stage cuts those paths from setup repair with a constraints
+  file of its own, which sign-off never reads.
+- The router's own extractor gives long wires up to a third less
+  resistance than the extractor that sign-off runs. The layout stages now
+  extract with OpenROAD's extractor, and read sign-off's slack exactly.
+- Setup repair after detailed routing timed the nets by their global
+  routes. It now runs on the extraction, ahead of the other repairs, and
+  aims 0.25 ns past the period.
+
 The skew target of core_clk stays 0.3 ns at the slow corner, the same in both
 grades. Skew eats setup and hold alike and does not shrink with the period,
 and 0.3 ns is 4% of the speed grade's period. The hold repair aims for

@@ -199,6 +199,16 @@ corner, and a positive WNS is the smallest setup slack.
      - see record
      - 853,657 cells, 4.27 mm2 core
      - r18_speed_grade_layout.rst
+   * - 19
+     - 6ce804a
+     - Clean checkout, speed grade closed at 7.5 ns, sign-off of both grades, release bars
+     - +0.236 (7.5 ns); +1.356 (8.62 ns)
+     - 0
+     - +0.113
+     - 0
+     - see record
+     - 863,047 cells, 4.27 mm2 core
+     - r19_speed_grade_closed.rst
 
 RTL freeze
 ----------
@@ -245,6 +255,18 @@ on 312e715. The speed grade rss_chip_133 stays open on setup (-0.408 ns at
 7.5 ns, ``signoff/pending``). To rebuild the release, check out 312e715
 into an empty folder beside the locked limits and run
 ``make signoff GRADE=116 THREADS=8``.
+
+Release 2.1
+-----------
+
+Release 2.1 is the layout of run 19, closed at 7.5 ns and built from a clean
+checkout of 6ce804a, signed off under both configurations: the speed grade
+by ``make signoff GRADE=133`` and the standard grade by
+``signoff run signoff/rss_chip.toml`` on the same layout. It is the commit
+that records run 19's figures; the release bars of both configurations ran
+on it (see the record). To rebuild it, check out that commit into an empty
+folder beside the locked limits and run ``make signoff GRADE=133 THREADS=8``
+and then ``make signoff GRADE=116 THREADS=8``.
 
 To rebuild release 1.2, check out 64c6d11 and run ``make signoff THREADS=8``
 there; it signs off the ECO layout of the standard grade.
