@@ -259,12 +259,13 @@ into an empty folder beside the locked limits and run
 Release 2.1
 -----------
 
-Release 2.1 is the layout of run 19, closed at 7.5 ns and built from a clean
-checkout of 6ce804a, signed off under both configurations: the speed grade
-by ``make signoff GRADE=133`` and the standard grade by
-``signoff run signoff/rss_chip.toml`` on the same layout. It is the commit
-that records run 19's figures; the release bars of both configurations ran
-on it (see the record). To rebuild it, check out that commit into an empty
+Release 2.1 is commit b3813d7: the layout of run 19, closed at 7.5 ns and
+built from a clean checkout of 6ce804a, signed off under both
+configurations (the speed grade by ``make signoff GRADE=133``, the standard
+grade by ``signoff run signoff/rss_chip.toml`` on the same layout), with the
+recorded figures of run 19 and the layout's picture. The release bars of
+both configurations gave ``SIGNOFF PASS`` on b3813d7. To rebuild it, check
+out b3813d7 into an empty
 folder beside the locked limits and run ``make signoff GRADE=133 THREADS=8``
 and then ``make signoff GRADE=116 THREADS=8``.
 

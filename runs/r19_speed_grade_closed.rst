@@ -103,6 +103,19 @@ Clean checkout
    made alongside at two threads was stopped, which deleted the routing
    stage's database; the DEF and GDS were not touched.
 
+#. The records of this run were committed as b3813d7, which changes no
+   input of the layout. In the same build folder, checked out at b3813d7,
+   ``signoff run signoff/rss_chip_133.toml --release`` and
+   ``signoff run signoff/rss_chip.toml --release`` ran side by side at
+   seven jobs each. Both gave ``SIGNOFF PASS`` over 31 checks (drc 3 of 3,
+   lvs 25 of 25, slack 63 of 63, gatesim 24 of 24, record 19 of 19; frozen,
+   rebuilt and levels not applicable). That is release 2.1.
+
+::
+
+   SIGNOFF PASS rss_chip_133: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rss_chip: 31 passed; not applicable: frozen, rebuilt, levels
+
 Results
 -------
 
@@ -254,7 +267,12 @@ What was not done
 
 - core_clk skew stays over the project's own 0.3 ns bound (0.339 ns); no
   new attempt was made in this run.
-- The cause of the hand-off views' spi_cs_n miss was not shown.
+- The cause of the hand-off views' spi_cs_n miss was not found. A probe
+  on this layout with sign-off's slow parasitics timed the check flat in
+  the router at 26.541 ns with the derates and 26.750 ns without them;
+  the slow view gives 26.545 ns and sign-off 26.515 ns. The views thus
+  keep the derates and follow the router's flat timing; the 26 ps lie
+  between the router's timer and sign-off's.
 - The standard grade's sign-off ran by hand with the command of
   ``make signoff``'s first step, and its other steps in a second make call,
   not as one ``make signoff GRADE=116``.
