@@ -7,34 +7,26 @@ import os
 import re
 import sys
 
-# Checks that the timing models carry: port pattern, direction, clock
-COMPARED = [
-    ("fig_data[*]", "input", "fig_clk"),
-    ("fig_valid", "input", "fig_clk"),
-    ("spi_mosi", "input", "spi_sclk"),
-    ("spi_cs_n", "input", "spi_sclk"),
-    ("fig_ready", "output", "fig_clk"),
-    ("spi_miso", "output", "spi_sclk"),
-    ("irq", "output", "core_clk"),
-    ("bist_done", "output", "core_clk"),
-    ("bist_fail", "output", "core_clk"),
-    ("span_data[*]", "output", "span_clk"),
-    ("span_valid", "output", "span_clk"),
-]
-
-# Ports whose checks the models cannot reproduce, and why
-LEFT_OUT = [
-    (["line_sync", "swath_sync", "rst_n"],
-     "asynchronous, bounded by set_max_delay -ignore_clock_latency, which the model writer drops"),
-    (["core_clk", "fig_clk", "spi_sclk", "span_clk"], "clock"),
-    (["scan_en", "test_mode"], "held by case analysis in the functional mode"),
-]
-
-# Checks of compared ports against another clock, left out with a reason
-OTHER_CLOCKS = {
-    ("fig_data[*]", "core_clk"): "scan-in to the first flop of a chain, bounded by set_max_delay "
-                                 "-ignore_clock_latency between fig_clk and core_clk",
+# Ports that a mode's model cannot be compared on, and why
+LEFT_OUT = {
+    "func": [
+        (["core_clk", "fig_clk", "spi_sclk", "span_clk"], "clock"),
+        (["scan_en", "test_mode"], "held by case analysis"),
+    ],
+    "shift": [
+        (["core_clk"], "clock"),
+        (["fig_clk", "spi_sclk"], "no delay in scan shift, where the test clock muxes leave them nothing to reach"),
+        (["spi_cs_n"], "reaches nothing that is timed in scan shift, where the SPI logic takes its reset from rst_n"),
+        (["test_mode"], "held by case analysis"),
+    ],
 }
+LEFT_OUT["bist"] = LEFT_OUT["func"]
+
+# Reasons under which a port may still show checks on one side
+TIMED_WHEN_LEFT_OUT = {"clock"}
+
+# Internal clocks that the models relate to the pin of their master clock
+MODEL_CLOCK = {"span_clk_int": "core_clk"}
 
 # Outputs whose data and capture clock both leave the chip's core_clk tree
 FORWARDED = "span_clk"
@@ -44,20 +36,20 @@ class CompareError(Exception):
     pass
 
 
-def matches(name, pattern):
-    """A pattern is a port name, or a bus name with [*] for any of its bits."""
-    if pattern.endswith("[*]"):
-        return re.fullmatch(re.escape(pattern[:-3]) + r"\[\d+\]", name) is not None
-    return name == pattern
-
-
 def read_signoff_timing(path):
-    """Return the ports, the clocks of each register and every slack line."""
+    """Return the ports, the clocks of each register and every slack line.
+
+    A clock gate has no sink line of its own. Where the run has exactly one
+    clock, every instance of a cell with check arcs gets that clock.
+    """
     if not os.path.isfile(path):
         raise CompareError(f"missing {path}")
     ports = {}
     clocks = {}
     slacks = []
+    run_clocks = set()
+    checked_cells = set()
+    instances = {}
     ended = False
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
@@ -76,6 +68,20 @@ def read_signoff_timing(path):
                     raise CompareError(f"{path}:{number}: cannot read sink line")
                 instance = fields[2].rsplit("/", 1)[0]
                 clocks.setdefault(instance, set()).add(fields[1])
+            elif kind == "clock":
+                if len(fields) < 3:
+                    raise CompareError(f"{path}:{number}: cannot read clock line")
+                run_clocks.add(fields[1])
+            elif kind == "cell":
+                if len(fields) < 4:
+                    raise CompareError(f"{path}:{number}: cannot read cell line")
+                for instance in fields[3:]:
+                    instances[instance] = fields[1]
+            elif kind == "cell_arc":
+                if len(fields) != 6:
+                    raise CompareError(f"{path}:{number}: cannot read cell_arc line")
+                if fields[2] in ("setup", "hold", "recovery", "removal"):
+                    checked_cells.add(fields[1])
             elif kind == "slack":
                 if len(fields) != 7:
                     raise CompareError(f"{path}:{number}: cannot read slack line")
@@ -85,27 +91,41 @@ def read_signoff_timing(path):
                 slacks.append((side, is_port == "1", float(value), endpoint, startpoint))
     if not ended:
         raise CompareError(f"{path} has no end line")
-    for section, content in (("port", ports), ("sink", clocks), ("slack", slacks)):
+    for section, content in (("port", ports), ("sink", clocks), ("slack", slacks), ("clock", run_clocks),
+                             ("cell", instances), ("cell_arc", checked_cells)):
         if not content:
             raise CompareError(f"{path} has no {section} lines")
+    if len(run_clocks) == 1:
+        for instance, cell in instances.items():
+            if cell in checked_cells and instance not in clocks:
+                clocks[instance] = set(run_clocks)
     return ports, clocks, slacks
 
 
 def signoff_port_slacks(ports, clocks, slacks):
-    """Worst sign-off slack by (port, side, clock); outputs have the clock '*'."""
+    """Worst sign-off slack by (port, side, clock); outputs have the clock '*'.
+
+    Inputs take the clock of the register that they reach, under the name of
+    the model pin that stands for it. Ends on pins without a clock are returned
+    apart, by (port, side), with their worst slack.
+    """
     worst = {}
-    unclocked = set()
+    unclocked = {}
     for side, is_port, value, endpoint, startpoint in slacks:
         if is_port and ports.get(endpoint) == "output":
             key = (endpoint, side, "*")
         elif not is_port and ports.get(startpoint) == "input":
             instance = endpoint.rsplit("/", 1)[0]
             if instance not in clocks:
-                unclocked.add((startpoint, side, endpoint))
+                entry = unclocked.setdefault((startpoint, side), [0, value, endpoint])
+                entry[0] += 1
+                if value < entry[1]:
+                    entry[1:] = [value, endpoint]
                 continue
             if len(clocks[instance]) != 1:
                 raise CompareError(f"{endpoint} has several clocks: {' '.join(sorted(clocks[instance]))}")
-            key = (startpoint, side, next(iter(clocks[instance])))
+            clock = next(iter(clocks[instance]))
+            key = (startpoint, side, MODEL_CLOCK.get(clock, clock))
         else:
             continue
         worst[key] = min(worst.get(key, value), value)
@@ -135,28 +155,59 @@ def read_credits(folder):
     return credits
 
 
-def read_views(path):
-    """Return the views' worst slack by (port, side, clock)."""
+def read_table(path, kind, width):
+    """Return the rows of a views table of lines 'kind' with width fields, and check its end line."""
     if not os.path.isfile(path):
         raise CompareError(f"missing {path}")
-    worst = {}
+    rows = []
     count = None
     with open(path) as stream:
         for number, line in enumerate(stream, 1):
             fields = line.rstrip("\n").split("\t")
             if count is not None:
                 raise CompareError(f"{path}:{number}: line after the end")
-            if fields[0] == "slack" and len(fields) == 5:
-                worst[(fields[1], fields[2], fields[3])] = float(fields[4])
+            if fields[0] == kind and len(fields) == width:
+                rows.append(fields[1:])
             elif fields[0] == "end" and len(fields) == 2:
                 count = int(fields[1])
             else:
                 raise CompareError(f"{path}:{number}: cannot read line")
     if count is None:
         raise CompareError(f"{path} has no end line")
-    if count != len(worst):
-        raise CompareError(f"{path} ends at {count} slacks but holds {len(worst)}")
-    return worst
+    if count != len(rows):
+        raise CompareError(f"{path} ends at {count} lines but holds {len(rows)}")
+    return rows
+
+
+def read_views(path, ports):
+    """Return the views' worst slack by (port, side, clock); outputs have the clock '*' and keep theirs apart."""
+    worst = {}
+    output_clocks = {}
+    for port, side, clock, value in read_table(path, "slack", 5):
+        value = float(value)
+        if ports.get(port) == "output":
+            key = (port, side, "*")
+            if key not in worst or value < worst[key]:
+                output_clocks[key] = clock
+        else:
+            key = (port, side, clock)
+        worst[key] = min(worst.get(key, value), value)
+    return worst, output_clocks
+
+
+def read_bounds(path):
+    """Return the capture latency that each bounded check's arc carries, by (port, side, clock)."""
+    merged = {}
+    for port, side, clock, bounded, with_latency in read_table(path, "bound", 6):
+        key = (port, side, MODEL_CLOCK.get(clock, clock))
+        bounded, with_latency = float(bounded), float(with_latency)
+        if with_latency < bounded:
+            raise CompareError(f"{path}: {port} {side} {clock} reads better bounded than with its latency")
+        if key in merged:
+            bounded = min(bounded, merged[key][0])
+            with_latency = min(with_latency, merged[key][1])
+        merged[key] = (bounded, with_latency)
+    return {key: with_latency - bounded for key, (bounded, with_latency) in merged.items()}
 
 
 def wire_capacitance(path):
@@ -182,21 +233,22 @@ def wire_capacitance(path):
     return total * scale, scale, nets
 
 
-def rule_of(port, direction):
-    for pattern, expected, clock in COMPARED:
-        if matches(port, pattern):
-            if direction != expected:
-                raise CompareError(f"port {port} is an {direction}, not an {expected}")
-            return pattern, clock
-    for names, reason in LEFT_OUT:
+def left_out_reason(mode, port):
+    for names, reason in LEFT_OUT[mode]:
         if port in names:
-            return None, reason
-    raise CompareError(f"no rule for port {port}")
+            return reason
+    return None
 
 
-def compare_corner(arguments, corner, views_path, spef_path, rows, capacitances, notes):
-    folder = os.path.join(arguments.signoff, "timing", arguments.mode, corner)
+def compare_corner(arguments, corner, views_path, bounds_path, spef_path, rows, notes):
+    mode = arguments.mode
+    folder = os.path.join(arguments.signoff, "timing", mode, corner)
     failures = 0
+
+    def fail(text):
+        nonlocal failures
+        failures += 1
+        print(f"compare: FAIL {mode} {corner} {text}", flush=True)
 
     # Compare the parasitics
     figures = json.load(open(os.path.join(arguments.signoff, "report.json")))["figures"]
@@ -207,61 +259,69 @@ def compare_corner(arguments, corner, views_path, spef_path, rows, capacitances,
     theirs = float(figures[figure])
     share = abs(ours - theirs) / theirs
     verdict = "PASS" if share <= arguments.capacitance_share else "FAIL"
-    failures += verdict == "FAIL"
-    print(f"compare: {verdict} {corner}: wire capacitance {ours:.2f} pF (C_UNIT {scale:g}, {nets} nets), "
-          f"sign-off {theirs:.2f} pF", flush=True)
-    capacitances.append(f"{corner}: wire capacitance {ours:.2f} pF against sign-off's {theirs:.2f} pF "
+    if verdict == "FAIL":
+        fail(f"wire capacitance {ours:.2f} pF, sign-off {theirs:.2f} pF")
+    print(f"compare: {mode} {corner}: wire capacitance {ours:.2f} pF (C_UNIT {scale:g}, {nets} nets), "
+          f"sign-off {theirs:.2f} pF, {verdict}", flush=True)
+    notes.append(f"{corner}: wire capacitance {ours:.2f} pF against sign-off's {theirs:.2f} pF "
                  f"({100 * share:.3f}%), {verdict}")
 
-    # Match the port checks
+    # Gather both sides
     ports, clocks, slacks = read_signoff_timing(os.path.join(folder, "sta.tsv"))
     signoff, unclocked = signoff_port_slacks(ports, clocks, slacks)
-    credits = read_credits(folder)
-    views = read_views(views_path)
-    print(f"compare: {corner}: {len(signoff)} sign-off port checks, {len(views)} from the views, "
-          f"credit {1000 * credits['max']:.1f} ps setup and {1000 * credits['min']:.1f} ps hold "
-          f"on {FORWARDED}", flush=True)
+    views, output_clocks = read_views(views_path, ports)
+    latencies = read_bounds(bounds_path)
+    bounded_ports = {key[0] for key in latencies}
+    needs_credit = any(clock == FORWARDED for clock in output_clocks.values())
+    credits = read_credits(folder) if needs_credit else {"max": 0.0, "min": 0.0}
+    print(f"compare: {mode} {corner}: {len(signoff)} sign-off port checks, {len(views)} from the views, "
+          f"{len(latencies)} bounds that ignore clock latency"
+          + (f", credit {1000 * credits['max']:.1f} ps setup and {1000 * credits['min']:.1f} ps hold on {FORWARDED}"
+             if needs_credit else ""), flush=True)
+    for key in views:
+        if key[0] not in ports:
+            fail(f"the views have a port {key[0]} that sign-off lacks")
+
+    # Match every check of every port
     for port in sorted(ports, key=port_order):
-        pattern, clock = rule_of(port, ports[port])
-        if pattern is None:
+        keys = sorted({key for key in list(signoff) + list(views) if key[0] == port})
+        reason = left_out_reason(mode, port)
+        if reason is not None:
+            if keys and reason not in TIMED_WHEN_LEFT_OUT:
+                fail(f"{port} is left out ({reason}) but has checks: "
+                     f"{' '.join(f'{side} {clock}' for _, side, clock in keys)}")
             continue
         for side in ("max", "min"):
-            theirs = signoff.get((port, side, clock if ports[port] == "input" else "*"))
+            if (port, side) not in unclocked:
+                continue
+            count, worst, endpoint = unclocked[(port, side)]
+            if port in bounded_ports and side == "max":
+                notes.append(f"{corner}: {port} {side}: {count} sign-off ends without a clock left out, "
+                             f"worst {worst:.4f} ns at {endpoint}; the model holds no check there")
+            else:
+                fail(f"{port} {side}: sign-off ends without a clock: {endpoint}")
+        if not keys:
+            fail(f"{port}: no check on either side")
+            continue
+        for _, side, clock in keys:
+            theirs = signoff.get((port, side, clock))
             ours = views.get((port, side, clock))
-            lost = sorted(entry for entry in unclocked if entry[0] == port and entry[1] == side)
-            credit = credits[side] if clock == FORWARDED else 0.0
-            if lost:
-                verdict, difference, residual = "FAIL", None, None
-                reason = f"endpoints without a clock: {' '.join(entry[2] for entry in lost[:3])}"
-            elif theirs is None or ours is None:
+            shown_clock = output_clocks.get((port, side, clock), clock)
+            credit = credits[side] if shown_clock == FORWARDED else 0.0
+            latency = latencies.get((port, side, clock), 0.0)
+            if theirs is None or ours is None:
                 verdict, difference, residual = "FAIL", None, None
                 reason = f"no {'sign-off' if theirs is None else 'views'} slack"
             else:
                 difference = ours - theirs
-                residual = difference + credit
+                residual = difference - latency + credit
                 verdict = "PASS" if abs(residual) <= arguments.tolerance else "FAIL"
                 reason = ""
-            failures += verdict == "FAIL"
-            rows.append((corner, port, "setup" if side == "max" else "hold", clock, theirs, ours,
-                         difference, credit, residual, verdict, reason))
+            rows.append((mode, corner, port, "setup" if side == "max" else "hold", shown_clock, theirs, ours,
+                         difference, credit, latency, residual, verdict, reason))
             if verdict == "FAIL":
-                print(f"compare: FAIL {corner} {port} {side} {clock}: "
-                      f"{reason or f'{1000 * residual:+.1f} ps after the credit'}", flush=True)
-
-    # List the views' checks that are left out
-    for (port, side, clock), value in sorted(views.items()):
-        if port not in ports:
-            print(f"compare: FAIL {corner}: the views have a port {port} that sign-off lacks", flush=True)
-            failures += 1
-            continue
-        pattern, expected = rule_of(port, ports[port])
-        if pattern is not None and clock != expected:
-            reason = OTHER_CLOCKS.get((pattern, clock))
-            if reason is None:
-                print(f"compare: FAIL {corner}: {port} {side} against {clock} has no rule", flush=True)
-                failures += 1
-            else:
-                notes.setdefault((clock, reason), set()).add(port)
+                fail(f"{port} {side} {shown_clock}: "
+                     f"{reason or f'{1000 * residual:+.1f} ps after the credit and latency'}")
     return failures
 
 
@@ -278,22 +338,24 @@ def nanoseconds(value):
     return "" if value is None else f"{value:.4f}"
 
 
-def write_report(path, arguments, rows, capacitances, notes, failures):
+def write_report(path, arguments, rows, notes, failures):
     with open(path, "w") as report:
-        report.write(f"Hand-off views against sign-off ({arguments.signoff}, mode {arguments.mode})\n")
-        report.write(f"Tolerance {1000 * arguments.tolerance:.0f} ps on the difference plus the credit, "
-                     f"{100 * arguments.capacitance_share:g}% on the wire capacitance.\n\n")
-        for line in capacitances + notes:
+        report.write(f"Hand-off views of mode {arguments.mode} against sign-off ({arguments.signoff})\n")
+        report.write(f"Tolerance {1000 * arguments.tolerance:.0f} ps on the difference less the latency plus "
+                     f"the credit, {100 * arguments.capacitance_share:g}% on the wire capacitance.\n\n")
+        for line in notes:
             report.write(f"{line}\n")
-        for names, reason in LEFT_OUT:
+        for names, reason in LEFT_OUT[arguments.mode]:
             report.write(f"{' '.join(names)} left out: {reason}\n")
         report.write("\n")
-        header = ("corner", "port", "check", "clock", "sign-off ns", "views ns", "difference ps",
-                  "credit ps", "residual ps", "result")
+        header = ("mode", "corner", "port", "check", "clock", "sign-off ns", "views ns", "difference ps",
+                  "credit ps", "latency ps", "residual ps", "result")
         report.write("\t".join(header) + "\n")
-        for corner, port, check, clock, theirs, ours, difference, credit, residual, verdict, reason in rows:
-            fields = (corner, port, check, clock, nanoseconds(theirs), nanoseconds(ours), picoseconds(difference),
-                      f"{1000 * credit:.1f}", picoseconds(residual), f"{verdict} {reason}".strip())
+        for (mode, corner, port, check, clock, theirs, ours, difference, credit, latency, residual,
+             verdict, reason) in rows:
+            fields = (mode, corner, port, check, clock, nanoseconds(theirs), nanoseconds(ours),
+                      picoseconds(difference), f"{1000 * credit:.1f}", f"{1000 * latency:.1f}",
+                      picoseconds(residual), f"{verdict} {reason}".strip())
             report.write("\t".join(fields) + "\n")
         report.write(f"\n{'FAIL' if failures else 'PASS'}, {failures} failures in {len(rows)} port checks\n")
 
@@ -301,41 +363,40 @@ def write_report(path, arguments, rows, capacitances, notes, failures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--signoff", required=True, help="sign-off output of the chip")
-    parser.add_argument("--mode", default="func")
+    parser.add_argument("--mode", choices=sorted(LEFT_OUT), required=True)
     parser.add_argument("--tolerance", type=float, required=True, help="ns")
     parser.add_argument("--capacitance-share", type=float, default=0.001)
-    parser.add_argument("--corner", dest="corners", nargs=3, action="append", required=True,
-                        metavar=("NAME", "VIEWS_TSV", "SPEF"))
+    parser.add_argument("--corner", dest="corners", nargs=4, action="append", required=True,
+                        metavar=("NAME", "VIEWS_TSV", "BOUNDS_TSV", "SPEF"))
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
     rows = []
-    capacitances = []
-    notes = {}
+    notes = []
     failures = 0
-    for corner, views_path, spef_path in arguments.corners:
+    for corner, views_path, bounds_path, spef_path in arguments.corners:
         try:
-            failures += compare_corner(arguments, corner, views_path, spef_path, rows, capacitances, notes)
+            failures += compare_corner(arguments, corner, views_path, bounds_path, spef_path, rows, notes)
         except (CompareError, OSError, ValueError, KeyError, json.JSONDecodeError) as error:
             failures += 1
-            print(f"compare: FAIL {corner}: {error}", flush=True)
-            capacitances.append(f"{corner}: FAIL {error}")
+            print(f"compare: FAIL {arguments.mode} {corner}: {error}", flush=True)
+            notes.append(f"{corner}: FAIL {error}")
     os.makedirs(os.path.dirname(os.path.abspath(arguments.out)), exist_ok=True)
-    left_out = [f"{' '.join(sorted(ports, key=port_order))} against {clock} left out: {reason}"
-                for (clock, reason), ports in sorted(notes.items())]
-    write_report(arguments.out, arguments, rows, capacitances, left_out, failures)
-    compared = sum(1 for row in rows if row[9] == "PASS")
-    worst = {}
-    for row in rows:
-        if row[8] is not None:
-            worst[row[0]] = max(worst.get(row[0], 0.0), abs(row[8]))
-    for corner, value in worst.items():
-        print(f"compare: {corner}: largest residual {1000 * value:.1f} ps", flush=True)
+    write_report(arguments.out, arguments, rows, notes, failures)
+    for corner, _, _, _ in arguments.corners:
+        compared = [row for row in rows if row[1] == corner]
+        within = sum(1 for row in compared if row[11] == "PASS")
+        measured = [row for row in compared if row[10] is not None]
+        if measured:
+            worst = max(measured, key=lambda row: abs(row[10]))
+            print(f"compare: {arguments.mode} {corner}: {within} of {len(compared)} port checks within tolerance, "
+                  f"largest residual {1000 * worst[10]:+.1f} ps ({worst[2]} {worst[3]} {worst[4]})", flush=True)
     print(f"compare: wrote {arguments.out}")
+    within = sum(1 for row in rows if row[11] == "PASS")
     if failures:
-        print(f"compare: FAIL, {failures} failures, {compared} of {len(rows)} port checks within tolerance")
+        print(f"compare: FAIL {arguments.mode}, {failures} failures, {within} of {len(rows)} port checks within tolerance")
         return 1
-    print(f"compare: PASS, {compared} of {len(rows)} port checks within tolerance")
+    print(f"compare: PASS {arguments.mode}, {within} of {len(rows)} port checks within tolerance")
     return 0
 
 

@@ -3,10 +3,11 @@
 source flow/setup.tcl
 
 set corner [environment_value RSS_CORNER slow_1p08V_125C]
-set model [environment_value RSS_LIBERTY build/handoff/rss_chip_$corner.lib]
-set constraints [environment_value RSS_SDC constraints/rss_chip_func.sdc]
+set mode [environment_value RSS_MODE func]
+set model [environment_value RSS_LIBERTY build/handoff/rss_chip_${mode}_$corner.lib]
+set constraints [environment_value RSS_SDC constraints/rss_chip_$mode.sdc]
 set netlist [environment_value RSS_TOP build/handoff/compare/rss_chip_top.v]
-set output [environment_value RSS_OUT build/handoff/compare/$corner.tsv]
+set output [environment_value RSS_OUT build/handoff/compare/${mode}_$corner.tsv]
 
 # Read the board's driving cell and the model
 read_liberty $platform_dir/lib/sg13g2_stdcell_$corner.lib
@@ -61,7 +62,7 @@ puts $stream "endmodule"
 close $stream
 read_verilog $netlist
 link_design rss_chip_top
-puts "Top: $corner: [llength [get_ports *]] ports on rss_chip from $model"
+puts "Top: $mode $corner: [llength [get_ports *]] ports on rss_chip from $model"
 
 # Apply the chip's constraints at the top
 # Commands that name pins inside the chip have nothing to act on here. The
@@ -100,12 +101,18 @@ apply_constraints $constraints
 # The model relates span_data and span_valid to core_clk, while the chip
 # launches them on span_clk_int, core_clk divided by two. Without these
 # lines the top checks them from a core_clk edge that launches nothing.
-set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_clocks span_clk]
-set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks span_clk]
-puts [format "Top: %s: worst setup %.3f ns, worst hold %.3f ns" $corner \
+# In scan shift span_clk is no clock, and the outputs follow core_clk.
+if {[llength [get_clocks -quiet span_clk]]} {
+  set_multicycle_path -setup -start 2 -from [get_clocks core_clk] -to [get_clocks span_clk]
+  set_multicycle_path -hold -start 1 -from [get_clocks core_clk] -to [get_clocks span_clk]
+  puts "Top: $mode $corner: span outputs launched on every second core_clk edge"
+}
+puts [format "Top: %s %s: worst setup %.3f ns, worst hold %.3f ns" $mode $corner \
   [worst_slack -max] [worst_slack -min]]
 
 # Write the worst slack of each port, side and clock
+# A port's checks against several clocks all end on the same model pin, so
+# each endpoint may give many paths.
 set worst {}
 foreach port [get_ports *] {
   set name [get_name $port]
@@ -113,7 +120,7 @@ foreach port [get_ports *] {
   set through [expr {$direction eq "input" ? "-from" : "-to"}]
   foreach side {max min} {
     foreach path [find_timing_paths $through $port -path_delay $side \
-                    -group_path_count 1000 -endpoint_path_count 1] {
+                    -group_path_count 1000 -endpoint_path_count 1000] {
       set clock [get_property $path endpoint_clock]
       set key [list $name $side [expr {$clock eq "" ? "none" : [get_name $clock]}]]
       set slack [get_property $path slack]
@@ -129,4 +136,4 @@ dict for {key slack} $worst {
 }
 puts $stream "end\t[dict size $worst]"
 close $stream
-puts "Top: $corner: wrote [dict size $worst] port slacks to $output"
+puts "Top: $mode $corner: wrote [dict size $worst] port slacks to $output"
