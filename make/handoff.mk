@@ -204,3 +204,32 @@ handoff-compare-case: scripts/compare_views.py $(COMPARE_CASE) $(COMPARE_SHIFT_C
 	if [ -n "$$failed" ]; then echo "handoff-compare: cases that did not fail as they must:$$failed"; exit 1; fi; \
 	echo "handoff-compare: the cases failed as they must"
 
+# Trace the spi_cs_n removal check in both timers
+# The router's timer and OpenROAD's, which sign-off runs, time the same check
+# flat on the final DEF and the views' parasitics. OpenROAD then times it
+# again with the router's slews at the cells that have an input held
+# constant. This is a measurement, not a check, so it has no case.
+TRACE_DIR = $(VIEW_DIR)/trace
+TRACE_PORT = spi_cs_n
+TRACE_SIDE = min
+TRACE_RUN = RSS_DEF=$(FINAL).def RSS_SDC=constraints/$(TOP)_func.sdc RSS_PORT=$(TRACE_PORT) RSS_SIDE=$(TRACE_SIDE)
+.PHONY: handoff-trace
+
+handoff-trace: $(VIEW_CORNERS:%=$(VIEW_DIR)/$(TOP)_%.spef) scripts/trace_port_check.tcl scripts/view_corners.tcl
+	@mkdir -p $(TRACE_DIR)
+	@for corner in $(VIEW_CORNERS); do \
+	  common="$(TRACE_RUN) RSS_CORNER=$$corner RSS_SPEF=$(VIEW_DIR)/$(TOP)_$$corner.spef"; \
+	  echo "handoff-trace: $$corner, router"; \
+	  $(call logged,env $$common RSS_TIMER=router RSS_OUT=$(TRACE_DIR)/$${corner}_router.rpt \
+	    $(PNR_RUN) scripts/trace_port_check.tcl,$(TRACE_DIR)/$${corner}_router.log); \
+	  slews=$$(awk '$$1 == "Trace:" && $$3 == "slew" {print $$4, $$5, $$6, $$7}' $(TRACE_DIR)/$${corner}_router.log | tr '\n' ' '); \
+	  echo "handoff-trace: $$corner, OpenROAD"; \
+	  $(call logged,env $$common RSS_TIMER=openroad RSS_OUT=$(TRACE_DIR)/$${corner}_openroad.rpt \
+	    $(VIEW_EXTRACT_RUN) scripts/trace_port_check.tcl,$(TRACE_DIR)/$${corner}_openroad.log); \
+	  echo "handoff-trace: $$corner, OpenROAD with the router's slews"; \
+	  $(call logged,env $$common RSS_TIMER=openroad_router_slews RSS_SLEWS="$$slews" \
+	    RSS_OUT=$(TRACE_DIR)/$${corner}_openroad_router_slews.rpt \
+	    $(VIEW_EXTRACT_RUN) scripts/trace_port_check.tcl,$(TRACE_DIR)/$${corner}_openroad_router_slews.log); \
+	  grep -h '^Trace: .*\(held\|slack\)' $(TRACE_DIR)/$${corner}_router.log $(TRACE_DIR)/$${corner}_openroad.log \
+	    $(TRACE_DIR)/$${corner}_openroad_router_slews.log; \
+	done
