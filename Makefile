@@ -51,10 +51,27 @@ endef
 # Run a step into its log, and show the end of the log if it fails
 logged = $(1) > $(2) 2>&1 || { tail -n 40 $(2); echo "failed: see $(2)"; exit 1; }
 
+# Move a step's files into place
+# A step writes into a folder of its own, whose files are renamed into place
+# only when it has ended well. A stopped or failed step thus leaves the last
+# good files, which other steps may be reading, and make deletes none. The
+# files of $(1) go into $(2), and file $(3) goes last, since make dates the
+# step by it.
+publish = shopt -s dotglob nullglob; \
+  for path in $(1)/*; do \
+    target=$(2)/$$(basename $$path); \
+    if [ $$target = $(2)/$(3) ]; then continue; fi; \
+    if [ -d $$path ]; then rm -rf $$target; fi; \
+    mv -f $$path $$target; \
+  done; \
+  mv -f $(1)/$(3) $(2)/$(3); \
+  rmdir $(1)
+
 # Synthesis
 SYNTH_DIR = build/synth
 FILE_LIST = $(SYNTH_DIR)/$(TOP).f
 NETLIST = $(SYNTH_DIR)/$(TOP).synth.v
+SYNTH_PARTIAL = $(SYNTH_DIR)/synth.partial
 
 synth: $(NETLIST)
 
@@ -67,7 +84,9 @@ $(SYNTH_DIR)/inputs.sha: $(FILE_LIST) $(RTL) $(HEADERS) tools/synth.tcl $(SDC) F
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
 	@echo "synth: $(TOP) from $(words $(RTL)) files"
-	@$(call logged,RSS_CORE_PERIOD=$(LAYOUT_PERIOD) $(SYNTH_RUN) $(FILE_LIST) constraints/$(TOP)_func.sdc $(SYNTH_DIR),$(SYNTH_DIR)/synth.log)
+	@rm -rf $(SYNTH_PARTIAL)
+	@$(call logged,RSS_CORE_PERIOD=$(LAYOUT_PERIOD) $(SYNTH_RUN) $(FILE_LIST) constraints/$(TOP)_func.sdc $(SYNTH_PARTIAL),$(SYNTH_DIR)/synth.log)
+	@$(call publish,$(SYNTH_PARTIAL),$(SYNTH_DIR),$(@F))
 	@grep -h 'FLOW-040' $(SYNTH_DIR)/synth.log || true
 
 # Layout stages
@@ -77,6 +96,9 @@ $(NETLIST): $(SYNTH_DIR)/inputs.sha
 # RSS_THREADS, and writes RSS_OUT, a database, with a DEF of the same stem:
 #   flow/2_floorplan.tcl  netlist                    -> build/flow/2_floorplan.odb
 #   flow/3_place.tcl      build/flow/2_floorplan.odb -> build/flow/3_place.odb
+# Its reports and parasitics take the same stem. RSS_OUT lies in the stage's
+# folder build/flow/N_name.partial, whose files are moved into build/flow
+# when the stage has ended well.
 # Other scripts in flow/ are shared by the stages, and a change to them reruns
 # every stage. The ECO stage, flow/7_eco.tcl, is not in the chain: it changes
 # the routed base by the change lists in eco/ (make/eco.mk).
@@ -115,7 +137,11 @@ $(FLOW_DIR)/$(1).sha: $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) flow/$(1).tcl $
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
 	@echo "$(1): $$@"
-	@$$(call logged,$$(FLOW_ENV) RSS_IN=$(if $(2),$(FLOW_DIR)/$(2).odb) RSS_OUT=$$@ $$(PNR_RUN) flow/$(1).tcl,$(FLOW_DIR)/$(1).log)
+	@rm -rf $(FLOW_DIR)/$(1).partial
+	@mkdir -p $(FLOW_DIR)/$(1).partial
+	@$$(call logged,$$(FLOW_ENV) RSS_IN=$(if $(2),$(FLOW_DIR)/$(2).odb) RSS_OUT=$(FLOW_DIR)/$(1).partial/$(1).odb \
+	  $$(PNR_RUN) flow/$(1).tcl,$(FLOW_DIR)/$(1).log)
+	@$$(call publish,$(FLOW_DIR)/$(1).partial,$(FLOW_DIR),$(1).odb)
 endef
 
 # Chain each stage to the one before it
@@ -151,9 +177,10 @@ $(PLACED).check.sha: $(PLACED).odb scripts/check_place.tcl scripts/check_floorpl
 	$(call stamp,$^,$(PNR_RUN) $(SCAN_CHAINS))
 
 $(PLACED).checked: $(PLACED).check.sha
+	@rm -f $(PLACED_NETLIST).partial
 	@for mode in $(MODES); do \
 	  echo "check: $(PLACED).odb in mode $$mode"; \
-	  netlist=$$([ $$mode = func ] && echo $(PLACED_NETLIST) || true); \
+	  netlist=$$([ $$mode = func ] && echo $(PLACED_NETLIST).partial || true); \
 	  $(call logged,RSS_IN=$(PLACED).odb RSS_MODE=$$mode RSS_SDC=constraints/$(TOP)_$$mode.sdc \
 	    RSS_OUT=$$netlist $(PNR_RUN) scripts/check_place.tcl,$(PLACED).check_$$mode.log); \
 	  grep -h '^check_place:' $(PLACED).check_$$mode.log; \
@@ -161,6 +188,7 @@ $(PLACED).checked: $(PLACED).check.sha
 	@echo "check: floorplan and scan targets, chains $(SCAN_CHAINS)"
 	@$(call logged,RSS_IN=$(PLACED).odb RSS_CHAINS=$(SCAN_CHAINS) $(PNR_RUN) scripts/check_floorplan.tcl,$(PLACED).floorplan.log)
 	@grep -h '^PASS\|^FAIL\|^Check' $(PLACED).floorplan.log || true
+	@mv -f $(PLACED_NETLIST).partial $(PLACED_NETLIST)
 	@touch $@
 
 $(PLACED_NETLIST): $(PLACED).checked
@@ -237,7 +265,9 @@ xcheck-routed:
 # own fill adds Activ and GatPoly in place of the kit's, which is too slow for
 # this die, and more metal where an 800 um window is short. All fill is then
 # cut out of the monitor corner. Links under the names that the sign-off
-# configuration reads by default point at the last stage's DEF and GDS.
+# configuration reads by default point at the last stage's DEF and GDS. The
+# steps write into build/flow/N_name.gds.partial, and the GDS is moved into
+# place when they have all ended well.
 KLAYOUT = klayout
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout $(KLAYOUT) -n sg13g2 -zz
 KIT_SCRIPTS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -260,19 +290,22 @@ $(1).gds.sha: $(1).odb scripts/write_gds.py scripts/fill_density.py scripts/clea
 
 $(1).gds: $(1).gds.sha
 	@echo "gds: $$@"
-	@$$(call logged,$$(KLAYOUT) -zz -r scripts/write_gds.py -rd def=$(1).def -rd gds=$(1).merged.gds,$(1).gds.log)
+	@rm -rf $(1).gds.partial
+	@mkdir -p $(1).gds.partial
+	@$$(call logged,$$(KLAYOUT) -zz -r scripts/write_gds.py -rd def=$(1).def -rd gds=$(1).gds.partial/$(notdir $(1)).merged.gds,$(1).gds.log)
 	@read width height < <($$(call die_size,$(1).def)); \
-	  $$(call logged,$$(KIT_KLAYOUT) -r $$(KIT_SCRIPTS)/sealring.py -rd input=$(1).merged.gds \
-	    $$(SEAL_SIZE) -rd output=$(1).sealed.gds,$(1).seal.log)
-	@$$(call logged,$$(KIT_KLAYOUT) -r $$(KIT_SCRIPTS)/filler.py -rd output_file=$(1).filled.gds -rd no_activ \
-	  $(1).sealed.gds,$(1).fill.log)
-	@$$(call logged,$$(KLAYOUT) -zz -r scripts/fill_density.py -rd input=$(1).filled.gds -rd def=$(1).def \
-	  -rd output=$(1).dense.gds,$(1).dense.log)
+	  $$(call logged,$$(KIT_KLAYOUT) -r $$(KIT_SCRIPTS)/sealring.py -rd input=$(1).gds.partial/$(notdir $(1)).merged.gds \
+	    $$(SEAL_SIZE) -rd output=$(1).gds.partial/$(notdir $(1)).sealed.gds,$(1).seal.log)
+	@$$(call logged,$$(KIT_KLAYOUT) -r $$(KIT_SCRIPTS)/filler.py -rd output_file=$(1).gds.partial/$(notdir $(1)).filled.gds -rd no_activ \
+	  $(1).gds.partial/$(notdir $(1)).sealed.gds,$(1).fill.log)
+	@$$(call logged,$$(KLAYOUT) -zz -r scripts/fill_density.py -rd input=$(1).gds.partial/$(notdir $(1)).filled.gds -rd def=$(1).def \
+	  -rd output=$(1).gds.partial/$(notdir $(1)).dense.gds,$(1).dense.log)
 	@grep -h '^Fill: .* added' $(1).dense.log
-	@$$(call logged,$$(KLAYOUT) -zz -r scripts/clear_keepout.py -rd def=$(1).def -rd input=$(1).dense.gds \
-	  -rd output=$$@,$(1).keepout.log)
+	@$$(call logged,$$(KLAYOUT) -zz -r scripts/clear_keepout.py -rd def=$(1).def -rd input=$(1).gds.partial/$(notdir $(1)).dense.gds \
+	  -rd output=$(1).gds.partial/$(notdir $(1)).gds,$(1).keepout.log)
 	@grep -h '^Keep-out' $(1).keepout.log
-	@rm -f $(1).merged.gds $(1).sealed.gds $(1).filled.gds $(1).dense.gds
+	@mv -f $(1).gds.partial/$(notdir $(1)).gds $$@
+	@rm -rf $(1).gds.partial
 endef
 
 $(eval $(call gds_rules,$(BASE)))
@@ -280,13 +313,25 @@ $(eval $(call gds_rules,$(ECO_STAGE)))
 
 # Link the names that the sign-off configuration reads by default
 $(HANDOFF).links: $(FINAL).gds
-	@if [ $(FINAL) != $(HANDOFF) ]; then for kind in def gds; do ln -sf $(notdir $(FINAL)).$$kind $(HANDOFF).$$kind; done; fi
+	@if [ $(FINAL) != $(HANDOFF) ]; then for kind in def gds; do \
+	  ln -sfn $(notdir $(FINAL)).$$kind $(HANDOFF).$$kind.partial; \
+	  mv -fT $(HANDOFF).$$kind.partial $(HANDOFF).$$kind; \
+	done; fi
 	@touch $@
 
-$(FINAL).png: $(FINAL).odb scripts/layout_picture.tcl
+# Draw the last stage's DEF as it stands
+# The picture depends on the DEF alone, so that it never runs a layout stage.
+$(FINAL).png: $(FINAL).def scripts/layout_picture.tcl
 	@echo "picture: $@"
-	@$(call logged,QT_QPA_PLATFORM=offscreen RSS_IN=$(FINAL).def RSS_OUT=$@ openroad -exit -no_init -no_splash \
+	@rm -rf $@.partial
+	@mkdir -p $@.partial
+	@$(call logged,QT_QPA_PLATFORM=offscreen RSS_IN=$(FINAL).def RSS_OUT=$@.partial/$(@F) openroad -exit -no_init -no_splash \
 	  scripts/layout_picture.tcl,$(FINAL).png.log)
+	@mv -f $@.partial/$(@F) $@
+	@rmdir $@.partial
+
+$(BASE).def $(ECO_STAGE).def:
+	@echo "$@ is missing: make layout writes it, and the picture never runs a layout stage"; exit 1
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(SIGNOFF_OUT)
