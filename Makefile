@@ -41,11 +41,24 @@ HEADERS = $(if $(INCLUDES),$(shell find $(INCLUDES) -maxdepth 1 -type f))
 # Stage stamps
 # A stage reruns when the content of its inputs or its command changes, not
 # when a file is only touched. Its stamp holds a hash of both and is rewritten
-# only when that hash changes.
+# only when that hash changes. Stamps are hashed even under make -n and -q,
+# so that a dry run lists only the stages that would really run. A dry run
+# writes no stamp: it names each stamp that would change instead, and make -q
+# fails on it.
+make_flags := $(firstword -$(MAKEFLAGS))
+DRY_RUN := $(if $(findstring n,$(make_flags)),n,$(if $(findstring q,$(make_flags)),q))
 define stamp
-@mkdir -p $(@D)
-@{ echo '$(2)'; sha256sum $(filter-out FORCE,$(1)); } | sha256sum > $@.next
-@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
++@mkdir -p $(@D); \
+if ! { echo '$(2)'; sha256sum $(filter-out FORCE,$(1)); } $(if $(DRY_RUN),2> /dev/null) | sha256sum > $@.next; then \
+  rm -f $@.next; [ -n "$(DRY_RUN)" ] || exit 1; \
+  echo "dry run: $@ would be written once its inputs are made"; [ $(DRY_RUN) = n ]; \
+elif cmp -s $@.next $@; then \
+  rm $@.next; \
+elif [ -n "$(DRY_RUN)" ]; then \
+  rm $@.next; echo "dry run: $@ would change, so the step that it guards would run"; [ $(DRY_RUN) = n ]; \
+else \
+  mv $@.next $@; \
+fi
 endef
 
 # Run a step into its log, and show the end of the log if it fails
