@@ -126,6 +126,42 @@ export RSS_EXTRACT_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_CORE_PERIOD=$(LAYOUT_PERIOD) RSS_THREADS=$(THREADS)
 BASE = $(FLOW_DIR)/$(lastword $(STAGES))
 
+# Layout thread count
+# A stage's stamp hashes its command, which names the thread count, because
+# the router's result may depend on it. The count that the layout in
+# build/flow was made with is kept in build/flow/threads, and synthesis, the
+# stages and their checks, the ECO stage and the GDS take that count whatever
+# THREADS says. Another THREADS thus sets only the other steps and reruns no
+# stage. LAYOUT_THREADS=N gives the count of a new layout, and needs
+# REBUILD=1 where build/flow holds one made at another count.
+LAYOUT_THREADS_FILE = $(FLOW_DIR)/threads
+requested_threads := $(THREADS)
+built_threads := $(shell cat $(LAYOUT_THREADS_FILE) 2> /dev/null)
+layout_threads_given := $(filter-out undefined,$(origin LAYOUT_THREADS))
+ifeq ($(layout_threads_given),)
+LAYOUT_THREADS := $(or $(built_threads),$(THREADS))
+endif
+$(SYNTH_DIR)/% $(FLOW_DIR)/%: override THREADS = $(LAYOUT_THREADS)
+
+# Check the count before any stage, and keep it
+# Stamps made before the count was kept have no record of it, so the count
+# must then be given.
+$(LAYOUT_THREADS_FILE): FORCE
+	+@if [ -z "$(built_threads)" ] && [ -z "$(layout_threads_given)$(REBUILD)" ] && ls $(FLOW_DIR)/[2-7]_*.sha > /dev/null 2>&1; then \
+	  echo "layout: $(FLOW_DIR) holds stage stamps but not the thread count that they were made with"; \
+	  echo "layout: give LAYOUT_THREADS=N with that count, or REBUILD=1 to lay out again at $(LAYOUT_THREADS) threads"; \
+	  exit 1; \
+	fi
+	+@if [ -n "$(built_threads)" ] && [ "$(built_threads)" != "$(LAYOUT_THREADS)" ] && [ -z "$(REBUILD)" ]; then \
+	  echo "layout: $(FLOW_DIR) was laid out at $(built_threads) threads, and LAYOUT_THREADS=$(LAYOUT_THREADS) would run every stage again"; \
+	  echo "layout: add REBUILD=1 to do so, or leave LAYOUT_THREADS out to keep the layout"; \
+	  exit 1; \
+	fi
+	+@if [ "$(built_threads)" != "$(LAYOUT_THREADS)" ] && [ -z "$(DRY_RUN)" ]; then mkdir -p $(@D); echo $(LAYOUT_THREADS) > $@; fi
+	+@if [ "$(requested_threads)" != "$(LAYOUT_THREADS)" ] && [ -z "$(KEEP_LAYOUT)" ]; then \
+	  echo "layout: the stages run at LAYOUT_THREADS=$(LAYOUT_THREADS), and THREADS=$(requested_threads) sets the other steps"; \
+	fi
+
 # Layout variant
 # VARIANT=base, the release, signs off the routed base, and VARIANT=eco the
 # metal-only ECO of it with the ECO configuration, which judges the standard
@@ -145,7 +181,8 @@ layout: $(FINAL).odb
 
 # Rules of stage $(1), which reads the database of stage $(2) if there is one
 define stage_rules
-$(FLOW_DIR)/$(1).sha: $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) flow/$(1).tcl $$(FLOW_SHARED) $$(FLOW_EXTRACTION) $$(SDC) FORCE
+$(FLOW_DIR)/$(1).sha: $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) flow/$(1).tcl $$(FLOW_SHARED) $$(FLOW_EXTRACTION) $$(SDC) FORCE \
+    | $$(LAYOUT_THREADS_FILE)
 	$$(call stamp,$$^,$$(PNR_RUN) $$(FLOW_ENV))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
@@ -186,7 +223,7 @@ route-global: $(FLOW_DIR)/4_cts.odb
 # so, when SCAN_CHAINS is set to unstitched.
 SCAN_CHAINS = stitched
 
-$(PLACED).check.sha: $(PLACED).odb scripts/check_place.tcl scripts/check_floorplan.tcl $(SDC) FORCE
+$(PLACED).check.sha: $(PLACED).odb scripts/check_place.tcl scripts/check_floorplan.tcl $(SDC) FORCE | $(LAYOUT_THREADS_FILE)
 	$(call stamp,$^,$(PNR_RUN) $(SCAN_CHAINS))
 
 $(PLACED).checked: $(PLACED).check.sha
