@@ -44,7 +44,8 @@ HEADERS = $(if $(INCLUDES),$(shell find $(INCLUDES) -maxdepth 1 -type f))
 # only when that hash changes. Stamps are hashed even under make -n and -q,
 # so that a dry run lists only the stages that would really run. A dry run
 # writes no stamp: it names each stamp that would change instead, and make -q
-# fails on it.
+# fails on it. Under KEEP_LAYOUT=1 a layout stamp that would change stops
+# the step, and is not written either.
 make_flags := $(firstword -$(MAKEFLAGS))
 DRY_RUN := $(if $(findstring n,$(make_flags)),n,$(if $(findstring q,$(make_flags)),q))
 define stamp
@@ -56,6 +57,8 @@ elif cmp -s $@.next $@; then \
   rm $@.next; \
 elif [ -n "$(DRY_RUN)" ]; then \
   rm $@.next; echo "dry run: $@ would change, so the step that it guards would run"; [ $(DRY_RUN) = n ]; \
+elif [ -n "$(if $(KEEP_LAYOUT),$(filter $(SYNTH_DIR)/% $(FLOW_DIR)/%,$@))" ] && [ -f $@ ]; then \
+  rm $@.next; echo "$@: its inputs have changed while the layout is kept as built for sign-off"; exit 1; \
 else \
   mv $@.next $@; \
 fi
@@ -80,6 +83,12 @@ publish = shopt -s dotglob nullglob; \
   mv -f $(1)/$(3) $(2)/$(3); \
   rmdir $(1)
 
+# Keep the layout during sign-off
+# The sign-off steps run with KEEP_LAYOUT=1, under which a layout product
+# that would be made again stops the step rather than change the layout
+# under a sign-off that has already read it.
+layout_kept = $(if $(KEEP_LAYOUT),echo "$@: its inputs have changed while the layout is kept as built for sign-off"; exit 1; )
+
 # Synthesis
 SYNTH_DIR = build/synth
 FILE_LIST = $(SYNTH_DIR)/$(TOP).f
@@ -96,7 +105,7 @@ $(SYNTH_DIR)/inputs.sha: $(FILE_LIST) $(RTL) $(HEADERS) tools/synth.tcl $(SDC) F
 	$(call stamp,$^,$(SYNTH_RUN) $(LAYOUT_PERIOD))
 
 $(NETLIST): $(SYNTH_DIR)/inputs.sha
-	@echo "synth: $(TOP) from $(words $(RTL)) files"
+	@$(layout_kept)echo "synth: $(TOP) from $(words $(RTL)) files"
 	@rm -rf $(SYNTH_PARTIAL)
 	@$(call logged,RSS_CORE_PERIOD=$(LAYOUT_PERIOD) $(SYNTH_RUN) $(FILE_LIST) constraints/$(TOP)_func.sdc $(SYNTH_PARTIAL),$(SYNTH_DIR)/synth.log)
 	@$(call publish,$(SYNTH_PARTIAL),$(SYNTH_DIR),$(@F))
@@ -186,7 +195,7 @@ $(FLOW_DIR)/$(1).sha: $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) flow/$(1).tcl $
 	$$(call stamp,$$^,$$(PNR_RUN) $$(FLOW_ENV))
 
 $(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).sha
-	@echo "$(1): $$@"
+	@$$(layout_kept)echo "$(1): $$@"
 	@rm -rf $(FLOW_DIR)/$(1).partial
 	@mkdir -p $(FLOW_DIR)/$(1).partial
 	@$$(call logged,$$(FLOW_ENV) RSS_IN=$(if $(2),$(FLOW_DIR)/$(2).odb) RSS_OUT=$(FLOW_DIR)/$(1).partial/$(1).odb \
@@ -227,7 +236,7 @@ $(PLACED).check.sha: $(PLACED).odb scripts/check_place.tcl scripts/check_floorpl
 	$(call stamp,$^,$(PNR_RUN) $(SCAN_CHAINS))
 
 $(PLACED).checked: $(PLACED).check.sha
-	@rm -f $(PLACED_NETLIST).partial
+	@$(layout_kept)rm -f $(PLACED_NETLIST).partial
 	@for mode in $(MODES); do \
 	  echo "check: $(PLACED).odb in mode $$mode"; \
 	  netlist=$$([ $$mode = func ] && echo $(PLACED_NETLIST).partial || true); \
@@ -279,21 +288,73 @@ bench-grade:
 ci: bench bench-grades place early equiv scan scan-case xcheck xcheck-case
 
 # Full sign-off of the last stage's layout
-# Each step runs even when one before it fails, so that one call gives every
-# figure, and the call fails if any step failed. The BIST case reruns power
-# and IR drop on the bench's BIST run, with all eleven macros active.
+# Each step runs in a make of its own even when one before it fails, so that
+# one call gives every figure, and the call fails if any step failed. The
+# steps run with KEEP_LAYOUT=1. The BIST case reruns power and IR drop on the
+# bench's BIST run, with all eleven macros active.
 SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case correlate correlate-case path-classes path-classes-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed \
   fill-timing fill-timing-case handoff handoff-case handoff-compare handoff-compare-case eco-case
+SIGNOFF_LAYOUT = place equiv gds
+FAILED_DIR = $(SIGNOFF_OUT)/failed
 .PHONY: $(SIGNOFF_STEPS)
 
-signoff: place equiv gds
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	echo "signoff: every step passed"
+# Run steps $(2) under grade $(1), and list each one that fails in
+# $(FAILED_DIR)/$(1)
+run_steps = mkdir -p $(FAILED_DIR); \
+  for step in $(2); do \
+    echo "signoff $(1): $$step"; \
+    $(MAKE) --no-print-directory $$step GRADE=$(1) KEEP_LAYOUT=1 || echo $$step >> $(FAILED_DIR)/$(1); \
+  done
+
+# Name every failed step of grades $(1) with its grade, and fail if there is one
+failed_steps = failed=$$(for grade in $(1); do \
+    [ ! -f $(FAILED_DIR)/$$grade ] || awk -v grade=$$grade '{print $$0 " (" grade ")"}' $(FAILED_DIR)/$$grade; \
+  done | paste -sd ',' | sed 's/,/, /g'); \
+  if [ -n "$$failed" ]; then echo "$(2): failed: $$failed"; exit 1; fi; \
+  echo "$(2): every step passed"
+
+signoff: $(SIGNOFF_LAYOUT)
+	@rm -f $(FAILED_DIR)/$(GRADE)
+	+@$(call run_steps,$(GRADE),$(SIGNOFF_STEPS))
+	@$(call failed_steps,$(GRADE),signoff)
+
+# Sign-off of both grades
+# The layout is made once, one step at a time whatever make -j says, and the
+# steps of both grades then run on it: 133 first, then 116. With make -j2 the
+# sign-off run of 116 goes beside that of 133 and beside its steps, each at
+# THREADS jobs. The other steps run one grade at a time, because the layout
+# checks, the scan and four-state simulations and the ECO cases write to the
+# same folders in both grades. RECORD=1 keeps the two sign-off runs apart as
+# well, since both rewrite runs/signoff.csv.
+SIGNOFF_GRADES = 133 116
+grade_of = $(lastword $(subst -, ,$@))
+.PHONY: signoff-grades grades-layout $(SIGNOFF_GRADES:%=grade-run-%) $(SIGNOFF_GRADES:%=grade-steps-%)
+
+ifneq ($(filter signoff-grades,$(MAKECMDGOALS)),)
+ifeq ($(VARIANT),eco)
+$(error signoff-grades signs off the routed base, and the ECO variant has one configuration: use make signoff VARIANT=eco)
+endif
+endif
+
+signoff-grades: grade-steps-116
+	@$(call failed_steps,$(SIGNOFF_GRADES),signoff-grades)
+
+grades-layout:
+	@rm -rf $(FAILED_DIR)
+	+@$(MAKE) --no-print-directory -j1 $(SIGNOFF_LAYOUT)
+	@echo "signoff-grades: layout made at LAYOUT_THREADS=$(LAYOUT_THREADS), sign-off at THREADS=$(THREADS)"
+
+# Run the sign-off command of each grade
+grade-run-133 grade-run-116: grades-layout
+grade-run-116: $(if $(RECORD),grade-run-133)
+grade-run-133 grade-run-116:
+	+@$(call run_steps,$(grade_of),$(filter signoff-run,$(SIGNOFF_STEPS)))
+
+# Run the other steps of each grade after its sign-off run
+grade-steps-133: grade-run-133
+grade-steps-116: grade-steps-133 grade-run-116
+grade-steps-133 grade-steps-116:
+	+@$(call run_steps,$(grade_of),$(filter-out signoff-run,$(SIGNOFF_STEPS)))
 
 # RECORD=1 writes the run's main figures to runs/signoff.csv for the record.
 signoff-run:
@@ -339,7 +400,7 @@ $(1).gds.sha: $(1).odb scripts/write_gds.py scripts/fill_density.py scripts/clea
 	$$(call stamp,$$^,$$(KIT_KLAYOUT) $$(KIT_SCRIPTS) $$(SEAL_SIZE))
 
 $(1).gds: $(1).gds.sha
-	@echo "gds: $$@"
+	@$$(layout_kept)echo "gds: $$@"
 	@rm -rf $(1).gds.partial
 	@mkdir -p $(1).gds.partial
 	@$$(call logged,$$(KLAYOUT) -zz -r scripts/write_gds.py -rd def=$(1).def -rd gds=$(1).gds.partial/$(notdir $(1)).merged.gds,$(1).gds.log)
