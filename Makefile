@@ -300,10 +300,13 @@ FAILED_DIR = $(SIGNOFF_OUT)/failed
 
 # Run steps $(2) under grade $(1), and list each one that fails in
 # $(FAILED_DIR)/$(1)
+# These lines run under make -n as well, so that the steps' own dry runs are
+# shown, but then they list nothing.
+failed_list = $(if $(DRY_RUN),/dev/null,$(FAILED_DIR)/$(1))
 run_steps = mkdir -p $(FAILED_DIR); \
   for step in $(2); do \
     echo "signoff $(1): $$step"; \
-    $(MAKE) --no-print-directory $$step GRADE=$(1) KEEP_LAYOUT=1 || echo $$step >> $(FAILED_DIR)/$(1); \
+    $(MAKE) --no-print-directory $$step GRADE=$(1) KEEP_LAYOUT=1 || echo $$step >> $(failed_list); \
   done
 
 # Name every failed step of grades $(1) with its grade, and fail if there is one
