@@ -31,9 +31,12 @@ $(ECO_STAGE).sha: $(BASE).odb flow/7_eco.tcl $(FLOW_SHARED) $(FLOW_EXTRACTION) $
 	$(call stamp,$^,$(PNR_RUN) $(FLOW_ENV) $(ECO_LISTS))
 
 $(ECO_STAGE).odb: $(ECO_STAGE).sha
-	@echo "eco: $@ from $(words $(ECO_LISTS)) change lists"
-	@$(call logged,$(ECO_ENV) RSS_OUT=$@ RSS_ECO="$(ECO_LISTS)" $(PNR_RUN) flow/7_eco.tcl,$(ECO_STAGE).log)
+	@$(layout_kept)echo "eco: $@ from $(words $(ECO_LISTS)) change lists"
+	@rm -rf $(ECO_STAGE).partial
+	@mkdir -p $(ECO_STAGE).partial
+	@$(call logged,$(ECO_ENV) RSS_OUT=$(ECO_STAGE).partial/$(notdir $(ECO_STAGE)).odb RSS_ECO="$(ECO_LISTS)" $(PNR_RUN) flow/7_eco.tcl,$(ECO_STAGE).log)
 	@grep -h '^ECO: [0-9]\|^ECO before\|^ECO after\|^ECO: done' $(ECO_STAGE).log
+	@$(call publish,$(ECO_STAGE).partial,$(FLOW_DIR),$(notdir $(ECO_STAGE)).odb)
 
 # Show that every bad change list is refused
 # Each case names the refusal that it must end with in a line
