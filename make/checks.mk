@@ -73,32 +73,55 @@ worst-paths-case: scripts/worst_paths.py
 	@echo "worst-paths: the case failed as it must"
 
 # Flow timing of sign-off's worst paths
-# The five worst setup and hold paths of the sign-off run are timed again in
-# the router's session, with the flow's extraction and corner scales.
+# The five worst setup and hold paths of the sign-off run, and the five worst
+# of each port class in every mode that times it, are timed again in the
+# router's session, with the flow's extraction and corner scales. The port
+# paths come from sign-off's slack tables, which hold every endpoint.
 CORRELATION_DIR = $(CHECK_DIR)/correlation/$(GRADE_NAME)
 CORRELATION_CASE = tests/cases/correlate_no_such_path.txt
-CORRELATION_RUN = $(patsubst $(THREADS),4,$(PNR_RUN)) scripts/correlate_paths.tcl
+CORRELATION_PORT_CASE = tests/cases/correlate_port_path_untimed.txt
+CORRELATION_CLASS_CASE = tests/cases/worst_paths_ports_no_status
+CORRELATION_RUN = $(PNR_RUN) scripts/correlate_paths.tcl
+CORRELATION_PORTS = $(CORRELATION_DIR)/ports_setup.txt $(CORRELATION_DIR)/ports_hold.txt
 
 .PHONY: correlate correlate-case
 
 correlate: $(WORST_PATHS_DIR)/setup.txt $(WORST_PATHS_DIR)/hold.txt
 	@mkdir -p $(CORRELATION_DIR)
+	@python3 scripts/worst_paths.py --ports --timing $(SIGNOFF_RUN_DIR)/timing --check setup --corner slow_1p08V_125C \
+	  > $(CORRELATION_DIR)/ports_setup.txt || { cat $(CORRELATION_DIR)/ports_setup.txt; exit 1; }
+	@python3 scripts/worst_paths.py --ports --timing $(SIGNOFF_RUN_DIR)/timing --check hold --corner fast_1p32V_m40C \
+	  > $(CORRELATION_DIR)/ports_hold.txt || { cat $(CORRELATION_DIR)/ports_hold.txt; exit 1; }
+	@grep -h '^worst_paths: [0-9]' $(CORRELATION_PORTS)
 	@echo "correlate: sign-off's worst paths on $(FINAL).odb"
-	@$(call logged,RSS_IN=$(FINAL).odb RSS_PATHS="$^" RSS_OUT=$(CORRELATION_DIR)/paths.txt RSS_THREADS=4 \
-	  $(CORRELATION_RUN),$(CORRELATION_DIR)/correlate.log)
+	@$(call logged,RSS_IN=$(FINAL).odb RSS_PATHS="$^ $(CORRELATION_PORTS)" RSS_OUT=$(CORRELATION_DIR)/paths.txt \
+	  RSS_THREADS=$(THREADS) $(CORRELATION_RUN),$(CORRELATION_DIR)/correlate.log)
 	@cat $(CORRELATION_DIR)/paths.txt
 	@grep -h '^Correlation:' $(CORRELATION_DIR)/correlate.log
 
-# Show that a path that the layout does not have fails
-correlate-case: $(CORRELATION_CASE)
+# Show that a missing path, a port path that the flow cannot time and a
+# missing port class each fail
+correlate-case: $(CORRELATION_CASE) $(CORRELATION_PORT_CASE) scripts/worst_paths.py
 	@mkdir -p $(CORRELATION_DIR)/case
 	@echo "correlate: $(CORRELATION_CASE) must fail"
-	@if RSS_IN=$(FINAL).odb RSS_PATHS=$(CORRELATION_CASE) RSS_OUT=$(CORRELATION_DIR)/case/paths.txt RSS_THREADS=4 \
+	@if RSS_IN=$(FINAL).odb RSS_PATHS=$(CORRELATION_CASE) RSS_OUT=$(CORRELATION_DIR)/case/paths.txt RSS_THREADS=$(THREADS) \
 	    $(CORRELATION_RUN) > $(CORRELATION_DIR)/case/correlate.log 2>&1; then \
 	  echo "correlate: the case passed, so a missing path goes unseen"; exit 1; \
 	fi
 	@grep -h 'no port or cell u_core/u_merge/no_such_register' $(CORRELATION_DIR)/case/correlate.log | head -1
-	@echo "correlate: the case failed as it must"
+	@echo "correlate: $(CORRELATION_PORT_CASE) must fail"
+	@if RSS_IN=$(FINAL).odb RSS_PATHS=$(CORRELATION_PORT_CASE) RSS_OUT=$(CORRELATION_DIR)/case/ports.txt RSS_THREADS=$(THREADS) \
+	    $(CORRELATION_RUN) > $(CORRELATION_DIR)/case/ports.log 2>&1; then \
+	  echo "correlate: the case passed, so a port path without timing goes unseen"; exit 1; \
+	fi
+	@grep -h '^FAIL setup func spi: no flow path spi_mosi -> u_core/u_span_port/span_data\[0\]' $(CORRELATION_DIR)/case/ports.log
+	@echo "correlate: $(CORRELATION_CLASS_CASE) must fail"
+	@if python3 scripts/worst_paths.py --ports --timing $(CORRELATION_CLASS_CASE) --check setup --corner slow_1p08V_125C \
+	    --modes func > $(CORRELATION_DIR)/case/classes.log 2>&1; then \
+	  cat $(CORRELATION_DIR)/case/classes.log; echo "correlate: the case passed, so a missing port class goes unseen"; exit 1; \
+	fi
+	@grep -h 'FAIL no setup path of status_outputs in func' $(CORRELATION_DIR)/case/classes.log
+	@echo "correlate: the cases failed as they must"
 
 # Worst slack of each path class
 # Read from every endpoint's slack in the sign-off run: setup at the slow
