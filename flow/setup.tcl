@@ -119,6 +119,7 @@ proc extract_corner_parasitics {stem {modes {func shift bist}}} {
   set stream [open $stem.spef]
   set text [read $stream]
   close $stream
+  check_port_nets $stem.spef $text
   foreach {corner scale} $::capacitance_scales {
     set scaled $text
     if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled] != 1} {
@@ -135,6 +136,47 @@ proc extract_corner_parasitics {stem {modes {func shift bist}}} {
   }
   file delete $stem.spef
   puts "Extraction: $stem.slow.spef and $stem.fast.spef, capacitance scaled [dict get $::capacitance_scales slow] and [dict get $::capacitance_scales fast]"
+}
+
+# Port nets
+# Every signal port lies on its bond pad, so its net has no routed wire, and
+# its load is the pad pin's capacitance from the pad's Liberty view, as in
+# sign-off. The router's own extractor counted the pin metal of the pad cell
+# and the bond pad as wire, 1.62 pF on every port net. That slowed each input
+# at its driver by about 1 ns and core_clk's tree by 0.9 ns, which showed in
+# full on the status outputs. The extraction therefore stops when a port net
+# carries more than a trace of extracted capacitance.
+set port_net_limit 0.01
+proc check_port_nets {spef text} {
+  set net ""
+  set port_nets {}
+  foreach line [split $text \n] {
+    if {[string match {\*D_NET *} $line]} {
+      lassign [split $line " "] - net capacitance
+    } elseif {$net ne "" && [string match {\*P *} $line]} {
+      dict set port_nets $net $capacitance
+      set net ""
+    } elseif {[string match {\*END*} $line]} {
+      set net ""
+    }
+  }
+  set over {}
+  dict for {net capacitance} $port_nets {
+    if {![string is double -strict $capacitance]} {
+      error "$spef: port net $net has no total capacitance"
+    }
+    if {$capacitance > $::port_net_limit} {
+      set pattern "^[regsub -all {\*} $net {\\*}] (\\S+)\$"
+      if {[regexp -line $pattern $text -> name]} {
+        set net $name
+      }
+      lappend over [format "%s %.3f pF" $net $capacitance]
+    }
+  }
+  if {[llength $over]} {
+    error "$spef: [llength $over] port nets carry extracted metal over $::port_net_limit pF, for example [lindex $over 0]"
+  }
+  puts "Extraction: [dict size $port_nets] port nets with extracted metal, none over $::port_net_limit pF"
 }
 
 # Slack table

@@ -81,6 +81,7 @@ CORRELATION_DIR = $(CHECK_DIR)/correlation/$(GRADE_NAME)
 CORRELATION_CASE = tests/cases/correlate_no_such_path.txt
 CORRELATION_PORT_CASE = tests/cases/correlate_port_path_untimed.txt
 CORRELATION_CLASS_CASE = tests/cases/worst_paths_ports_no_status
+CORRELATION_METAL_CASE = tests/cases/correlate_port_net_metal.tcl
 CORRELATION_RUN = $(PNR_RUN) scripts/correlate_paths.tcl
 CORRELATION_PORTS = $(CORRELATION_DIR)/ports_setup.txt $(CORRELATION_DIR)/ports_hold.txt
 
@@ -99,9 +100,9 @@ correlate: $(WORST_PATHS_DIR)/setup.txt $(WORST_PATHS_DIR)/hold.txt
 	@cat $(CORRELATION_DIR)/paths.txt
 	@grep -h '^Correlation:' $(CORRELATION_DIR)/correlate.log
 
-# Show that a missing path, a port path that the flow cannot time and a
-# missing port class each fail
-correlate-case: $(CORRELATION_CASE) $(CORRELATION_PORT_CASE) scripts/worst_paths.py
+# Show that a missing path, a port path that the flow cannot time, a missing
+# port class and pad metal on a port net each fail
+correlate-case: $(CORRELATION_CASE) $(CORRELATION_PORT_CASE) $(CORRELATION_METAL_CASE) scripts/worst_paths.py
 	@mkdir -p $(CORRELATION_DIR)/case
 	@echo "correlate: $(CORRELATION_CASE) must fail"
 	@if RSS_IN=$(FINAL).odb RSS_PATHS=$(CORRELATION_CASE) RSS_OUT=$(CORRELATION_DIR)/case/paths.txt RSS_THREADS=$(THREADS) \
@@ -121,6 +122,11 @@ correlate-case: $(CORRELATION_CASE) $(CORRELATION_PORT_CASE) scripts/worst_paths
 	  cat $(CORRELATION_DIR)/case/classes.log; echo "correlate: the case passed, so a missing port class goes unseen"; exit 1; \
 	fi
 	@grep -h 'FAIL no setup path of status_outputs in func' $(CORRELATION_DIR)/case/classes.log
+	@echo "correlate: $(CORRELATION_METAL_CASE) must fail"
+	@if $(PNR_RUN) $(CORRELATION_METAL_CASE) > $(CORRELATION_DIR)/case/metal.log 2>&1; then \
+	  echo "correlate: the case passed, so pad metal on a port net goes unseen"; exit 1; \
+	fi
+	@grep -h 'port nets carry extracted metal over .* fig_data\[1\] 1.620 pF' $(CORRELATION_DIR)/case/metal.log
 	@echo "correlate: the cases failed as they must"
 
 # Worst slack of each path class
