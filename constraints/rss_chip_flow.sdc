@@ -1,19 +1,13 @@
 # Layout repair exceptions
 
-# Port paths that the layout reads too harshly
-# The routing stage reads this file in the functional and BIST modes, after
-# the mode's own constraints; sign-off never reads it and times every path
-# below. The layout's extraction puts the pad ring's metal on each input's
-# port net (1.6 pF, about 0.8 ns more pad delay), counts the figure clock's
-# latency into a bound that ignores it, and times the status outputs from the
-# ideal clock rather than the mean register arrival. It reads these paths
-# 1.0 to 1.7 ns worse than sign-off, which passed them at 7.5 ns with 0.35 ns
-# or more (run 18). While they stand as the worst, setup repair takes the
-# clock as missed by far and leaves the register paths that it could close.
-# Only setup is cut: hold repair still sees them.
-
 # Scan inputs in the functional modes
+# A scan data pin captures only while scan_en is high, and the functional and
+# BIST modes hold scan_en low, so the setup check of fig_data at a chain's
+# first scan data pin guards no capture there. The timer still checks it, and
+# these paths are long, since the chains' first flops lie across the die from
+# the figure pads. Left in, they pull the slack-weighted global routes and
+# setup repair away from the group buffer to merge paths, which then ended
+# 0.146 ns short at 7.5 ns. This file is read by the routing stage alone, in
+# the functional and BIST modes; sign-off times these paths, and the shift
+# mode, where they capture, is timed in the flow too.
 set_false_path -setup -from [get_ports {fig_data[*]}] -to [get_pins -hierarchical */SCD]
-
-# Status outputs
-set_false_path -setup -to [get_ports {irq bist_done bist_fail}]

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
+source $flow_dir/clock_leaves.tcl
 
 set placed_database [environment_value RSS_IN build/flow/3_place.odb]
 set constraints [environment_value RSS_SDC constraints/rss_chip_func.sdc]
@@ -32,48 +33,6 @@ proc instance {name} {
     error "no instance $name"
   }
   return $inst
-}
-
-proc driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc loads {net} {
-  set found {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend found $iterm
-    }
-  }
-  return $found
-}
-
-proc output_net {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-
-proc is_repeater {inst} {
-  return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
-}
-
-proc arrival {iterm} {
-  set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-  return [get_property [get_pins $name] arrival_max_rise]
-}
-
-proc location {iterm} {
-  lassign [$iterm getAvgXY] found x y
-  return [list $x $y]
 }
 
 proc microns_between {first second} {
@@ -277,26 +236,6 @@ proc tree_of {root} {
     }
   }
   return $nets
-}
-
-# Collect the register clock pins of a tree that take its rising edge,
-# behind clock gates too.
-proc registers_under {root} {
-  set found {}
-  set pending [list $root 0]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending net polarity]
-    foreach iterm [loads $net] {
-      set inst [$iterm getInst]
-      set cell [[$inst getMaster] getName]
-      if {[is_repeater $inst] || [string match sg13g2_slgcp_* $cell]} {
-        lappend pending [output_net $inst] [expr {$polarity ^ [string match *inv* $cell]}]
-      } elseif {!$polarity && [[$iterm getMTerm] getName] eq "CLK" && [[$inst getMaster] findMTerm SCD] ne "NULL"} {
-        lappend found $iterm
-      }
-    }
-  }
-  return $found
 }
 
 proc mean_arrival {iterms} {
@@ -513,83 +452,27 @@ foreach mux $clock_muxes {
 }
 
 # Balance the leaves of core_clk
-# The free branches alone spread the registers by about 0.33 ns once routed,
-# and the estimate after the tree follows the routed arrival closely. Each
-# leaf whose earliest register comes more than a window ahead of the latest
-# gets a buffer ahead of its driver, for up to three rounds, unless its
-# latest register would then pass the latest of the tree. The hang chains
-# load the tree, so the leaves are balanced after them.
+# Each leaf whose earliest register comes more than a window ahead of the
+# latest gets a buffer ahead of its driver, for up to three rounds, unless
+# its latest register would then pass the latest of the tree. The hang
+# chains load the tree, so the leaves are balanced after them. The
+# placement estimate misjudges single leaves by up to 0.18 ns once routed,
+# so the routing stage balances them once more on the extraction.
 set leaf_window 0.16
 set leaf_rounds 3
 set leaf_delay_cell sg13g2_buf_1
 set held_registers [concat $status_registers [list $span_divider]]
 
-proc leaf_groups {root held} {
-  set groups [dict create]
-  foreach iterm [registers_under $root] {
-    if {[$iterm getInst] in $held} {
-      continue
-    }
-    set source [[driver [$iterm getNet]] getInst]
-    dict lappend groups [$source getName] $iterm
-  }
-  return $groups
-}
-
-proc leaf_span {iterms} {
-  set values [lmap iterm $iterms {arrival $iterm}]
-  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-}
-
 estimate_parasitics -placement
 set groups [leaf_groups $core_root $held_registers]
-set latest 0.0
-set earliest 1e9
-dict for {name iterms} $groups {
-  lassign [leaf_span $iterms] low high
-  set latest [expr {max($latest, $high)}]
-  set earliest [expr {min($earliest, $low)}]
-}
+lassign [register_span $groups] earliest latest
 set leaf_target [expr {$latest - $leaf_window}]
 puts [format "Tree: core_clk leaves %d, registers %.3f to %.3f ns, leaves that start before %.3f ns are delayed" \
   [dict size $groups] $earliest $latest $leaf_target]
-set step_delay 0.1
 for {set round 1} {$round <= $leaf_rounds} {incr round} {
-  set delayed 0
-  dict for {name iterms} $groups {
-    lassign [leaf_span $iterms] low high
-    if {$low >= $leaf_target || $high + $step_delay > $latest} {
-      continue
-    }
-    set leaf [[ord::get_db_block] findInst $name]
-    if {[string match sg13g2_slgcp_* [[$leaf getMaster] getName]]} {
-      set input [$leaf findITerm CLK]
-    } else {
-      set input [$leaf findITerm A]
-    }
-    set pin [get_pins [string map {\\ {}} $name]/[[$input getMTerm] getName]]
-    lassign [location $input] x y
-    # A kept clock gate is freed while its input gets the buffer
-    set kept [$leaf isDoNotTouch]
-    if {$kept} {
-      $leaf setDoNotTouch 0
-    }
-    insert_buffer -buffer_cell $leaf_delay_cell -load_pins $pin \
-      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-      -buffer_name leaf_delay_${round}_$delayed -net_name leaf_delay_net_${round}_$delayed
-    if {$kept} {
-      $leaf setDoNotTouch 1
-    }
-    incr delayed
-  }
+  set delayed [delay_early_leaves $groups $leaf_target $latest $leaf_delay_cell leaf_delay_$round leaf_delay_net_$round]
   estimate_parasitics -placement
-  set earliest 1e9
-  set latest_now 0.0
-  dict for {name iterms} $groups {
-    lassign [leaf_span $iterms] low high
-    set earliest [expr {min($earliest, $low)}]
-    set latest_now [expr {max($latest_now, $high)}]
-  }
+  lassign [register_span $groups] earliest latest_now
   puts [format "Tree: leaf round %d delayed %d leaves, registers %.3f to %.3f ns" $round $delayed $earliest $latest_now]
   if {$delayed == 0} {
     break

@@ -2,6 +2,7 @@
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
+source $flow_dir/clock_leaves.tcl
 
 set tree_database [environment_value RSS_IN build/flow/4_cts.odb]
 set constraints [environment_value RSS_SDC constraints/rss_chip_func.sdc]
@@ -26,8 +27,8 @@ foreach mode {func shift bist} {
 }
 
 # Layout repair exceptions
-# Port paths that this flow reads far more harshly than sign-off would
-# otherwise stop setup repair; see the file.
+# Scan data pins, dead in the functional and BIST modes, are kept from
+# setup repair; see the file.
 foreach mode {func bist} {
   read_sdc -mode $mode [file join [file dirname $constraints] rss_chip_flow.sdc]
 }
@@ -160,6 +161,34 @@ check_placement
 # Route in detail
 detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
 
+extract_corner_parasitics $report_stem
+report_scenes "Route extracted"
+
+# Balance the leaves of core_clk on the extraction
+# The tree stage balances the leaves on the placement estimate, which on
+# this floorplan misjudges single leaves by up to 0.18 ns: trunks that run
+# round the SRAM rows and through the group buffer come out longer once
+# routed. Each leaf that starts more than a window ahead of the latest
+# register gets one more buffer ahead of its driver, as in the tree stage,
+# and the changed nets are routed again. Rerouting moves the other leaves
+# a little, so later rounds take what the first left. A leaf whose own
+# registers spread wide can't take a buffer without passing the latest
+# register, so from the second round a leaf may end up to an allowance past
+# it: the span then still closes within the bound. The window and the
+# allowance hold the 5% derate of the late clock path. The status registers
+# and the span divider are clocked ahead on purpose and are left out.
+set leaf_window 0.25
+set leaf_allowance 0.035
+set leaf_rounds 3
+set core_root [[[[ord::get_db_block] findInst u_pad_core_clk] findITerm p2c] getNet]
+set groups [leaf_groups $core_root {}]
+foreach name {irq_status_clock_buffer bist_done_status_clock_buffer bist_fail_status_clock_buffer span_divider_clock_buffer} {
+  if {![dict exists $groups $name]} {
+    error "no registers behind $name"
+  }
+  dict unset groups $name
+}
+
 # Repair on the extracted wires
 # A few long nets still come out over the load limit once extracted, so
 # the drivers of those are sized or buffered, and their nets routed again.
@@ -170,17 +199,32 @@ detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -to
 # 80 ps, because the detailed routes and the fast corner's 0.88
 # capacitance scale take up to 50 ps from the margin that the global
 # routes showed.
-extract_corner_parasitics $report_stem
-report_scenes "Route extracted"
-global_route -start_incremental
-repair_timing -setup -setup_margin 0.25
-repair_design -slew_margin 10 -cap_margin 15
-repair_timing -hold -hold_margin 0.08
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
-extract_corner_parasitics $report_stem
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
+  lassign [register_span $groups] earliest latest
+  global_route -start_incremental
+  set ceiling [expr {$round == 1 ? $latest : $latest + $leaf_allowance}]
+  set delayed [delay_early_leaves $groups [expr {$latest - $leaf_window}] $ceiling sg13g2_buf_1 \
+    routed_leaf_delay_$round routed_leaf_delay_net_$round]
+  puts [format "Route: leaf round %d, core_clk registers %.3f to %.3f ns, %d leaves delayed" $round $earliest $latest $delayed]
+  if {$round > 1 && $delayed == 0} {
+    global_route -end_incremental
+    break
+  }
+  set_dont_touch [get_cells -quiet routed_leaf_delay_*]
+  if {$round == 1} {
+    repair_timing -setup -setup_margin 0.25
+    repair_design -slew_margin 10 -cap_margin 15
+  }
+  repair_timing -hold -hold_margin 0.08
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+  extract_corner_parasitics $report_stem
+  report_scenes "Route round $round"
+}
 report_scenes "Route final"
+lassign [register_span $groups] earliest latest
+puts [format "Route: core_clk registers %.3f to %.3f ns on the final extraction" $earliest $latest]
 set report [open $report_stem.drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report
