@@ -522,6 +522,8 @@ foreach mode {func shift bist} {
   define_scene ${mode}_slow -mode $mode -liberty $slow_liberty
   define_scene ${mode}_fast -mode $mode -liberty $fast_liberty
 }
+# A scene takes no estimate values that were given before it was defined.
+set_corner_wire_rc
 
 proc report_scenes {stage} {
   foreach mode {func shift bist} {

@@ -52,52 +52,7 @@ proc report_scenes {stage} {
 }
 
 # Route globally
-# The channels take the usual capacity cuts, most on Metal2 and Metal3 where
-# pin access crowds the detailed router. The gaps beside the SRAM rows carry
-# every vertical route between channels, and the strip between the monitor
-# corner and row 5 every route east of it, so both keep their full capacity.
-set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
-set block [ord::get_db_block]
-set dbu [expr {double([$block getDbUnitsPerMicron])}]
-set core [$block getCoreArea]
-set macro_halo 10.0
-set rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend rows [list [expr {[$box yMin] / $dbu - $macro_halo}] [expr {[$box yMax] / $dbu + $macro_halo}]]
-  }
-}
-set channel_bottom [expr {[$core yMin] / $dbu}]
-set channels {}
-foreach row [lsort -real -index 0 $rows] {
-  lassign $row row_bottom row_top
-  if {$row_bottom > $channel_bottom} {
-    lappend channels [list $channel_bottom $row_bottom]
-  }
-  set channel_bottom [expr {max($channel_bottom, $row_top)}]
-}
-lappend channels [list $channel_bottom [expr {[$core yMax] / $dbu}]]
-
-set channel_west [expr {[$core xMin] / $dbu}]
-set channel_east [expr {[$core xMax] / $dbu}]
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  if {![$blockage isSoft]} {
-    set keepout [list [expr {[$box xMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
-  }
-}
-foreach channel $channels {
-  lassign $channel bottom top
-  set east $channel_east
-  if {[info exists keepout] && $bottom < [lindex $keepout 1]} {
-    set east [lindex $keepout 0]
-  }
-  puts [format "Route: channel from %.1f to %.1f um, adjusted up to %.1f um" $bottom $top $east]
-  foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
-    set_global_routing_region_adjustment [list $channel_west $bottom $east $top] -layer $layer -adjustment $adjustment
-  }
-}
+set_global_routing_capacity
 
 # Stop on overflow
 # The router reports edges above their cut capacity that still have free
@@ -119,6 +74,7 @@ if {$over_adjusted > 0 && ![regexp {GRT-9010\] .* all have free tracks} $said]} 
 puts "Route: global routing fits, $over_adjusted tracks over the cut capacity with free tracks left"
 
 # Repair timing on the global routes
+set_global_route_rc
 estimate_parasitics -global_routing
 report_scenes "Route global"
 # Detailed routes come out longer than the global ones, so load keeps close

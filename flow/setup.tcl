@@ -48,6 +48,22 @@ set wire_rc_script $platform_dir/setRC.tcl
 # sign-off times.
 set capacitance_scales {slow 1.12 fast 0.88}
 
+# Scenes of a corner
+# The router keeps estimate values by scene, and a scene defined after them
+# does not take its corner's values. Values are therefore given to the
+# corner and to every scene of it defined so far (name ending in _slow or
+# _fast); given to the corner alone, they never reach a timed scene.
+proc corner_scenes {corner} {
+  set scenes [list $corner]
+  foreach scene [get_scenes] {
+    set name [get_name $scene]
+    if {[string match *_$corner $name] && $name ni $scenes} {
+      lappend scenes $name
+    }
+  }
+  return $scenes
+}
+
 # Estimates
 # The platform's values, each corner's capacitance scaled. The platform gives
 # Metal1 a capacitance of nearly zero, so wires that the router lays on Metal1
@@ -85,13 +101,99 @@ proc set_corner_wire_rc {{corners {slow fast}}} {
         set value [expr {[lindex $words $index+1] * $scale}]
         set words [lreplace $words $index+1 $index+1 $value]
       }
-      if {$corner ne ""} {
-        lappend words -corner $corner
+      if {$corner eq ""} {
+        {*}$words
+        continue
       }
-      {*}$words
+      foreach scene [corner_scenes $corner] {
+        {*}$words -corner $scene
+      }
     }
   }
   puts "Wire RC: platform values, capacitance scaled [join [lmap corner $sessions {format {%s %s} [expr {$corner eq "" ? "session" : $corner}] [dict get $::capacitance_scales [expr {$corner eq "" ? "slow" : $corner}]]}] {, }]"
+}
+
+# Estimates of global routes
+# The platform's values read the group buffer to merge paths up to 0.4 ns
+# more kindly than the extraction. They give Metal5 two thirds of its
+# extracted capacitance and a via a tenth of its 20 ohm, and long routes
+# change layer at nearly every gcell. Global routes are priced instead with
+# OpenROAD's extraction of the routed layout: metal resistance from the
+# extraction rules, via resistance from the technology LEF, and capacitance
+# per layer fitted over every signal net (scripts/route_estimate_table.tcl
+# prints the fit). Capacitance takes each corner's scale.
+set routed_layer_rc {
+  Metal1 {0.689 0.170}
+  Metal2 {0.440 0.161}
+  Metal3 {0.440 0.171}
+  Metal4 {0.440 0.143}
+  Metal5 {0.440 0.122}
+}
+set routed_via_resistance 20.0
+proc set_global_route_rc {{corners {slow fast}}} {
+  foreach corner $corners {
+    set scale [dict get $::capacitance_scales $corner]
+    foreach scene [corner_scenes $corner] {
+      dict for {layer values} $::routed_layer_rc {
+        lassign $values ohms femtofarads
+        set_layer_rc -layer $layer -resistance [expr {$ohms / 1000.0}] -capacitance [expr {$femtofarads * $scale / 1000.0}] -corner $scene
+      }
+      foreach via {Via1 Via2 Via3 Via4} {
+        set_layer_rc -via $via -resistance [expr {$::routed_via_resistance / 1000.0}] -corner $scene
+      }
+    }
+  }
+  puts "Wire RC: global routes priced by the extraction, capacitance scaled [join [lmap corner $corners {format {%s %s} $corner [dict get $::capacitance_scales $corner]}] {, }]"
+}
+
+# Global routing layers and capacity
+# The channels take the usual capacity cuts, most on Metal2 and Metal3 where
+# pin access crowds the detailed router. The gaps beside the SRAM rows carry
+# every vertical route between channels, and the strip between the monitor
+# corner and row 5 every route east of it, so both keep their full capacity.
+proc set_global_routing_capacity {} {
+  set_routing_layers -signal Metal1-Metal5 -clock Metal1-Metal5
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set core [$block getCoreArea]
+  set macro_halo 10.0
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend rows [list [expr {[$box yMin] / $dbu - $macro_halo}] [expr {[$box yMax] / $dbu + $macro_halo}]]
+    }
+  }
+  set channel_bottom [expr {[$core yMin] / $dbu}]
+  set channels {}
+  foreach row [lsort -real -index 0 $rows] {
+    lassign $row row_bottom row_top
+    if {$row_bottom > $channel_bottom} {
+      lappend channels [list $channel_bottom $row_bottom]
+    }
+    set channel_bottom [expr {max($channel_bottom, $row_top)}]
+  }
+  lappend channels [list $channel_bottom [expr {[$core yMax] / $dbu}]]
+
+  set channel_west [expr {[$core xMin] / $dbu}]
+  set channel_east [expr {[$core xMax] / $dbu}]
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {![$blockage isSoft]} {
+      set keepout [list [expr {[$box xMin] / $dbu}] [expr {[$box yMax] / $dbu}]]
+    }
+  }
+  foreach channel $channels {
+    lassign $channel bottom top
+    set east $channel_east
+    if {[info exists keepout] && $bottom < [lindex $keepout 1]} {
+      set east [lindex $keepout 0]
+    }
+    puts [format "Route: channel from %.1f to %.1f um, adjusted up to %.1f um" $bottom $top $east]
+    foreach {layer adjustment} {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15} {
+      set_global_routing_region_adjustment [list $channel_west $bottom $east $top] -layer $layer -adjustment $adjustment
+    }
+  }
 }
 
 # Extraction

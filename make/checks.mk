@@ -152,3 +152,35 @@ path-classes-case: scripts/path_classes.py $(PATH_CLASS_CASE)
 	fi
 	@grep -h 'FAIL .*no max slack lines' $(PATH_CLASS_DIR)/case.log
 	@echo "path-classes: the case failed as it must"
+
+# Global-route estimate against extraction
+# Sign-off's five worst group buffer to merge paths of the speed grade, each
+# net's global route beside its extraction, once priced with the platform's
+# values and once with the values that the routing stage uses. The global
+# routes are made afresh on the routed placement, as the routing stage and
+# route-global make them.
+ESTIMATE_DIR = $(CHECK_DIR)/route_estimate
+ESTIMATE_TABLE = $(SIGNOFF_OUT)/rss_chip_133/timing/func/slow_1p08V_125C/sta.tsv
+ESTIMATE_CASE = tests/cases/route_estimate_few_paths.tsv
+ESTIMATE_RUN = $(FLOW_ENV) RSS_IN=$(BASE).odb RSS_GLOBAL_ROUTE=fresh $(PNR_RUN) scripts/route_estimate_table.tcl
+
+.PHONY: route-estimate route-estimate-case
+
+route-estimate:
+	@mkdir -p $(ESTIMATE_DIR)
+	@for values in platform routed; do \
+	  echo "route-estimate: $(BASE).odb with the $$values values"; \
+	  $(call logged,RSS_ESTIMATE_VALUES=$$values RSS_SIGNOFF=$(ESTIMATE_TABLE) RSS_OUT=$(ESTIMATE_DIR)/$$values/paths $(ESTIMATE_RUN),$(ESTIMATE_DIR)/$$values.log); \
+	  sed -n '4,9p' $(ESTIMATE_DIR)/$$values/paths.txt; \
+	done
+
+# Show that a table with fewer than five such paths fails
+route-estimate-case: $(ESTIMATE_CASE)
+	@mkdir -p $(ESTIMATE_DIR)/case
+	@echo "route-estimate: $(ESTIMATE_CASE) must fail"
+	@if RSS_ESTIMATE_VALUES=routed RSS_SIGNOFF=$(ESTIMATE_CASE) RSS_OUT=$(ESTIMATE_DIR)/case/paths $(ESTIMATE_RUN) \
+	    > $(ESTIMATE_DIR)/case/estimate.log 2>&1; then \
+	  echo "route-estimate: the case passed, so a short table goes unseen"; exit 1; \
+	fi
+	@grep -h '1 group buffer to merge setup paths, 5 asked' $(ESTIMATE_DIR)/case/estimate.log
+	@echo "route-estimate: the case failed as it must"
