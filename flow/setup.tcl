@@ -203,10 +203,14 @@ proc set_global_routing_capacity {} {
 # sign-off runs, and so read a group buffer to merge path 0.29 ns better
 # than sign-off. The layout is therefore written as DEF and extracted by
 # OpenROAD with scripts/write_parasitics.tcl, whose command RSS_EXTRACT_RUN
-# gives. A scene times a file read by name only if it names it, so each
-# mode's scenes are defined again on their corner's file.
+# gives. A scene that exists takes the file as its own parasitics. A scene
+# defined again is timed beside the old one, and properties such as a pin's
+# arrival take the worst of both: defined again after each extraction, the
+# scenes of the global-route estimate stayed timed, and the routing stage
+# read the earliest core_clk registers up to 0.18 ns late. Only a scene
+# that does not exist yet is defined, on its file read by name.
 set extraction_script [file normalize [file join [file dirname [info script]] .. scripts write_parasitics.tcl]]
-proc extract_corner_parasitics {stem {modes {func shift bist}}} {
+proc extract_layout {stem} {
   set command [environment_value RSS_EXTRACT_RUN ""]
   if {$command eq ""} {
     error "RSS_EXTRACT_RUN must give the command that runs the extraction script"
@@ -222,21 +226,36 @@ proc extract_corner_parasitics {stem {modes {func shift bist}}} {
   set text [read $stream]
   close $stream
   check_port_nets $stem.spef $text
-  foreach {corner scale} $::capacitance_scales {
-    set scaled $text
-    if {[regsub -line {^\*C_UNIT 1 PF$} $scaled "*C_UNIT $scale PF" scaled] != 1} {
-      error "$stem.spef has no C_UNIT line of 1 PF"
-    }
-    set stream [open $stem.$corner.spef w]
-    fconfigure $stream -translation lf
-    puts -nonewline $stream $scaled
-    close $stream
-    read_spef -name extracted_$corner $stem.$corner.spef
+  file delete $stem.spef
+  return $text
+}
+
+proc write_corner_spef {stem text corner} {
+  set scale [dict get $::capacitance_scales $corner]
+  if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text] != 1} {
+    error "$stem.spef has no C_UNIT line of 1 PF"
+  }
+  set stream [open $stem.$corner.spef w]
+  fconfigure $stream -translation lf
+  puts -nonewline $stream $text
+  close $stream
+  return $stem.$corner.spef
+}
+
+proc extract_corner_parasitics {stem {modes {func shift bist}}} {
+  set text [extract_layout $stem]
+  set scenes [lmap scene [get_scenes] {get_name $scene}]
+  foreach corner [dict keys $::capacitance_scales] {
+    set file [write_corner_spef $stem $text $corner]
     foreach mode $modes {
-      define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_liberty] -spef extracted_$corner
+      if {"${mode}_$corner" in $scenes} {
+        read_spef -corner ${mode}_$corner $file
+      } else {
+        read_spef -name extracted_${mode}_$corner $file
+        define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_liberty] -spef extracted_${mode}_$corner
+      }
     }
   }
-  file delete $stem.spef
   puts "Extraction: $stem.slow.spef and $stem.fast.spef, capacitance scaled [dict get $::capacitance_scales slow] and [dict get $::capacitance_scales fast]"
 }
 

@@ -49,10 +49,19 @@ source $wire_rc_script
 # The tree builder bounds nominal skew, and a late derate on every pin would
 # stretch both the insertion delay and the skew by 5%.
 unset_timing_derate
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# Read the layout's extraction
+# The wires are extracted as the flow and sign-off extract them, by
+# OpenROAD's extractor from the DEF with the corner's capacitance scale. The
+# router's own extractor, which this check used before, put the pad ring's
+# metal on the clock pads' nets and gave long clock trunks less resistance.
+file mkdir $work_dir
+set stem [file join $work_dir clock_tree_$corner]
+if {[catch {read_spef [write_corner_spef $stem [extract_layout $stem] $corner]} message]} {
+  unmeasured "no extraction: $message"
+}
 
 # Read the clock edges
-file mkdir $work_dir
 set properties_file [file join $work_dir clocks_$corner.rpt]
 report_clock_properties > $properties_file
 set report [open $properties_file]
