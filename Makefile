@@ -130,7 +130,7 @@ FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/7_eco.tcl,$(wildcard flow
 # Extraction
 # The layout stages, the ECO and the correlation extract with OpenROAD's
 # extractor, as sign-off does, through scripts/write_parasitics.tcl.
-FLOW_EXTRACTION = scripts/write_parasitics.tcl
+FLOW_EXTRACTION = scripts/write_parasitics.tcl scripts/clock_arrivals.tcl
 export RSS_EXTRACT_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
 FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_CORE_PERIOD=$(LAYOUT_PERIOD) RSS_THREADS=$(THREADS)
 BASE = $(FLOW_DIR)/$(lastword $(STAGES))

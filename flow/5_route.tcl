@@ -156,6 +156,7 @@ foreach name {irq_status_clock_buffer bist_done_status_clock_buffer bist_fail_st
 # capacitance scale take up to 50 ps from the margin that the global
 # routes showed.
 for {set round 1} {$round <= $leaf_rounds} {incr round} {
+  measure_arrivals $report_stem $groups
   lassign [register_span $groups] earliest latest
   global_route -start_incremental
   set ceiling [expr {$round == 1 ? $latest : $latest + $leaf_allowance}]
@@ -179,7 +180,9 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
   report_scenes "Route round $round"
 }
 report_scenes "Route final"
+measure_arrivals $report_stem $groups
 lassign [register_span $groups] earliest latest
+unset ::measured_arrivals
 puts [format "Route: core_clk registers %.3f to %.3f ns on the final extraction" $earliest $latest]
 set report [open $report_stem.drc.rpt]
 set violations [regexp -all {violation type} [read $report]]

@@ -32,9 +32,53 @@ proc is_repeater {inst} {
   return [regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]
 }
 
+proc pin_name {iterm} {
+  return [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
 proc arrival {iterm} {
-  set name [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+  set name [pin_name $iterm]
+  if {[info exists ::measured_arrivals]} {
+    if {![dict exists $::measured_arrivals $name]} {
+      error "no measured arrival at $name"
+    }
+    return [dict get $::measured_arrivals $name]
+  }
   return [get_property [get_pins $name] arrival_max_rise]
+}
+
+# Measure the arrivals on the extraction alone
+# A scene defined again on an extraction is timed beside the scene of the
+# estimate, and a pin's arrival takes the worse of both. The arrivals are
+# therefore read in a session of its own, on the DEF and the slow corner's
+# extraction, and the leaves are judged by that table.
+proc measure_arrivals {stem groups} {
+  set command [environment_value RSS_EXTRACT_RUN ""]
+  if {$command eq ""} {
+    error "RSS_EXTRACT_RUN must give the command that runs the arrival script"
+  }
+  set stream [open $stem.arrival_pins w]
+  dict for {name iterms} $groups {
+    foreach iterm $iterms {
+      puts $stream [pin_name $iterm]
+    }
+  }
+  close $stream
+  write_def $stem.arrivals.def
+  set script [file normalize [file join $::flow_dir .. scripts clock_arrivals.tcl]]
+  set failed [catch {exec env RSS_IN=$stem.arrivals.def RSS_SPEF=$stem.slow.spef RSS_PINS=$stem.arrival_pins \
+    RSS_OUT=$stem.arrivals.tsv {*}$command $script > $stem.arrivals.log 2>@1} message]
+  if {$failed || ![file exists $stem.arrivals.tsv]} {
+    error "arrivals of $stem.arrivals.def failed ($message); see $stem.arrivals.log"
+  }
+  file delete $stem.arrivals.def
+  set ::measured_arrivals [dict create]
+  set stream [open $stem.arrivals.tsv]
+  while {[gets $stream line] >= 0} {
+    lassign [split $line \t] name value
+    dict set ::measured_arrivals $name $value
+  }
+  close $stream
 }
 
 proc location {iterm} {

@@ -203,12 +203,12 @@ proc set_global_routing_capacity {} {
 # sign-off runs, and so read a group buffer to merge path 0.29 ns better
 # than sign-off. The layout is therefore written as DEF and extracted by
 # OpenROAD with scripts/write_parasitics.tcl, whose command RSS_EXTRACT_RUN
-# gives. A scene that exists takes the file as its own parasitics. A scene
-# defined again is timed beside the old one, and properties such as a pin's
-# arrival take the worst of both: defined again after each extraction, the
-# scenes of the global-route estimate stayed timed, and the routing stage
-# read the earliest core_clk registers up to 0.18 ns late. Only a scene
-# that does not exist yet is defined, on its file read by name.
+# gives. Once a net has an estimate, a file read into its scene leaves the
+# estimate in place, so each mode's scenes are defined again on their
+# corner's file, and a report that names a scene times the file. The old
+# scenes stay timed beside them: repair sees the worse of estimate and
+# extraction, and a pin's arrival property takes the worse of both, which
+# is why the leaf balancing measures its arrivals in a session of its own.
 set extraction_script [file normalize [file join [file dirname [info script]] .. scripts write_parasitics.tcl]]
 proc extract_layout {stem} {
   set command [environment_value RSS_EXTRACT_RUN ""]
@@ -244,16 +244,10 @@ proc write_corner_spef {stem text corner} {
 
 proc extract_corner_parasitics {stem {modes {func shift bist}}} {
   set text [extract_layout $stem]
-  set scenes [lmap scene [get_scenes] {get_name $scene}]
   foreach corner [dict keys $::capacitance_scales] {
-    set file [write_corner_spef $stem $text $corner]
+    read_spef -name extracted_$corner [write_corner_spef $stem $text $corner]
     foreach mode $modes {
-      if {"${mode}_$corner" in $scenes} {
-        read_spef -corner ${mode}_$corner $file
-      } else {
-        read_spef -name extracted_${mode}_$corner $file
-        define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_liberty] -spef extracted_${mode}_$corner
-      }
+      define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_liberty] -spef extracted_$corner
     }
   }
   puts "Extraction: $stem.slow.spef and $stem.fast.spef, capacitance scaled [dict get $::capacitance_scales slow] and [dict get $::capacitance_scales fast]"
