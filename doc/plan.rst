@@ -618,9 +618,21 @@ slow corner after routing, the bound that the tree builder is given. The
 builder alone left the core_clk registers 0.34 ns apart once routed, in its
 free branches as well as behind the clock gates. After the tree, every leaf
 whose earliest register comes more than 0.16 ns ahead of the latest register
-therefore gets a buffer ahead of its driver, up to three, which brings the
-routed spread to about 0.23 ns. Some sinks are tapped ahead of the rest on
-purpose:
+therefore gets a buffer ahead of its driver, up to three.
+
+That balancing works on the placement estimate, which can't see how the
+routes run. On this floorplan the latest leaves hang behind the group
+buffer's clock gates, whose trunks run up to 1,500 um round the SRAM rows,
+and the estimate misjudges single leaves by up to 0.19 ns once routed. The
+routing stage therefore balances the leaves again on the extraction, in up
+to three rounds after detailed routing: each leaf that starts more than
+0.25 ns (derated) ahead of the latest register gets a drive-1 buffer ahead
+of its driver, and the changed nets are routed and extracted again. The
+arrivals are read in OpenROAD, on the DEF and the slow corner's extraction
+alone, because the router's own session also times the scenes of its global
+routes, which put some leaves up to 0.3 ns late.
+
+Some sinks are tapped ahead of the rest on purpose:
 
 .. list-table::
    :header-rows: 1
@@ -641,7 +653,7 @@ purpose:
        corner.
 
 ``make check-layout`` reports the insertion delay and skew of every clock at
-both corners.
+both corners, on the layout extracted as sign-off extracts it.
 
 Speed grade rss_chip_133
 ------------------------
@@ -754,18 +766,55 @@ setup paths 46 to 77 ps more harshly than sign-off and the worst hold paths
 within 11 ps (run 17).
 
 Three flow faults kept the layout of run 18 at -0.408 ns, and run 19
-removes them:
+removed them:
 
-- Setup repair stopped on port paths that the flow reads 1.0 to 1.7 ns
+- Setup repair stopped on port paths that the flow read 1.0 to 1.7 ns
   worse than sign-off (scan inputs in the functional mode, status outputs).
-  The routing stage cuts those paths from setup repair with a constraints
-  file of its own, which sign-off never reads.
 - The router's own extractor gives long wires up to a third less
   resistance than the extractor that sign-off runs. The layout stages now
   extract with OpenROAD's extractor, and read sign-off's slack exactly.
 - Setup repair after detailed routing timed the nets by their global
   routes. It now runs on the extraction, ahead of the other repairs, and
   aims 0.25 ns past the period.
+
+Port timing in the flow
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port paths were misread for one cause: the router's own extractor put
+the pad cell's and bond pad's pin metal, 1.62 pF, on every port net, on top
+of the pad pin capacitance that the Liberty views already hold. That slowed
+each input pad's driver by about 0.9 ns, and the core_clk pad's net put
+0.9 ns more into the whole core_clk tree, which showed on the status
+outputs. OpenROAD's extraction, which sign-off runs, gives port nets no
+wire, and the flow stops when a port net carries extracted metal. On that
+extraction every port class reads within 27 ps of sign-off, and
+``make correlate`` repeats the five worst paths of each class in every mode
+that times it.
+
+The status outputs are therefore timed in setup repair again. One cut stays,
+in the constraints file that only the routing stage reads: the setup check
+from the figure inputs to the scan data pins in the functional and BIST
+modes. scan_en is held low in those modes, so that check guards no capture.
+Timed, its long paths pull the slack-weighted global routes and the setup
+repair away from the group buffer to merge paths, which then ended 0.146 ns
+short at 7.5 ns. Sign-off times these paths, and the shift mode, where they
+capture, is repaired as before.
+
+Global routes against detailed routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A change at placement or floorplan is judged at global routes
+(``make route-global``). With the platform's values the estimate read the
+five worst group buffer to merge paths 0.31 to 0.44 ns more kindly than the
+extraction of the same layout: the values give Metal5 two thirds of its
+extracted capacitance and a via a tenth of its 20 ohm, and long global
+routes change layer at nearly every gcell. The values never reached the
+timed scenes either, which kept zero wire capacitance. Global routes are now
+priced per layer by the extraction rules and the technology LEF, with
+capacitance fitted over the signal nets, and the values reach every scene;
+on those paths the estimate then reads 0.06 to 0.15 ns kind.
+``make route-estimate`` sets every net of the five paths, global route
+beside extraction, with both sets of values.
 
 The skew target of core_clk stays 0.3 ns at the slow corner, the same in both
 grades. Skew eats setup and hold alike and does not shrink with the period,

@@ -209,6 +209,26 @@ corner, and a positive WNS is the smallest setup slack.
      - see record
      - 863,047 cells, 4.27 mm2 core
      - r19_speed_grade_closed.rst
+   * - 20
+     - b3813d7 to e24abf2
+     - Trials on release 2.1's layout: clock tree, port timing, views, make
+     - +0.393 (flow, best trial)
+     - n/a
+     - +0.113 (flow)
+     - 0
+     - n/a
+     - release 2.1's
+     - r20_release_2_1_findings.rst
+   * - 21
+     - 3e5434f, 820fd37
+     - Clean checkouts to routing and sign-off of the speed grade, not released
+     - +0.174 (7.5 ns, sign-off, 3e5434f)
+     - 0
+     - +0.112 (flow)
+     - 0
+     - n/a
+     - see record
+     - r21_leaf_balancing_trials.rst
 
 RTL freeze
 ----------
