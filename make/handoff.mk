@@ -162,19 +162,30 @@ handoff-compare: $(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(COMPARE_DIR)/$(
 	echo "handoff-compare: PASS in every mode"
 
 # Show that broken views fail
-# The functional case is the slow corner's port slacks of run 14 with
-# span_valid taken out and the setup slack of fig_data[3] 50 ps higher, read
-# with the typical parasitics, whose wires are 12% lighter than sign-off's
-# slow ones. The scan shift case is the slow port slacks of run 19 with
-# span_data[0]'s hold slack 50 ps lower, fig_data[7]'s setup taken out and a
-# check on test_mode, which case analysis holds. The bounds case is this
-# build's functional slow views with line_sync taken out of their bounds, so
-# that its arc keeps the clock latency and its bond pad end is unexplained.
-COMPARE_CASE = tests/cases/handoff_compare_slow.tsv
-COMPARE_SHIFT_CASE = tests/cases/handoff_compare_shift_slow.tsv
+# The cases are made from this build's own slow views, so that they break
+# the same checks on any layout. The functional case has span_valid taken
+# out and the setup slack of fig_data[3] 100 ps higher, and is read with the
+# typical parasitics, whose wires are 12% lighter than sign-off's slow ones.
+# The scan shift case has span_data[0]'s hold slack 100 ps lower,
+# fig_data[7]'s setup taken out and a check on test_mode, which case
+# analysis holds. The bounds case has line_sync taken out of the functional
+# bounds, so that its arc keeps the clock latency and its bond pad end is
+# unexplained. Fixed tables of an earlier layout served before, and on a new
+# layout their own differences hid the one that a case asks for.
 COMPARE_CASE_DIR = $(VIEW_DIR)/compare_case
+COMPARE_CASE = $(COMPARE_CASE_DIR)/func_broken.tsv
+COMPARE_SHIFT_CASE = $(COMPARE_CASE_DIR)/shift_broken.tsv
 COMPARE_CASE_SLOW = $(call bounds,func,slow_1p08V_125C)
 COMPARE_CASE_SHIFT_SLOW = $(call bounds,shift,slow_1p08V_125C)
+case_table = awk -F'\t' -v OFS='\t' '$(1) $$1 == "slack" {print; count++} END {print "end", count}'
+
+$(COMPARE_CASE): $(COMPARE_DIR)/func_slow_1p08V_125C.tsv
+	@mkdir -p $(@D)
+	@$(call case_table,$$2 == "span_valid" {next} $$2 == "fig_data[3]" && $$3 == "max" && $$4 == "fig_clk" {$$5 += 0.1}) $< > $@
+
+$(COMPARE_SHIFT_CASE): $(COMPARE_DIR)/shift_slow_1p08V_125C.tsv
+	@mkdir -p $(@D)
+	@$(call case_table,$$2 == "fig_data[7]" && $$3 == "max" {next} $$2 == "span_data[0]" && $$3 == "min" {$$5 -= 0.1} $$2 == "fig_data[0]" && $$3 == "max" {print; $$2 = "test_mode"; count++}) $< > $@
 
 handoff-compare-case: scripts/compare_views.py $(COMPARE_CASE) $(COMPARE_SHIFT_CASE) $(VIEW_DIR)/$(TOP)_typ_1p20V_25C.spef \
     $(VIEW_DIR)/$(TOP)_slow_1p08V_125C.spef $(COMPARE_DIR)/func_slow_1p08V_125C.tsv $(COMPARE_CASE_SLOW) $(COMPARE_CASE_SHIFT_SLOW)
