@@ -6,8 +6,9 @@ and worked only from the requirements and the plan. Each finding below came
 with a concrete failing case. A second reading of the plan against the
 requirements added S1 to S6, and the interface work added D1 to D4. E1 to
 E4 came from reading release 1.0 as the owner of a fix after tape-out. F1 to
-F3 came from reading release 1.2 for a faster layout, and G1 to G3 from the
-review of the speed grade's plan. The
+F3 came from reading release 1.2 for a faster layout, G1 to G3 from the
+review of the speed grade's plan, and H1 to H5 from reading release 2.1 as
+a block owner taking it over would. The
 "Covered by" column names the bench run (``+test=NAME``) or the layout run that
 shows the fix.
 
@@ -272,3 +273,67 @@ shows the fix.
      - The plan gives about 2 ns, as the tree builds it. At 7.5 ns the status
        outputs have +0.410 ns of sign-off setup slack.
      - run 18
+   * - H1
+     - ``make signoff`` of release 2.1 ended with check-layout failed on
+       core_clk skew (0.339 ns at the slow corner against 0.3 ns) and no run
+       said why the leaf balancing left it.
+     - medium
+     - The latest leaves hang behind the group buffer's clock gates, whose
+       trunks run round the SRAM rows, and the tree stage's placement
+       estimate misjudges single leaves by up to 0.19 ns once routed. The
+       routing stage balances the leaves again on the extraction, reading
+       the arrivals in a session of their own, since the router's session
+       also times the global-route scenes. check-layout now times the
+       extraction that sign-off times: core_clk skew 0.238 ns in run 22,
+       with speed-grade setup +0.236 ns and hold +0.115 ns in sign-off.
+     - runs 20 to 22
+   * - H2
+     - The routing stage cut the functional-mode scan inputs and the status
+       outputs from setup repair, because the flow read them 1.0 to 1.7 ns
+       worse than sign-off, and ``make correlate`` covered register paths
+       only.
+     - medium
+     - One cause: the router's extractor put 1.62 pF of pad pin metal on
+       every port net, which also slowed the core_clk tree by 0.9 ns. With
+       OpenROAD's extraction every port class reads within 27 ps of
+       sign-off, the extraction stops on port-net metal, and
+       ``make correlate`` times the five worst paths of each port class.
+       The status outputs are repaired again; the scan inputs' setup cut
+       stays, since scan_en is low in those modes and the check guards no
+       capture.
+     - runs 20 to 22; ``make correlate-case``
+   * - H3
+     - Global routes read the group buffer to merge paths about 0.5 ns
+       more kindly than the extraction, so changes judged at global routes
+       were judged too kindly.
+     - medium
+     - The platform's values give Metal5 two thirds of its extracted
+       capacitance and vias a tenth of their resistance, and they never
+       reached the timed scenes. Global routes are priced by the extraction
+       rules and LEF in every scene. On the five worst paths the estimate
+       went from 0.25 to 0.55 ns kind to 0.03 to 0.06 ns on three paths and
+       0.28 and 0.32 ns on two, whose 400-um channel nets couple more than
+       the fit (run 22); that aim stays open on those two.
+     - runs 21 and 22; ``make route-estimate``
+   * - H4
+     - Release 2.1's standard grade was signed off by hand in two make
+       calls: the thread count in the stamps reran the layout, and a
+       stopped picture deleted the routed database.
+     - medium
+     - ``make signoff-grades`` lays out once and runs every step under both
+       configurations; the layout keeps its thread count, and every stage
+       writes into a folder of its own and moves its results into place
+       when it ends well.
+     - run 22
+   * - H5
+     - The hand-off views were compared in the functional mode only, not on
+       the asynchronous inputs or the scan paths, and no view modelled the
+       shift or BIST mode.
+     - medium
+     - Models of the functional, BIST and shift modes at each corner, each
+       compared port by port with sign-off's run of that mode, asynchronous
+       and scan ports included. spi_cs_n removal stays 30.6 ps off at the
+       slow corner (run 22): the router takes no slew from arcs that case analysis
+       disables, sign-off's timer does, and the model writer times in the
+       router.
+     - runs 20 and 22; ``make handoff-compare``

@@ -337,11 +337,12 @@ forwarded clock about 15 ps later than sign-off does in the hold check.
 Results
 ~~~~~~~
 
-The figures below come from the release 2.1 layout (commit b3813d7, run 19),
-with views written by ``make handoff`` and compared with the sign-off runs of
-run 19 of both grades. The residual is the views' slack, less the latency,
-plus the credit, minus sign-off's. Both grades gave the same residuals to
-0.1 ps.
+The figures below come from the release 2.2 layout (run 22, built from
+57cd055), with views written by ``make handoff`` and compared with that
+run's sign-off of the speed grade. The residual is the views' slack, less
+the latency, plus the credit, minus sign-off's. On release 2.1's layout
+(run 19) the same comparison gave the same counts, with spi_cs_n removal
+30.1 ps off at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -354,50 +355,51 @@ plus the credit, minus sign-off's. Both grades gave the same residuals to
    * - func
      - slow_1p08V_125C
      - 94 of 95
-     - +30.1 ps, spi_cs_n removal
-     - -12.3 ps, span_data[12] hold
+     - +30.6 ps, spi_cs_n removal
+     - -12.9 ps, span_data[8] hold
    * - func
      - typ_1p20V_25C
      - 95 of 95
-     - +14.0 ps, spi_cs_n removal
-     - +3.8 ps, spi_mosi hold
+     - +16.7 ps, spi_cs_n removal
+     - +4.8 ps, spi_mosi hold
    * - func
      - fast_1p32V_m40C
      - 95 of 95
      - +7.8 ps, spi_cs_n removal
-     - -1.2 ps, span_data[13] setup
+     - -1.5 ps, span_data[8] setup
    * - bist
      - slow_1p08V_125C
      - 94 of 95
-     - +30.1 ps, spi_cs_n removal
-     - -12.3 ps, span_data[12] hold
+     - +30.6 ps, spi_cs_n removal
+     - -12.9 ps, span_data[8] hold
    * - bist
      - typ_1p20V_25C
      - 95 of 95
-     - +14.0 ps, spi_cs_n removal
-     - +3.8 ps, spi_mosi hold
+     - +16.7 ps, spi_cs_n removal
+     - +4.8 ps, spi_mosi hold
    * - bist
      - fast_1p32V_m40C
      - 95 of 95
      - +7.8 ps, spi_cs_n removal
-     - -1.2 ps, span_data[13] setup
+     - -1.5 ps, span_data[8] setup
    * - shift
      - slow_1p08V_125C
      - 90 of 90
-     - -8.2 ps, fig_data[0] setup
+     - -8.9 ps, span_clk setup
      -
    * - shift
      - typ_1p20V_25C
      - 90 of 90
-     - -6.0 ps, span_data[5] setup
+     - -5.9 ps, span_data[5] setup
      -
    * - shift
      - fast_1p32V_m40C
      - 90 of 90
-     - -1.2 ps, span_clk setup
+     - -1.1 ps, span_clk setup
      -
 
-The bounds of line_sync, swath_sync, rst_n and the scan-in paths came within
+On release 2.1's layout the bounds of line_sync, swath_sync, rst_n and the
+scan-in paths came within
 8.0 ps of sign-off after the latency, which was 0.92 to 2.63 ns at the slow
 corner. Of the ends that the model cannot hold, the rst_n input of the span
 reset synchronizer's test mux is sign-off's worst rst_n bound: 4.307 ns at
@@ -407,9 +409,10 @@ registers that the model compares.
 The spi_cs_n removal miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models read the removal check of spi_cs_n better than sign-off by 30.1 ps
-at the slow corner, over the 25 ps tolerance, so ``make handoff-compare``
-fails in the functional and BIST modes. The miss is listed and not hidden.
+The models read the removal check of spi_cs_n better than sign-off by
+30.6 ps at the slow corner (30.1 ps on release 2.1's layout), over the 25 ps
+tolerance, so ``make handoff-compare`` fails in the functional and BIST
+modes. The miss is listed and not hidden.
 
 ``make handoff-trace`` finds its cause. It times the check flat on the final
 DEF, the views' parasitics and the functional constraints with the board's

@@ -229,6 +229,16 @@ corner, and a positive WNS is the smallest setup slack.
      - n/a
      - see record
      - r21_leaf_balancing_trials.rst
+   * - 22
+     - 57cd055
+     - Clean checkout, both grades in one call, release 2.2
+     - +0.236 (7.5 ns); +1.356 (8.62 ns)
+     - 0
+     - +0.115
+     - 0
+     - 3 of 3 (sign-off DRC)
+     - 868,659 cells, 4.27 mm2 core
+     - r22_release_2_2.rst
 
 RTL freeze
 ----------
@@ -291,3 +301,13 @@ and then ``make signoff GRADE=116 THREADS=8``.
 
 To rebuild release 1.2, check out 64c6d11 and run ``make signoff THREADS=8``
 there; it signs off the ECO layout of the standard grade.
+
+Release 2.2
+-----------
+
+Release 2.2 is the layout of run 22, closed at 7.5 ns and built from a clean
+checkout of 57cd055 by ``make signoff-grades THREADS=8 RECORD=1``, signed
+off under both configurations in that one call, with the recorded figures
+of run 22 and the layout's picture. To rebuild it, check out its commit
+into an empty folder beside the locked limits and run the same command;
+the README gives the release bars' commands.
