@@ -414,10 +414,11 @@ The models read the removal check of spi_cs_n better than sign-off by
 tolerance, so ``make handoff-compare`` fails in the functional and BIST
 modes. The miss is listed and not hidden.
 
-``make handoff-trace`` finds its cause. It times the check flat on the final
-DEF, the views' parasitics and the functional constraints with the board's
-drive, once in the router's timer and once in OpenROAD's, which sign-off runs.
-OpenROAD's reading equals sign-off's to 0.1 ps. Both timers apply the derates
+``make handoff-trace`` finds its cause; the figures below are those of
+release 2.1's layout. It times the check flat on the final DEF, the views'
+parasitics and the functional constraints with the board's drive, once in
+the router's timer and once in OpenROAD's, which sign-off runs. OpenROAD's
+reading equals sign-off's to 0.1 ps. Both timers apply the derates
 alike (early on the data, late on the capture clock) and give the pad the
 same input slew and delay. The difference lies in two slews, each at a cell
 with an input held constant by case analysis:

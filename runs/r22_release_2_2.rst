@@ -208,5 +208,19 @@ Record
    eco-case: all 8 cases failed as they must
    signoff-grades: failed: handoff-compare (133), handoff-compare-case (133), handoff-compare (116), handoff-compare-case (116)
 
-The release bars run on the commit that records this run, in the same
-build folder.
+Release bars
+------------
+
+The records of this run were committed as 2a383f2, which changes no input
+of the layout; in the same build folder, checked out at 2a383f2,
+``make layout`` ran no stage. Then ``signoff run signoff/rss_chip_133.toml
+--release -j 7 --out build/signoff/release_133`` and ``signoff run
+signoff/rss_chip.toml --release -j 7 --out build/signoff/release_116`` ran
+side by side. Both gave ``SIGNOFF PASS`` over 31 checks (drc 3 of 3, lvs 25
+of 25, slack 63 of 63, gatesim 24 of 24, record 19 of 19; frozen, rebuilt
+and levels not applicable). That is release 2.2.
+
+::
+
+   SIGNOFF PASS rss_chip_133: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rss_chip: 31 passed; not applicable: frozen, rebuilt, levels
