@@ -305,10 +305,11 @@ there; it signs off the ECO layout of the standard grade.
 Release 2.2
 -----------
 
-Release 2.2 is commit 2a383f2: the layout of run 22, closed at 7.5 ns and built from a clean
-checkout of 57cd055 by ``make signoff-grades THREADS=8 RECORD=1``, signed
-off under both configurations in that one call, with the recorded figures
-of run 22 and the layout's picture. The release bars of both
-configurations gave ``SIGNOFF PASS`` on 2a383f2. To rebuild it, check out
-2a383f2 into an empty folder beside the locked limits and run the same command;
-the README gives the release bars' commands.
+Release 2.2 is commit 2a383f2: the layout of run 22, closed at 7.5 ns and
+built from a clean checkout of 57cd055 by
+``make signoff-grades THREADS=8 RECORD=1``, signed off under both
+configurations in that one call, with the recorded figures of run 22 and
+the layout's picture. The release bars of both configurations gave
+``SIGNOFF PASS`` on 2a383f2. To rebuild it, check out 2a383f2 into an
+empty folder beside the locked limits and run the same command; the README
+gives the release bars' commands.
