@@ -22,3 +22,8 @@ SIM_RUN = $(SIM) sim --threads $(THREADS)
 # Arguments: work folder, netlist, synthesis stages, file list.
 EQUIV = eqcheck
 EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) bash tools/equiv.sh
+
+# Estimate of global routes from the extraction rules
+# Sourced by scripts/route_estimate_table.tcl for its third pricing; the
+# layout stages do not read it.
+ESTIMATE_RULES_HOOK = tools/estimate_rules.tcl
