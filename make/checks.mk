@@ -155,23 +155,27 @@ path-classes-case: scripts/path_classes.py $(PATH_CLASS_CASE)
 
 # Global-route estimate against extraction
 # Sign-off's five worst group buffer to merge paths of the speed grade, each
-# net's global route beside its extraction, once priced with the platform's
-# values and once with the values that the routing stage uses. The global
-# routes are made afresh on the routed placement, as the routing stage and
-# route-global make them.
+# net's global route beside its extraction, priced four ways: with the
+# platform's values, with the values that the routing stage uses, and by
+# the router's forecast from the extraction rules, which the routing stage
+# does not use, once alone and once after the routing stage's values. The global routes are made
+# afresh on the routed placement, as the routing stage and route-global make
+# them. Each table ends with the capacitance per layer fitted on the
+# extraction.
 ESTIMATE_DIR = $(CHECK_DIR)/route_estimate
 ESTIMATE_TABLE = $(SIGNOFF_OUT)/rss_chip_133/timing/func/slow_1p08V_125C/sta.tsv
 ESTIMATE_CASE = tests/cases/route_estimate_few_paths.tsv
-ESTIMATE_RUN = $(FLOW_ENV) RSS_IN=$(BASE).odb RSS_GLOBAL_ROUTE=fresh $(PNR_RUN) scripts/route_estimate_table.tcl
+ESTIMATE_RUN = $(FLOW_ENV) RSS_IN=$(BASE).odb RSS_GLOBAL_ROUTE=fresh RSS_ESTIMATE_HOOK=$(ESTIMATE_RULES_HOOK) \
+  $(PNR_RUN) scripts/route_estimate_table.tcl
 
 .PHONY: route-estimate route-estimate-case
 
 route-estimate:
 	@mkdir -p $(ESTIMATE_DIR)
-	@for values in platform routed; do \
+	@for values in platform routed rules rules_routed; do \
 	  echo "route-estimate: $(BASE).odb with the $$values values"; \
 	  $(call logged,RSS_ESTIMATE_VALUES=$$values RSS_SIGNOFF=$(ESTIMATE_TABLE) RSS_OUT=$(ESTIMATE_DIR)/$$values/paths $(ESTIMATE_RUN),$(ESTIMATE_DIR)/$$values.log); \
-	  sed -n '4,9p' $(ESTIMATE_DIR)/$$values/paths.txt; \
+	  sed -n '6,11p' $(ESTIMATE_DIR)/$$values/paths.txt; \
 	done
 
 # Show that a table with fewer than five such paths fails

@@ -251,16 +251,155 @@ foreach path $worst {
 set extracted_nets [spef_nets $output.slow.spef $nets]
 set routes [dict create drt [route_lengths $nets $output.detailed.txt drt]]
 
+# Fit capacitance per layer over every routed signal net
+# Each net's nominal extracted capacitance against its detailed length by
+# layer, by least squares through the origin: once over every net, as the
+# routing stage's values were fitted, and once over the nets of at least
+# RSS_LONG_LENGTH um, each weighted by its length. Each length band then
+# gives its nets' summed extraction over their summed fit.
+set long_length [environment_value RSS_LONG_LENGTH 200]
+set layers {Metal1 Metal2 Metal3 Metal4 Metal5}
+set slow_scale [dict get $capacitance_scales slow]
+set extracted_all [dict create]
+set spef_names [dict create]
+set unit ""
+set stream [open $output.slow.spef]
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\*C_UNIT\s+(\S+)\s+PF} $line -> unit]} {
+    continue
+  }
+  if {[regexp {^\*(\d+)\s+(\S+)$} $line -> index name]} {
+    dict set spef_names "*$index" [string map {\\ ""} $name]
+  } elseif {[regexp {^\*D_NET\s+(\S+)\s+(\S+)} $line -> key total]} {
+    dict set extracted_all [spef_node_name $key $spef_names] [expr {$total * $unit / $slow_scale * 1000.0}]
+  }
+}
+close $stream
+if {$unit eq "" || [dict size $extracted_all] == 0} {
+  error "$output.slow.spef: no capacitance unit or no net"
+}
+set routed_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    lappend routed_nets [$net getName]
+  }
+}
+report_wire_length -net $routed_nets -detailed_route -verbose -file $output.all.txt > $output.all.log
+set samples {}
+set stream [open $output.all.txt]
+gets $stream header
+set columns [split [regsub -all {\s+} [string trim $header] " "] " "]
+while {[gets $stream line] >= 0} {
+  set words [split [regsub -all {\s+} [string trim $line] " "] " "]
+  if {[lindex $words 0] ne "drt:" || [llength $words] != [llength $columns]} {
+    error "$output.all.txt: unparsed line: $line"
+  }
+  set record [dict create]
+  foreach column [lrange $columns 2 end] value [lrange $words 2 end] {
+    dict set record $column $value
+  }
+  set name [string map {\\ ""} [lindex $words 1]]
+  if {![dict exists $extracted_all $name]} {
+    error "$name is routed but not in $output.slow.spef"
+  }
+  lappend samples [list [dict get $record total_wl] [lmap layer $layers {dict get $record ${layer}_wl}] [dict get $extracted_all $name]]
+}
+close $stream
+file delete $output.all.txt $output.all.log
+if {[llength $samples] != [llength $routed_nets]} {
+  error "[llength $samples] lengths for [llength $routed_nets] routed signal nets"
+}
+
+proc fit_values {samples weights} {
+  set size 5
+  set matrix {}
+  for {set row 0} {$row < $size} {incr row} {
+    lappend matrix [lrepeat [expr {$size + 1}] 0.0]
+  }
+  foreach sample $samples weight $weights {
+    lassign $sample - lengths capacitance
+    for {set row 0} {$row < $size} {incr row} {
+      set left [lindex $lengths $row]
+      if {$left == 0} {
+        continue
+      }
+      for {set column 0} {$column < $size} {incr column} {
+        lset matrix $row $column [expr {[lindex $matrix $row $column] + $weight * $left * [lindex $lengths $column]}]
+      }
+      lset matrix $row $size [expr {[lindex $matrix $row $size] + $weight * $left * $capacitance}]
+    }
+  }
+  for {set pivot 0} {$pivot < $size} {incr pivot} {
+    set best $pivot
+    for {set row $pivot} {$row < $size} {incr row} {
+      if {abs([lindex $matrix $row $pivot]) > abs([lindex $matrix $best $pivot])} {
+        set best $row
+      }
+    }
+    if {abs([lindex $matrix $best $pivot]) < 1e-9} {
+      error "no net runs on Metal[expr {$pivot + 1}], so its value can't be fitted"
+    }
+    set swap [lindex $matrix $pivot]
+    lset matrix $pivot [lindex $matrix $best]
+    lset matrix $best $swap
+    for {set row 0} {$row < $size} {incr row} {
+      if {$row == $pivot} {
+        continue
+      }
+      set factor [expr {[lindex $matrix $row $pivot] / [lindex $matrix $pivot $pivot]}]
+      for {set column $pivot} {$column <= $size} {incr column} {
+        lset matrix $row $column [expr {[lindex $matrix $row $column] - $factor * [lindex $matrix $pivot $column]}]
+      }
+    }
+  }
+  set values {}
+  for {set row 0} {$row < $size} {incr row} {
+    lappend values [expr {[lindex $matrix $row $size] / [lindex $matrix $row $row]}]
+  }
+  return $values
+}
+
+set long_samples {}
+set long_weights {}
+foreach sample $samples {
+  if {[lindex $sample 0] >= $long_length} {
+    lappend long_samples $sample
+    lappend long_weights [lindex $sample 0]
+  }
+}
+if {[llength $long_samples] < 20} {
+  error "only [llength $long_samples] nets of $long_length um or more to fit"
+}
+set fits [dict create \
+  "routing stage" [lmap layer $layers {lindex [dict get $routed_layer_rc $layer] 1}] \
+  "every net" [fit_values $samples [lrepeat [llength $samples] 1.0]] \
+  "long nets" [fit_values $long_samples $long_weights]]
+puts "Estimate table: capacitance fitted over [llength $samples] routed signal nets"
+
 # Time on the global routes
-# A scene without the extraction times the estimates. They take the
-# routing stage's values, or the platform's alone with RSS_ESTIMATE_VALUES
-# set to platform.
+# Scenes without the extraction time the estimates, one a corner. By
+# RSS_ESTIMATE_VALUES they take:
+#   platform      the platform's values
+#   routed        the routing stage's values
+#   rules         the platform's values, then the script that
+#                 RSS_ESTIMATE_HOOK names, by which the router foretells
+#                 the extraction from its rules
+#   rules_routed  the routing stage's values, then that script
 define_scene estimate_slow -mode func -liberty $slow_liberty
-set_corner_wire_rc slow
-if {$estimate_values eq "routed"} {
-  set_global_route_rc slow
-} elseif {$estimate_values ne "platform"} {
-  error "RSS_ESTIMATE_VALUES must be routed or platform, not $estimate_values"
+define_scene estimate_fast -mode func -liberty $fast_liberty
+set_corner_wire_rc
+if {$estimate_values in {routed rules_routed}} {
+  set_global_route_rc
+} elseif {$estimate_values ni {platform rules}} {
+  error "RSS_ESTIMATE_VALUES must be platform, routed, rules or rules_routed, not $estimate_values"
+}
+if {$estimate_values in {rules rules_routed}} {
+  set hook [environment_value RSS_ESTIMATE_HOOK ""]
+  if {$hook eq "" || ![file exists $hook]} {
+    error "RSS_ESTIMATE_VALUES=$estimate_values needs RSS_ESTIMATE_HOOK, the script that prices global routes by the extraction rules"
+  }
+  source $hook
+  puts "Estimate table: estimates foretold by $hook"
 }
 
 # Take the layout's own global routes, those that the routing stage timed
@@ -295,7 +434,22 @@ foreach path $worst {
   puts [format "Estimate table: estimate %.3f ns, %s" [dict get $timing slack] $endpoint]
 }
 set estimated_nets [spef_nets $output.global_estimate_slow.spef $nets]
+set estimated_fast_nets [spef_nets $output.global_estimate_fast.spef $nets]
 file delete {*}[glob $output.global_*.spef]
+
+# Compare the corners
+# The extraction's capacitance is 1.12 times nominal at the slow corner and
+# 0.88 times at the fast one. An estimate whose ratio is 1.0 takes neither.
+set slow_sum 0.0
+set fast_sum 0.0
+foreach net $nets {
+  set slow_sum [expr {$slow_sum + [dict get $estimated_nets $net capacitance]}]
+  set fast_sum [expr {$fast_sum + [dict get $estimated_fast_nets $net capacitance]}]
+}
+set corner_ratio [expr {$slow_sum / $fast_sum}]
+puts [format "Estimate table: the paths' nets estimated at %.1f fF slow and %.1f fF fast, a ratio of %.3f (extraction %.3f)" \
+  [expr {$slow_sum * 1000.0}] [expr {$fast_sum * 1000.0}] $corner_ratio \
+  [expr {[dict get $capacitance_scales slow] / [dict get $capacitance_scales fast]}]]
 dict set routes grt [route_lengths $nets $output.global.txt grt]
 
 # Read the estimate's values per layer
@@ -363,6 +517,9 @@ foreach endpoint $endpoints {
 set stream [open $output.txt w]
 puts $stream "Global-route estimate against extraction of sign-off's worst group buffer to merge paths"
 puts $stream "Layout $database, functional mode, slow corner; sign-off's slack from $signoff_table"
+puts $stream "Values: $estimate_values"
+puts $stream [format "Capacitance of the paths' nets, slow over fast corner: estimate %.3f, extraction %.3f" $corner_ratio \
+  [expr {[dict get $capacitance_scales slow] / [dict get $capacitance_scales fast]}]]
 puts $stream ""
 puts $stream [format "%-4s %8s %8s %8s  %8s %8s %8s %8s  %s" path sign-off extract estimate slack launch data required endpoint]
 foreach endpoint $endpoints {
@@ -443,6 +600,54 @@ foreach endpoint $endpoints {
     [dict get $sums estimate_resistance] [dict get $sums value_resistance] [dict get $sums extraction_resistance] \
     [dict get $sums estimate_capacitance] [dict get $sums value_capacitance] [dict get $sums extraction_capacitance] \
     [dict get $sums estimate_cell] [dict get $sums extraction_cell] [dict get $sums estimate_wire] [dict get $sums extraction_wire] $stage]
+}
+puts $stream ""
+
+# Write the fit
+set bands {0 20 50 100 200 400 800 1e9}
+puts $stream "Capacitance per layer, nominal fF per um, on the detailed routes of [llength $samples] signal nets"
+puts $stream "long nets: $long_length um or more ([llength $long_samples] nets), each weighted by its length"
+puts $stream [format "%-14s  %s" values [join [lmap layer $layers {format %7s $layer}] " "]]
+dict for {fit values} $fits {
+  puts $stream [format "%-14s  %s" $fit [join [lmap value $values {format %7.4f $value}] " "]]
+}
+puts $stream ""
+puts $stream "Extraction over values, by routed length"
+puts $stream [format "%-12s %6s  %s" "length, um" nets [join [lmap fit [dict keys $fits] {format %14s $fit}] " "]]
+for {set index 0} {$index < [llength $bands] - 1} {incr index} {
+  set low [lindex $bands $index]
+  set high [lindex $bands [expr {$index + 1}]]
+  set count 0
+  set truth 0.0
+  set guesses [dict create]
+  foreach fit [dict keys $fits] {
+    dict set guesses $fit 0.0
+  }
+  foreach sample $samples {
+    lassign $sample length lengths capacitance
+    if {$length < $low || $length >= $high} {
+      continue
+    }
+    incr count
+    set truth [expr {$truth + $capacitance}]
+    dict for {fit values} $fits {
+      set sum 0.0
+      foreach part $lengths value $values {
+        set sum [expr {$sum + $part * $value}]
+      }
+      dict set guesses $fit [expr {[dict get $guesses $fit] + $sum}]
+    }
+  }
+  set label [expr {$high > 1e8 ? "$low and up" : "$low to $high"}]
+  set ratios {}
+  foreach fit [dict keys $fits] {
+    if {$count} {
+      lappend ratios [format %14.3f [expr {$truth / [dict get $guesses $fit]}]]
+    } else {
+      lappend ratios [format %14s -]
+    }
+  }
+  puts $stream [format "%-12s %6d  %s" $label $count [join $ratios " "]]
 }
 close $stream
 
