@@ -313,8 +313,12 @@ shows the fix.
        rules and LEF in every scene. On the five worst paths the estimate
        went from 0.25 to 0.55 ns kind to 0.03 to 0.06 ns on three paths and
        0.28 and 0.32 ns on two, whose 400-um channel nets couple more than
-       the fit (run 22); that aim stays open on those two.
-     - runs 21 and 22; ``make route-estimate``
+       the fit (runs 22 and 23). The router's forecast from the extraction
+       rules, tried as a third attempt, judged the worst path within
+       0.11 ns but read four of five paths 0.5 ns kind through one detour
+       of the detailed router round the top SRAM row, and takes no corner
+       scale; it is not used, and the aim stays open on the two paths.
+     - runs 21 to 24; ``make route-estimate``
    * - H4
      - Release 2.1's standard grade was signed off by hand in two make
        calls: the thread count in the stamps reran the layout, and a

@@ -337,10 +337,11 @@ forwarded clock about 15 ps later than sign-off does in the hold check.
 Results
 ~~~~~~~
 
-The figures below come from the release 2.2 layout (run 22, built from
-57cd055), with views written by ``make handoff`` and compared with that
-run's sign-off of the speed grade. The residual is the views' slack, less
-the latency, plus the credit, minus sign-off's. On release 2.1's layout
+The figures below come from the release 2.2 layout (run 23, built from
+f25f22b), with views written by ``make handoff`` and compared with that
+run's sign-off of the speed grade; the standard grade's comparison gave the
+same counts and residuals. The residual is the views' slack, less the
+latency, plus the credit, minus sign-off's. On release 2.1's layout
 (run 19) the same comparison gave the same counts, with spi_cs_n removal
 30.1 ps off at the slow corner.
 
@@ -398,13 +399,13 @@ the latency, plus the credit, minus sign-off's. On release 2.1's layout
      - -1.1 ps, span_clk setup
      -
 
-On release 2.1's layout the bounds of line_sync, swath_sync, rst_n and the
-scan-in paths came within
-8.0 ps of sign-off after the latency, which was 0.92 to 2.63 ns at the slow
-corner. Of the ends that the model cannot hold, the rst_n input of the span
-reset synchronizer's test mux is sign-off's worst rst_n bound: 4.307 ns at
-7.5 ns and 5.427 ns at 8.62 ns, against 4.503 ns and 5.623 ns on the
-registers that the model compares.
+The bounds of line_sync, swath_sync, rst_n and the figure and scan-in paths
+came within 7.9 ps of sign-off after the latency, which was 0.92 to
+2.61 ns at the slow corner (run 23). Of the ends that the model cannot
+hold, the rst_n input of the span reset synchronizer's test mux is
+sign-off's worst rst_n bound: 4.226 ns at 7.5 ns and 5.346 ns at 8.62 ns,
+against 4.854 ns and 5.974 ns on the worst register that the model
+checks.
 
 The spi_cs_n removal miss
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -415,22 +416,22 @@ tolerance, so ``make handoff-compare`` fails in the functional and BIST
 modes. The miss is listed and not hidden.
 
 ``make handoff-trace`` finds its cause; the figures below are those of
-release 2.1's layout. It times the check flat on the final DEF, the views'
-parasitics and the functional constraints with the board's drive, once in
-the router's timer and once in OpenROAD's, which sign-off runs. OpenROAD's
-reading equals sign-off's to 0.1 ps. Both timers apply the derates
-alike (early on the data, late on the capture clock) and give the pad the
-same input slew and delay. The difference lies in two slews, each at a cell
-with an input held constant by case analysis:
+release 2.2's layout (run 23). It times the check flat on the final DEF, the
+views' parasitics and the functional constraints with the board's drive,
+once in the router's timer and once in OpenROAD's, which sign-off runs.
+OpenROAD's reading equals sign-off's to 0.1 ps. Both timers apply the
+derates alike (early on the data, late on the capture clock) and give the
+pad the same input slew and delay. The difference lies in two slews, each at
+a cell with an input held constant by case analysis:
 
 - On the data path, _37128_ (sg13g2_a21oi_2) has A2 held at 1. OpenROAD gives
   its rising output the early slew of the B1 arc under the condition
-  ``!A1 * !A2``, which A2 rules out: 0.144 ns against the router's 0.193 ns.
-  The data reaches the reset pin 18.9 ps sooner in OpenROAD.
+  ``!A1 * !A2``, which A2 rules out: 0.109 ns against the router's 0.145 ns,
+  so the data reaches the reset pin sooner in OpenROAD.
 - On the capture clock, the SPI test clock mux (u_spi_clock_mux, sg13g2_mux2_2)
   has S held at 0. OpenROAD gives its output the late slew of the S arc:
-  0.081 ns against the router's 0.065 ns. The removal check's clock arrives
-  7.4 ps later in OpenROAD.
+  0.086 ns against the router's 0.065 ns, so the removal check's clock
+  arrives later in OpenROAD.
 
 .. list-table::
    :header-rows: 1
@@ -442,23 +443,23 @@ with an input held constant by case analysis:
      - OpenROAD with the router's two slews
      - Models
    * - slow_1p08V_125C
-     - 26.5145 ns
-     - 26.5145 ns
-     - 26.5408 ns
-     - 26.5411 ns
-     - 26.5446 ns
+     - 25.9700 ns
+     - 25.9700 ns
+     - 25.9968 ns
+     - 25.9970 ns
+     - 26.0006 ns
    * - typ_1p20V_25C
-     - 25.8968 ns
-     - 25.8968 ns
-     - 25.9108 ns
-     - 25.9109 ns
-     - 25.9108 ns
+     - 25.5722 ns
+     - 25.5722 ns
+     - 25.5889 ns
+     - 25.5890 ns
+     - 25.5889 ns
    * - fast_1p32V_m40C
-     - 25.5252 ns
-     - 25.5252 ns
-     - 25.5330 ns
-     - 25.5329 ns
-     - 25.5330 ns
+     - 25.3280 ns
+     - 25.3280 ns
+     - 25.3358 ns
+     - 25.3358 ns
+     - 25.3358 ns
 
 With the router's two slews set, OpenROAD reads the router's slack within
 0.3 ps at every corner, so the two slews are the whole difference. The

@@ -811,10 +811,15 @@ extracted capacitance and a via a tenth of its 20 ohm, and long global
 routes change layer at nearly every gcell. The values never reached the
 timed scenes either, which kept zero wire capacitance. Global routes are now
 priced per layer by the extraction rules and the technology LEF, with
-capacitance fitted over the signal nets, and the values reach every scene;
-on those paths the estimate then reads 0.06 to 0.15 ns kind.
-``make route-estimate`` sets every net of the five paths, global route
-beside extraction, with both sets of values.
+capacitance fitted over the signal nets, and the values reach every scene.
+On run 23's layout the estimate then reads three of those paths within
+60 ps and two 0.28 and 0.32 ns kind, whose long channel nets couple more
+than the fit. The router's forecast from the extraction rules is not used
+(run 24): it takes no corner scale, and no estimate foretells the detailed
+router's detours round the top SRAM row, whose middle gap the global routes
+overfill. ``make route-estimate`` sets every net of the five paths, global
+route beside extraction, priced four ways, and prints the fit of the
+values.
 
 The skew target of core_clk stays 0.3 ns at the slow corner, the same in both
 grades. Skew eats setup and hold alike and does not shrink with the period,

@@ -239,6 +239,27 @@ corner, and a positive WNS is the smallest setup slack.
      - 3 of 3 (sign-off DRC)
      - 868,659 cells, 4.27 mm2 core
      - r22_release_2_2.rst
+   * - 23
+     - f25f22b
+     - Clean checkout, both grades in one call, release 2.2 recorded again
+     - +0.236 (7.5 ns); +1.356 (8.62 ns)
+     - 0
+     - +0.115
+     - 0
+     - 3 of 3 (sign-off DRC)
+     - 868,659 cells, 4.27 mm2 core
+     - r23_release_2_2_one_call.rst
+   * - 24
+     - 9e66788 with one change to the routing stage
+     - Trial: global routes priced by the router's forecast, to sign-off's
+       slack check; not adopted
+     - +0.296 (7.5 ns, slack check only)
+     - 0
+     - +0.115
+     - 60 gcells (flow)
+     - n/a
+     - n/a
+     - r24_forecast_pricing_trial.rst
 
 RTL freeze
 ----------
