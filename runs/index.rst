@@ -326,11 +326,14 @@ there; it signs off the ECO layout of the standard grade.
 Release 2.2
 -----------
 
-Release 2.2 is commit 2a383f2: the layout of run 22, closed at 7.5 ns and
-built from a clean checkout of 57cd055 by
+Release 2.2 is commit e974da6: the layout of run 23, closed at 7.5 ns and
+built from a clean checkout of f25f22b by
 ``make signoff-grades THREADS=8 RECORD=1``, signed off under both
-configurations in that one call, with the recorded figures of run 22 and
-the layout's picture. The release bars of both configurations gave
-``SIGNOFF PASS`` on 2a383f2. To rebuild it, check out 2a383f2 into an
-empty folder beside the locked limits and run the same command; the README
-gives the release bars' commands.
+configurations in that one call, in which every project step passed but
+the listed hand-off miss, with the recorded figures of run 23 and the
+layout's picture. The release bars of both configurations gave
+``SIGNOFF PASS`` on e974da6. To rebuild it, check out f25f22b into an empty
+folder beside the locked limits, run the same command, then check out
+e974da6 in that folder and run the release bars as the README gives them.
+The same layout (the same DEF) was first recorded as 2a383f2, from run 22
+at 57cd055.

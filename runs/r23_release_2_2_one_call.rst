@@ -187,5 +187,17 @@ two case-analysis cells it reads the router's within 0.2 ps.
 Release bars
 ------------
 
-The records of this run are committed; the release bars run on that commit
-in this folder.
+The records of this run were committed as e974da6, which changes no input
+of the layout; in the same build folder, checked out at e974da6,
+``make -n layout`` listed no stage. Then ``signoff run
+signoff/rss_chip_133.toml --release -j 7 --out build/signoff/release_133``
+and ``signoff run signoff/rss_chip.toml --release -j 7 --out
+build/signoff/release_116`` ran side by side. Both gave ``SIGNOFF PASS``
+over 31 checks (drc 3 of 3, lvs 25 of 25, slack 63 of 63, gatesim 24 of
+24, record 19 of 19; frozen, rebuilt and levels not applicable). That is
+release 2.2.
+
+::
+
+   SIGNOFF PASS rss_chip_133: 31 passed; not applicable: frozen, rebuilt, levels
+   SIGNOFF PASS rss_chip: 31 passed; not applicable: frozen, rebuilt, levels
