@@ -149,34 +149,55 @@ holds the window at its pins in both grades:
 Power and IR drop
 -----------------
 
-The figures below come from the sign-off of run 14, the release run of 1.1. Power is
+The figures below come from release 2.2, the sign-off runs of run 23 under
+both grades' configurations, on the layout that both grades share. Power is
 taken at the typical corner (1.20 V, 25 C) from the switching activity of one
-testbench run, averaged over the whole run. The static IR drop is computed for that power
-with ideal supplies at the core supply pads, against a limit of 3% on each
-rail.
+testbench run at the grade's core clock, averaged over the whole run. The
+static IR drop is computed for that power with ideal supplies at the core
+supply pads, against a limit of 3% on each rail.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - Workload
+     - Grade
+     - Workload length
      - Power
      - Drop on VDD
      - Drop on VSS
    * - Functional, mode func
-     - Testbench run workload: one swath of 41 lines with a line sync every
-       2,048 cycles, which rises to 480 spans a line over its first 30 lines.
-       830 us with the loading of the trapezoids.
-     - 48.9 mW
-     - 0.24% (2.9 mV)
-     - 0.16% (2.0 mV)
+     - 116 MHz
+     - 830 us
+     - 52.8 mW
+     - 0.26% (3.2 mV)
+     - 0.19% (2.2 mV)
+   * - Functional, mode func
+     - 133 MHz
+     - 724 us
+     - 60.0 mW
+     - 0.30% (3.6 mV)
+     - 0.21% (2.5 mV)
    * - BIST, mode bist, all eleven macros active
-     - Testbench run bist: BIST from idle, a swath of 128 lines, 40 lines of
-       the next swath, BIST in mid-line, a swath of 64 lines. 737 us, of which
-       the two BIST runs take about 97 us.
-     - 57.1 mW
-     - 0.29% (3.5 mV)
-     - 0.20% (2.3 mV)
+     - 116 MHz
+     - 737 us
+     - 61.0 mW
+     - 0.32% (3.8 mV)
+     - 0.22% (2.6 mV)
+   * - BIST, mode bist, all eleven macros active
+     - 133 MHz
+     - 649 us
+     - 69.3 mW
+     - 0.36% (4.3 mV)
+     - 0.25% (3.0 mV)
+
+The functional workload is the testbench run workload: one swath of 41 lines
+with a line sync every 2,048 cycles, which rises to 480 spans a line over its
+first 30 lines, with the loading of the trapezoids. The BIST workload is the
+testbench run bist: BIST from idle, a swath of 128 lines, 40 lines of the next
+swath, BIST in mid-line, and a swath of 64 lines, of which the two BIST runs
+take about 97 us at 116 MHz. Of the functional figures, 15.1 mW at 116 MHz
+and 17.3 mW at 133 MHz are the output pads switching the 10 pF board load,
+most of it on span_clk.
 
 Both figures are averages over their run, so no figure is given for a BIST
 run alone. Glitch power is left out, since the activity comes from a simulation
