@@ -19,3 +19,9 @@ vars = { RSS_CORE_PERIOD = "8.62" }
 name = "bist"
 sdc = ["constraints/rss_chip_bist.sdc"]
 vars = { RSS_CORE_PERIOD = "8.62" }
+
+# Functional power of release 3.0
+# Ten percent under release 2.2's figure at 116 MHz, on the functional workload.
+[[goal]]
+figure = "power_mw"
+max = 47.5

@@ -20,3 +20,9 @@ vars = { RSS_CORE_PERIOD = "7.5" }
 name = "bist"
 sdc = ["constraints/rss_chip_bist.sdc"]
 vars = { RSS_CORE_PERIOD = "7.5" }
+
+# Functional power of release 3.0
+# Ten percent under release 2.2's figure at 133 MHz, on the functional workload.
+[[goal]]
+figure = "power_mw"
+max = 54.0
