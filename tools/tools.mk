@@ -18,6 +18,11 @@ PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 SIM = poppy
 SIM_RUN = $(SIM) sim --threads $(THREADS)
 
+# Bench simulation of the RTL
+# Arguments: cell and SRAM models, the RTL, the bench and any bound monitor,
+# then the bench's plusargs.
+BENCH_SIM = $(SIM_RUN) -DFUNCTIONAL --timescale 1ns/1ps --top rss_chip_tb
+
 # Equivalence
 # Arguments: work folder, netlist, synthesis stages, file list.
 EQUIV = eqcheck
