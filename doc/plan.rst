@@ -341,6 +341,21 @@ shift paths and capture paths are timed. In capture the figure FIFO's write
 side and the core registers that read it share core_clk, and only a timing mode
 with scan_en free checks hold between them.
 
+The scan-in pads fig_data[0] to fig_data[7] lie in the southern quarter of the
+west row and the scan-out pads span_data[0] to span_data[7] in the middle of
+the east row, each row with bit 0 to the south. Chain N takes the Nth of eight
+slices of the core by height, counted from the south, so that no two chains
+cross. It starts on the core flip-flop nearest fig_data[N], whose functional
+path into the first scan data pin has only what the 5.0 ns input delay leaves
+of the core period, and reaches its slice in one register-to-register step.
+The slice is walked in passes along bands of four cell rows, turning at each
+end, and in an odd number of passes, so that the chain ends at the east edge
+near span_data[N]. A local search then takes out long steps with both ends
+kept. The flip-flops of the figure, SPI and span clock trees join a chain as
+one run each, between two core flip-flops, with a lockup latch at each change
+of tree. A chain that holds a falling-edge flip-flop starts on it (chain 3, on
+span_clock_forward), so its first scan input lies about 3 mm from its pad.
+
 Resets
 ------
 
@@ -795,10 +810,14 @@ The status outputs are therefore timed in setup repair again. One cut stays,
 in the constraints file that only the routing stage reads: the setup check
 from the figure inputs to the scan data pins in the functional and BIST
 modes. scan_en is held low in those modes, so that check guards no capture.
-Timed, its long paths pull the slack-weighted global routes and the setup
+Timed, its long paths pulled the slack-weighted global routes and the setup
 repair away from the group buffer to merge paths, which then ended 0.146 ns
-short at 7.5 ns. Sign-off times these paths, and the shift mode, where they
-capture, is repaired as before.
+short at 7.5 ns. Since the chains start beside their pads, only chain 3's
+path is long, and without the cut every scan input meets on global routes
+and after routing. The cut stays because repair on global routes still
+ended 0.14 ns worse on the group buffer to merge paths without it, although
+the routed extraction read them 0.18 ns better (run 25). Sign-off times
+these paths, and the shift mode, where they capture, is repaired as before.
 
 Global routes against detailed routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
