@@ -8,7 +8,7 @@
 # falling-edge span_clock_forward. Without this cut every scan input met on
 # global routes (+0.34 ns worst) and after routing (+0.26 ns), yet repair on
 # the global routes left the group buffer to merge paths 0.14 ns worse
-# (-0.517 against -0.378 ns, run 25), so the cut stays. The routed extraction
+# (-0.517 against -0.378 ns, run 26), so the cut stays. The routed extraction
 # of the same trial read those paths 0.18 ns better without it, and a cut of
 # fig_data[3] alone read -0.665 ns on global routes, so the difference lies
 # within the spread of the repair. This file is read by the routing stage

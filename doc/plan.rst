@@ -816,7 +816,7 @@ short at 7.5 ns. Since the chains start beside their pads, only chain 3's
 path is long, and without the cut every scan input meets on global routes
 and after routing. The cut stays because repair on global routes still
 ended 0.14 ns worse on the group buffer to merge paths without it, although
-the routed extraction read them 0.18 ns better (run 25). Sign-off times
+the routed extraction read them 0.18 ns better (run 26). Sign-off times
 these paths, and the shift mode, where they capture, is repaired as before.
 
 Global routes against detailed routes

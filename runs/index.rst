@@ -260,7 +260,7 @@ corner, and a positive WNS is the smallest setup slack.
      - n/a
      - n/a
      - r24_forecast_pricing_trial.rst
-   * - 25
+   * - 26
      - 34dd1e7, trial of the scan chain order
      - Trial: chains ordered from pad to pad, routed with and without the
        scan-input cut; the cut stays
@@ -270,7 +270,7 @@ corner, and a positive WNS is the smallest setup slack.
      - 67 tracks over the cut, with free tracks (flow)
      - 0 (router)
      - n/a
-     - r25_scan_chain_order.rst
+     - r26_scan_chain_order.rst
 
 RTL freeze
 ----------

@@ -1,4 +1,4 @@
-Run 25: scan chains ordered from pad to pad (trial)
+Run 26: scan chains ordered from pad to pad (trial)
 ===================================================
 
 Until this run the placement stage walked bands of four cell rows over the
