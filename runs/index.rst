@@ -260,6 +260,17 @@ corner, and a positive WNS is the smallest setup slack.
      - n/a
      - n/a
      - r24_forecast_pricing_trial.rst
+   * - 25
+     - f2cd4a9, on run 23's layout
+     - Power breakdown of release 2.2 by group and unit, with unit idle
+       shares; 52.76 mW at 116 MHz, 60.04 mW at 133 MHz
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - r25_power_breakdown.rst
    * - 26
      - 34dd1e7, trial of the scan chain order
      - Trial: chains ordered from pad to pad, routed with and without the
