@@ -21,6 +21,8 @@ module rss_sram_512x64 (
 );
 
   logic [63:0] macro_read_data;
+  logic        macro_read;
+  logic        capture_clock;
   logic [63:0] read_data_q;
   logic [63:0] bist_write_data;
 
@@ -44,8 +46,26 @@ module rss_sram_512x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // Capture read data next to the macro
+  // Note each read as the macro takes it
   always_ff @(posedge clock or negedge reset_n) begin
+    if (!reset_n) begin
+      macro_read <= 1'b0;
+    end else begin
+      macro_read <= bist_enable ? (bist_access & ~bist_write) : (enable & ~write);
+    end
+  end
+
+  // Capture read data next to the macro
+  // A_DOUT changes only on a read, so the capture is clocked only in the
+  // cycle after one. Until the first read it keeps its reset value.
+  rss_clock_gate u_capture_clock_gate (
+    .clock       (clock),
+    .enable      (macro_read),
+    .scan_enable (scan_enable),
+    .gated_clock (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock or negedge reset_n) begin
     if (!reset_n) begin
       read_data_q <= '0;
     end else begin
