@@ -313,6 +313,7 @@ module rss_core #(
   rss_figure_port u_figure_port (
     .fig_clock   (fig_clock),
     .fig_reset_n (fig_reset_n),
+    .scan_enable (scan_en),
     .clock       (core_clk),
     .reset_n     (figure_reset_n),
     .fig_data    (fig_data),
@@ -643,6 +644,7 @@ module rss_core #(
   rss_span_port u_span_port (
     .clock           (core_clk),
     .reset_n         (span_core_reset_n),
+    .scan_enable     (scan_en),
     .span_clock      (span_clock),
     .span_reset_n    (span_reset_n),
     .span_phase      (span_phase),

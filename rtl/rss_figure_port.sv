@@ -3,6 +3,7 @@
 module rss_figure_port (
   input  logic        fig_clock,
   input  logic        fig_reset_n,
+  input  logic        scan_enable,
   input  logic        clock,
   input  logic        reset_n,
   input  logic [15:0] fig_data,
@@ -63,11 +64,21 @@ module rss_figure_port (
     end
   end
 
+  // Clock each entry only on a store to its slot
   for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
-    always_ff @(posedge fig_clock or negedge fig_reset_n) begin
+    logic entry_clock;
+
+    rss_clock_gate u_clock_gate (
+      .clock       (fig_clock),
+      .enable      (store && write_pointer[4:0] == entry),
+      .scan_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge fig_reset_n) begin
       if (!fig_reset_n) begin
         fifo_data[entry] <= '0;
-      end else if (store && write_pointer[4:0] == entry) begin
+      end else begin
         fifo_data[entry] <= capture_data;
       end
     end

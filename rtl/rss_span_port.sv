@@ -3,6 +3,7 @@
 module rss_span_port (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
   input  logic        span_clock,
   input  logic        span_reset_n,
   input  logic        span_phase,
@@ -56,11 +57,21 @@ module rss_span_port (
   assign push       = word_valid && word_ready;
   assign word_ready = !entry_count[5];
 
+  // Clock each entry only on a push to its slot
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    always_ff @(posedge clock or negedge reset_n) begin
+    logic entry_clock;
+
+    rss_clock_gate u_clock_gate (
+      .clock       (clock),
+      .enable      (push && (write_pointer == 5'(index))),
+      .scan_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge reset_n) begin
       if (!reset_n) begin
         entry[index] <= '0;
-      end else if (push && (write_pointer == 5'(index))) begin
+      end else begin
         entry[index] <= {word_line, word_line_first, word_second, word};
       end
     end
