@@ -258,6 +258,7 @@ module rss_core #(
   ) u_register_file (
     .clock           (core_clk),
     .reset_n         (core_reset_n),
+    .scan_enable     (scan_en),
     .request_toggle  (request_toggle),
     .request_read    (request_read),
     .request_address (request_address),

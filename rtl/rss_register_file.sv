@@ -5,6 +5,7 @@ module rss_register_file #(
 ) (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
 
   input  logic        request_toggle,
   input  logic        request_read,
@@ -56,11 +57,16 @@ module rss_register_file #(
 
   logic        request_toggle_synchronized;
   logic        request_toggle_seen;
+  logic        command_arrives;
+  logic        command_clock;
   logic        command_valid;
   logic        command_read;
   logic [6:0]  command_address;
   logic [15:0] command_data;
   logic        write_valid;
+  logic        write_window;
+  logic        write_clock;
+  logic        response_clock;
   logic [10:0] events;
   logic [10:0] event_enable;
   logic [10:0] event_clear;
@@ -76,28 +82,54 @@ module rss_register_file #(
   );
 
   // Capture the held request once its toggle has arrived
+  assign command_arrives = (request_toggle_synchronized != request_toggle_seen);
+
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       request_toggle_seen <= 1'b0;
       command_valid       <= 1'b0;
-      command_read        <= 1'b0;
-      command_address     <= '0;
-      command_data        <= '0;
     end else begin
       request_toggle_seen <= request_toggle_synchronized;
-      command_valid       <= (request_toggle_synchronized != request_toggle_seen);
-      if (request_toggle_synchronized != request_toggle_seen) begin
-        command_read    <= request_read;
-        command_address <= request_address;
-        command_data    <= request_data;
-      end
+      command_valid       <= command_arrives;
+    end
+  end
+
+  rss_clock_gate u_command_clock_gate (
+    .clock       (clock),
+    .enable      (command_arrives),
+    .scan_enable (scan_enable),
+    .gated_clock (command_clock)
+  );
+
+  always_ff @(posedge command_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      command_read    <= 1'b0;
+      command_address <= '0;
+      command_data    <= '0;
+    end else begin
+      command_read    <= request_read;
+      command_address <= request_address;
+      command_data    <= request_data;
     end
   end
 
   assign write_valid = command_valid & ~command_read;
 
   // Writable registers
-  always_ff @(posedge clock or negedge reset_n) begin
+  // The gate also opens during the bucket sweep, which follows every reset.
+  // A simulation that starts with reset already low applies the reset values
+  // of a gated register only at a clock edge, and these registers are read
+  // before their first write.
+  assign write_window = write_valid || sweep_busy;
+
+  rss_clock_gate u_write_clock_gate (
+    .clock       (clock),
+    .enable      (write_window),
+    .scan_enable (scan_enable),
+    .gated_clock (write_clock)
+  );
+
+  always_ff @(posedge write_clock or negedge reset_n) begin
     if (!reset_n) begin
       figure_reset  <= 1'b0;
       engine_reset  <= 1'b0;
@@ -184,12 +216,23 @@ module rss_register_file #(
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       response_toggle <= 1'b0;
-      response_data   <= '0;
     end else if (command_valid) begin
       response_toggle <= ~response_toggle;
-      if (command_read) begin
-        response_data <= read_value;
-      end
+    end
+  end
+
+  rss_clock_gate u_response_clock_gate (
+    .clock       (clock),
+    .enable      (command_valid),
+    .scan_enable (scan_enable),
+    .gated_clock (response_clock)
+  );
+
+  always_ff @(posedge response_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      response_data <= '0;
+    end else if (command_read) begin
+      response_data <= read_value;
     end
   end
 
