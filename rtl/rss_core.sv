@@ -485,6 +485,7 @@ module rss_core #(
   rss_line_control u_line_control (
     .clock            (core_clk),
     .reset_n          (engine_reset_n),
+    .scan_enable      (scan_en),
     .line_sync        (line_sync),
     .swath_sync       (swath_sync),
     .swath_lines      (swath_lines),
@@ -508,6 +509,7 @@ module rss_core #(
     .pass_start       (pass_start),
     .pass_line        (pass_line),
     .pass_done        (pass_done),
+    .sweep_busy       (sweep_busy),
     .active_clear     (active_clear),
     .print_left       (print_left),
     .print_right      (print_right),

@@ -3,6 +3,7 @@
 module rss_line_control (
   input  logic        clock,
   input  logic        reset_n,
+  input  logic        scan_enable,
   input  logic        line_sync,
   input  logic        swath_sync,
   input  logic [15:0] swath_lines,
@@ -26,6 +27,7 @@ module rss_line_control (
   output logic        pass_start,
   output logic [15:0] pass_line,
   input  logic        pass_done,
+  input  logic        sweep_busy,
   output logic        active_clear,
   output logic [15:0] print_left,
   output logic [15:0] print_right,
@@ -66,6 +68,10 @@ module rss_line_control (
   logic        pass_allowed;
   logic        walk_last;
   logic        pass_last;
+  logic        swap_window;
+  logic        swap_clock;
+  logic        line_step;
+  logic        line_clock;
 
   // Synchronize the sync pins and find their rising edges
   rss_synchronizer u_line_sync_synchronizer (
@@ -125,21 +131,15 @@ module rss_line_control (
                         groups_claimed && buffer_empty;
   assign pass_allowed = swath_active && !pass_busy && groups_ready && (pass_line <= released_count);
 
-  // Swath start and band swaps
+  // Swath start and swap requests
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      swath_active       <= 1'b0;
-      swap_request       <= 1'b0;
-      swap_for_swath     <= 1'b0;
-      fill_slot          <= 1'b0;
-      fill_band          <= '0;
-      fill_swath_number  <= '0;
-      fill_offset        <= '0;
-      swath_number       <= '0;
-      print_offset       <= '0;
-      active_clear       <= 1'b0;
-      sync_error_event   <= 1'b0;
-      swath_done_event   <= 1'b0;
+      swath_active     <= 1'b0;
+      swap_request     <= 1'b0;
+      swap_for_swath   <= 1'b0;
+      active_clear     <= 1'b0;
+      sync_error_event <= 1'b0;
+      swath_done_event <= 1'b0;
     end else begin
       active_clear     <= accept_swath;
       sync_error_event <= swath_rise && swath_active;
@@ -160,34 +160,68 @@ module rss_line_control (
 
       if (swap) begin
         swap_request <= 1'b0;
-        fill_slot    <= ~fill_slot;
-        if (fill_band == last_band) begin
-          fill_band         <= '0;
-          fill_swath_number <= fill_swath_number + 1'b1;
-          fill_offset       <= fill_offset + pitch;
-        end else begin
-          fill_band <= fill_band + 1'b1;
-        end
-        if (swap_for_swath) begin
-          swath_number <= fill_swath_number;
-          print_offset <= fill_offset;
-        end
       end
     end
   end
+
+  // Band swaps
+  // This gate and the line gate also open during the bucket sweep, which
+  // follows every reset. A simulation that starts with reset already low
+  // applies the reset values of a gated register only at a clock edge, and
+  // these registers are read before their first load.
+  assign swap_window = swap || sweep_busy;
+
+  rss_clock_gate u_swap_clock_gate (
+    .clock       (clock),
+    .enable      (swap_window),
+    .scan_enable (scan_enable),
+    .gated_clock (swap_clock)
+  );
+
+  always_ff @(posedge swap_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      fill_slot         <= 1'b0;
+      fill_band         <= '0;
+      fill_swath_number <= '0;
+      fill_offset       <= '0;
+      swath_number      <= '0;
+      print_offset      <= '0;
+    end else if (swap) begin
+      fill_slot <= ~fill_slot;
+      if (fill_band == last_band) begin
+        fill_band         <= '0;
+        fill_swath_number <= fill_swath_number + 1'b1;
+        fill_offset       <= fill_offset + pitch;
+      end else begin
+        fill_band <= fill_band + 1'b1;
+      end
+      if (swap_for_swath) begin
+        swath_number <= fill_swath_number;
+        print_offset <= fill_offset;
+      end
+    end
+  end
+
+  // Clock the line counters on a swath start, a walk, a pass, a release or the sweep
+  assign line_step = accept_swath || walk_done || pass_done || accept_line || sweep_busy;
+
+  rss_clock_gate u_line_clock_gate (
+    .clock       (clock),
+    .enable      (line_step),
+    .scan_enable (scan_enable),
+    .gated_clock (line_clock)
+  );
 
   // Walks, one line ahead of the pass at most
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       walk_start     <= 1'b0;
-      walk_line      <= '0;
       walk_busy      <= 1'b0;
       walks_finished <= 1'b0;
       groups_claimed <= 1'b0;
     end else begin
       walk_start <= walk_allowed;
       if (accept_swath) begin
-        walk_line      <= '0;
         walk_busy      <= 1'b0;
         walks_finished <= 1'b0;
         groups_claimed <= 1'b1;
@@ -203,40 +237,55 @@ module rss_line_control (
           walk_busy <= 1'b0;
           if (walk_last) begin
             walks_finished <= 1'b1;
-          end else begin
-            walk_line <= walk_line + 1'b1;
           end
         end
       end
     end
   end
 
+  always_ff @(posedge line_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      walk_line <= '0;
+    end else if (accept_swath) begin
+      walk_line <= '0;
+    end else if (walk_done && !walk_last) begin
+      walk_line <= walk_line + 1'b1;
+    end
+  end
+
   // Passes, released one line at a time by the line syncs
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      pass_start     <= 1'b0;
+      pass_start   <= 1'b0;
+      pass_busy    <= 1'b0;
+      release_open <= 1'b0;
+    end else begin
+      pass_start <= pass_allowed;
+      if (accept_swath) begin
+        pass_busy    <= 1'b0;
+        release_open <= 1'b1;
+      end else if (pass_allowed) begin
+        pass_busy <= 1'b1;
+      end else if (pass_done) begin
+        pass_busy <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge line_clock or negedge reset_n) begin
+    if (!reset_n) begin
       pass_line      <= '0;
-      pass_busy      <= 1'b0;
-      release_open   <= 1'b0;
+      released_count <= '0;
+    end else if (accept_swath) begin
+      pass_line      <= '0;
       released_count <= '0;
     end else begin
-      pass_start   <= pass_allowed;
-      if (accept_swath) begin
-        pass_line      <= '0;
-        pass_busy      <= 1'b0;
-        release_open   <= 1'b1;
-        released_count <= '0;
-      end else begin
-        if (pass_allowed) begin
-          pass_busy <= 1'b1;
-        end else if (pass_done) begin
-          pass_busy <= 1'b0;
-          pass_line <= pass_line + 1'b1;
-        end
+      if (pass_done && !pass_allowed) begin
+        pass_line <= pass_line + 1'b1;
+      end
 
-        if (accept_line) begin
-          released_count <= released_count + 1'b1;
-        end
+      if (accept_line) begin
+        released_count <= released_count + 1'b1;
       end
     end
   end
