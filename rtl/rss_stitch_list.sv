@@ -36,11 +36,14 @@ module rss_stitch_list (
   logic        append;
   logic        word_b_pending;
   logic [33:0] word_b;
+  logic        word_b_clock;
 
   logic        memory_enable;
   logic        memory_write;
   logic [8:0]  memory_address;
   logic [63:0] memory_write_data;
+  logic        memory_write_step;
+  logic        write_data_clock;
   /* verilator lint_off UNUSEDSIGNAL */
   // Bits 29:0 of word B are read back but always zero
   logic [63:0] memory_read_data;
@@ -56,6 +59,8 @@ module rss_stitch_list (
   logic        head_loaded;
   logic [63:0] head_word_a;
   logic [33:0] head_word_b;
+  logic        head_a_clock;
+  logic        head_b_clock;
   logic [1:0]  head_tag;
   logic [6:0]  head_band;
   logic [1:0]  head_distance;
@@ -74,25 +79,43 @@ module rss_stitch_list (
 
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      memory_enable     <= 1'b0;
-      memory_write      <= 1'b0;
-      memory_address    <= '0;
+      memory_enable  <= 1'b0;
+      memory_write   <= 1'b0;
+      memory_address <= '0;
+    end else if (append) begin
+      memory_enable  <= 1'b1;
+      memory_write   <= 1'b1;
+      memory_address <= {tail, 1'b0};
+    end else if (word_b_pending) begin
+      memory_enable  <= 1'b1;
+      memory_write   <= 1'b1;
+      memory_address <= {tail, 1'b1};
+    end else begin
+      memory_enable  <= issue_read_a || issue_read_b;
+      memory_write   <= 1'b0;
+      memory_address <= {head, issue_read_b};
+    end
+  end
+
+  // Load the write word only for the two writes of an append
+  // Between appends the macro's data pins keep the last word B, which no
+  // read or idle cycle takes in.
+  assign memory_write_step = append || word_b_pending;
+
+  rss_clock_gate u_write_data_clock_gate (
+    .clock       (clock),
+    .enable      (memory_write_step),
+    .scan_enable (scan_enable),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock or negedge reset_n) begin
+    if (!reset_n) begin
       memory_write_data <= '0;
     end else if (append) begin
-      memory_enable     <= 1'b1;
-      memory_write      <= 1'b1;
-      memory_address    <= {tail, 1'b0};
       memory_write_data <= append_entry[127:64];
-    end else if (word_b_pending) begin
-      memory_enable     <= 1'b1;
-      memory_write      <= 1'b1;
-      memory_address    <= {tail, 1'b1};
-      memory_write_data <= {word_b, 30'd0};
     end else begin
-      memory_enable     <= issue_read_a || issue_read_b;
-      memory_write      <= 1'b0;
-      memory_address    <= {head, issue_read_b};
-      memory_write_data <= '0;
+      memory_write_data <= {word_b, 30'd0};
     end
   end
 
@@ -120,12 +143,23 @@ module rss_stitch_list (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       word_b_pending <= 1'b0;
-      word_b         <= '0;
     end else begin
       word_b_pending <= append;
-      if (append) begin
-        word_b <= append_entry[63:30];
-      end
+    end
+  end
+
+  rss_clock_gate u_word_b_clock_gate (
+    .clock       (clock),
+    .enable      (append),
+    .scan_enable (scan_enable),
+    .gated_clock (word_b_clock)
+  );
+
+  always_ff @(posedge word_b_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      word_b <= '0;
+    end else begin
+      word_b <= append_entry[63:30];
     end
   end
 
@@ -137,8 +171,6 @@ module rss_stitch_list (
       read_a_pipe <= '0;
       read_b_pipe <= '0;
       head_loaded <= 1'b0;
-      head_word_a <= '0;
-      head_word_b <= '0;
     end else begin
       read_a_pipe <= {read_a_pipe[1:0], issue_read_a};
       read_b_pipe <= {read_b_pipe[1:0], issue_read_b};
@@ -148,11 +180,7 @@ module rss_stitch_list (
       if (issue_read_b) begin
         read_b_sent <= 1'b1;
       end
-      if (read_a_pipe[2]) begin
-        head_word_a <= memory_read_data;
-      end
       if (read_b_pipe[2]) begin
-        head_word_b <= memory_read_data[63:30];
         head_loaded <= 1'b1;
         read_a_sent <= 1'b0;
         read_b_sent <= 1'b0;
@@ -160,6 +188,37 @@ module rss_stitch_list (
       if (pop) begin
         head_loaded <= 1'b0;
       end
+    end
+  end
+
+  // Load each head word as its read data arrives
+  rss_clock_gate u_head_a_clock_gate (
+    .clock       (clock),
+    .enable      (read_a_pipe[2]),
+    .scan_enable (scan_enable),
+    .gated_clock (head_a_clock)
+  );
+
+  always_ff @(posedge head_a_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      head_word_a <= '0;
+    end else begin
+      head_word_a <= memory_read_data;
+    end
+  end
+
+  rss_clock_gate u_head_b_clock_gate (
+    .clock       (clock),
+    .enable      (read_b_pipe[2]),
+    .scan_enable (scan_enable),
+    .gated_clock (head_b_clock)
+  );
+
+  always_ff @(posedge head_b_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      head_word_b <= '0;
+    end else begin
+      head_word_b <= memory_read_data[63:30];
     end
   end
 
