@@ -47,6 +47,7 @@ module rss_active_list (
   logic [3:0]  bank_enable;
   logic [8:0]  side_address [2];
   logic [60:0] write_data;
+  logic        write_data_clock;
   logic [63:0] bank_read_data [4];
 
   // Sides and counts
@@ -112,10 +113,17 @@ module rss_active_list (
     end
   end
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  rss_clock_gate u_write_data_clock_gate (
+    .clock       (clock),
+    .enable      (write_valid),
+    .scan_enable (scan_enable),
+    .gated_clock (write_data_clock)
+  );
+
+  always_ff @(posedge write_data_clock or negedge reset_n) begin
     if (!reset_n) begin
       write_data <= '0;
-    end else if (write_valid) begin
+    end else begin
       write_data <= write_edge;
     end
   end
@@ -221,11 +229,21 @@ module rss_active_list (
     end
   end
 
+  // Clock each entry only when a read fills it
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
-    always_ff @(posedge clock or negedge reset_n) begin
+    logic entry_clock;
+
+    rss_clock_gate u_clock_gate (
+      .clock       (clock),
+      .enable      (read_pending[2] && (write_pointer == 2'(index))),
+      .scan_enable (scan_enable),
+      .gated_clock (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock or negedge reset_n) begin
       if (!reset_n) begin
         entry[index] <= '0;
-      end else if (read_pending[2] && (write_pointer == 2'(index))) begin
+      end else begin
         entry[index] <= read_edge;
       end
     end
