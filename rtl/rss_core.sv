@@ -559,6 +559,7 @@ module rss_core #(
   rss_merge u_merge (
     .clock          (core_clk),
     .reset_n        (engine_reset_n),
+    .scan_enable    (scan_en),
     .pass_start     (pass_start),
     .head_valid     (head_valid),
     .head_lanes     (head_lanes),

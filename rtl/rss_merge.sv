@@ -3,6 +3,7 @@
 module rss_merge (
   input  logic             clock,
   input  logic             reset_n,
+  input  logic             scan_enable,
   input  logic             pass_start,
   input  logic [3:0]       head_valid,
   input  logic [4*48-1:0]  head_lanes,
@@ -45,6 +46,8 @@ module rss_merge (
   logic                  stale_first;
   logic                  stale_second;
   logic                  pass_running;
+  logic                  pair_clock;
+  logic                  new_clock;
 
   logic [60:0]           new_edge;
   logic                  fresh;
@@ -61,6 +64,24 @@ module rss_merge (
     assign head[group] = head_lanes[group*LANE_WIDTH +: LANE_WIDTH];
   end
 
+  // Follow the heads only after a pop or the pass start
+  // The heads change only at those edges, and the lanes are read only once
+  // both stale flags have cleared, so the two stages load at the edges where
+  // stale_first and then stale_second are high.
+  rss_clock_gate u_pair_clock_gate (
+    .clock       (clock),
+    .enable      (stale_first),
+    .scan_enable (scan_enable),
+    .gated_clock (pair_clock)
+  );
+
+  rss_clock_gate u_new_clock_gate (
+    .clock       (clock),
+    .enable      (stale_second),
+    .scan_enable (scan_enable),
+    .gated_clock (new_clock)
+  );
+
   // Smaller head of each pair of groups
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     logic second;
@@ -68,7 +89,7 @@ module rss_merge (
     assign second = lane_key(head_valid[2*pair+1], head[2*pair+1][47:17], head[2*pair+1][0]) <
                     lane_key(head_valid[2*pair], head[2*pair][47:17], head[2*pair][0]);
 
-    always_ff @(posedge clock or negedge reset_n) begin
+    always_ff @(posedge pair_clock or negedge reset_n) begin
       if (!reset_n) begin
         pair_lane[pair]  <= '0;
         pair_valid[pair] <= 1'b0;
@@ -85,7 +106,7 @@ module rss_merge (
   assign final_second = lane_key(pair_valid[1], pair_lane[1][47:17], pair_lane[1][0]) <
                         lane_key(pair_valid[0], pair_lane[0][47:17], pair_lane[0][0]);
 
-  always_ff @(posedge clock or negedge reset_n) begin
+  always_ff @(posedge new_clock or negedge reset_n) begin
     if (!reset_n) begin
       new_lane  <= '0;
       new_valid <= 1'b0;
