@@ -266,6 +266,228 @@ shows that it changes no pin for any input that keeps to the interface.
        pass_running holds low, because pass_running is reset to 0 and set
        only by pass_start.
 
+Clock-gated RTL
+---------------
+
+Release 3.0 puts 91 more clock gates into the RTL, each behind
+``rss_clock_gate`` with scan_en on its test enable. The table lists them with
+the share of cycles in which each gate opened on the bench's workload run.
+The shares were counted in a copy of the RTL whose clock gate wrapper counts
+its enable at every edge. The saving is estimated at 4.5 uW for each flop
+that stops at 116 MHz (3.9 uW on fig_clk), less the same for each gate cell
+and each new register, and is not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Registers behind the gates
+     - Gates
+     - Enable
+     - Open on the workload
+     - Estimated saving
+   * - Memory wrappers (all 11)
+     - read_data_q, 640 flops
+     - 11
+     - the macro's read, registered at its edge
+     - 4.0 to 8.8% (active list), under 0.6% (the others)
+     - 2.7 mW
+   * - Span port
+     - 32 FIFO entries of 20 flops
+     - 32
+     - push to the entry's slot
+     - 0.8% each
+     - 2.7 mW
+   * - Figure port
+     - 32 FIFO entries of 16 flops (fig_clk)
+     - 32
+     - store to the entry's slot
+     - 0.1% each
+     - 1.9 mW
+   * - Active list
+     - 4 prefetch entries of 61 flops, the write word (61)
+     - 5
+     - read into the entry, stepper write
+     - 6.4% each, 25%
+     - 1.2 mW
+   * - Stitch list
+     - head words A (64) and B (34), word B (34), write word (64)
+     - 4
+     - read data arriving, append, the two writes of an append
+     - 0.0%
+     - 0.86 mW
+   * - Merge
+     - pair stage (102 flops), new-head stage (51)
+     - 2
+     - stale_first, stale_second
+     - 1.0%
+     - 0.67 mW
+   * - Register file
+     - configuration (91 flops), command (24), response word (16)
+     - 3
+     - write or sweep, request arrival, command
+     - under 0.6%
+     - 0.57 mW
+   * - Line control
+     - band-swap registers (72), line counters (48)
+     - 2
+     - swap or sweep, line event or sweep
+     - 0.6%, 0.7%
+     - 0.53 mW
+
+Every enable is a register or a load condition that the unit already had,
+and each is 0 or 1 once reset has acted. The gates of the register file's
+configuration registers and of line control also open during the bucket
+sweep that follows every reset. A simulation that starts with reset already
+low gives a gated register its reset value only at a clock edge, and these
+registers are read before their first load.
+
+Where a gate takes the place of a load condition (the FIFO and prefetch
+entries, the head words, word B, the command and the write words), the
+registers load the same values in the same cycles as before. Three groups
+load less often than before, and their values differ in cycles in which
+nothing reads them:
+
+- A capture register now loads only in the cycle after a read, and holds its
+  reset value until the first read after a reset. The macro changes A_DOUT
+  only on a read (its A_REN is tied to the inverse of A_WEN, so no write is
+  written through), so from the first read on the capture holds the same word
+  as before in every cycle. Before that read no unit takes it in. The BIST
+  collar compares only in the cycle after a BIST read. The active list, the
+  stitch list, the bucket walker and the binner load read data only at the
+  end of their own read pipelines. The edge store's drain address takes the
+  link field of the drained word in every cycle, but feeds only the macro's
+  address pins while A_MEN is low.
+- The merge's lane stages load only after a pop or the pass start. The group
+  heads change only at those edges, and a lane is read only once both stale
+  flags have cleared, by which time both stages have loaded.
+- The stitch list's write word keeps the last word B between appends instead
+  of zero. It reaches only the macro's data pins, which no read or idle
+  cycle takes in.
+
+Mutation sites
+~~~~~~~~~~~~~~
+
+On the RTL as the mutant check elaborates it, the changes take the mutable
+cells from 2,231 to 2,317 and the sites (one bit of one cell, one change)
+from 129,027 to 114,994. The hold muxes that the FIFO and prefetch entries
+lose remove about 15,000 sites, and the 91 gates add 819. A change that
+only widens an enable changes power alone where the gated registers keep
+their load condition or load words that nothing reads: the capture gates
+and their read registers, the merge gates, the stitch list's write-word
+gate, and the register-file and line-control gates. A test pin stuck at 0
+changes only scan shift. Roughly 200 sites are of these kinds, under 0.2%
+of all. Their weight in the draw is larger, because the check draws each
+module's first-ranked cell before the rest, and ``rss_clock_gate`` and the
+two wrappers are modules of their own.
+
+The draw ranks each cell by its own text, so every always block that moved
+onto a gated clock was ranked anew, and the first-drawn cell changed in
+nine modules.
+Before the mutants run the drawn list was read and judged mutant by mutant.
+Of the first 30, three are release 2.2's argued survivors, and two were
+expected to be set aside (a test pin and a never-reset register). Three more
+were uncertain: the merge's key sign, a wrapper's A_REN stuck high and the
+register file's CONTROL decode. The estimate was therefore 25 to 26 of 30
+caught, against the bar of 26, and 19 of 20 in control logic, against 14.
+
+Results of the clock-gated RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures below come from ``signoff run signoff/rss_chip.toml`` on commit
+1ac0ab7, with ``--only lock,design,bench,coverage`` (out folder
+``build/signoff/rtl_bench``) and ``--only mutants`` (out folder
+``build/signoff/rtl_mutants``), each with ``-j 4``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Bar
+     - Result
+   * - Bench runs passing on the RTL
+     - all
+     - 12 of 12, 35.3 s of simulation
+   * - Lines reached
+     - 90%
+     - 98.4% (1,217 of 1,237)
+   * - Branches reached
+     - 90%
+     - 97.1% (511 of 526)
+   * - Mutants caught, all modules
+     - 26 of 30
+     - 23 of 30 (29 set aside by rule and redrawn), a miss
+   * - Mutants caught, control logic
+     - 14 of 20
+     - 19 of 20
+
+Seven mutants of the first draw and one of the control draw survive. Three
+of the first draw and the control draw's survivor are release 2.2's,
+renumbered, and their arguments above still hold. Of the four new ones, two
+change no pin and two are faults that no bench run reaches, so the shortfall
+of three against the bar stays a listed miss. The locked bench cannot be
+extended to reach them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Change
+     - Why no pin shows it
+   * - 0
+     - The test enable of span FIFO entry 26's clock gate is stuck at 0.
+     - The test enable matters only while scan_en is high, which no
+       functional or BIST run has. The gate then opens exactly when the
+       push to entry 26 does, as before. In shift mode the entry's 20 flops
+       would hold instead of shifting.
+   * - 10
+     - Release 2.2's mutant 11 (the stepper's previous_valid).
+     - As for mutant 11 above.
+   * - 14
+     - In the merge, the sign of the slope is inverted in the key that
+       compares the heads of groups 0 and 1.
+     - None. Two heads of groups 0 and 1 at the same x with slopes of
+       opposite sign leave the pair stage in the wrong order. That takes
+       two trapezoids that start on one line at one x, touching at a vertex,
+       with their edges in different groups, which the interface allows and
+       no bench run sends. It is a fault that the bench misses.
+   * - 21
+     - Release 2.2's mutant 22 (the figure path's reset synchronizer).
+     - As for mutant 22 above.
+   * - 23
+     - Bit 5 of the command address is stuck at 0 where the register file
+       decodes a write to CONTROL.
+     - None. A write to 0x21 (or to any address that differs from CONTROL
+       in bit 5 alone) would set the soft resets. The spi run writes only
+       0x10 outside the register map, so this is a fault that the bench
+       misses.
+   * - 26
+     - Release 2.2's mutant 26 (the span clock mux).
+     - As for mutant 26 above.
+   * - 27
+     - A_REN of bucket-head bank 1 is stuck at 1, so each write to the bank
+       also writes A_DOUT through.
+     - The memory contents do not change. The capture register is clocked
+       only in the cycle after a read, whose enable comes from A_MEN and
+       A_WEN, and every read sets A_DOUT anew, so the capture register and
+       every unit see the same words as before.
+   * - 96
+     - Release 2.2's mutant 97 (the merge's stale_second without reset).
+       stale_second now also enables the new-head gate.
+     - As for mutant 97 above. Before the first edge of a reset the
+       new-head registers are held by their own reset, and after it
+       stale_second equals the unchanged design's value.
+
+The analyses that set aside a mutant that changes only scan or a RAM's pins
+did not finish in their time for mutants 0 and 27, so sign-off counts both
+as survivors.
+
+The four-state check passed on the RTL and on the synthesized netlist
+(``make xcheck XCHECK_NETLIST=build/synth/rss_chip.synth.v``), and its
+failing case failed as it must. Not run on the clock-gated RTL: gatesim and
+the scan shift simulation, which need the routed netlist, and sign-off's
+equivalence, RTL, structure and crossing checks, which read the layout's DEF.
+
 Known weaknesses
 ----------------
 
@@ -283,3 +505,6 @@ Known weaknesses
   lines.
 - SWATH_NUMBER, BIST_FAIL_MAP and EVENTS are not read in the cycle of their
   own update.
+- No run writes to an unmapped address that differs from CONTROL in bit 5
+  alone (mutant 23 of the clock-gated RTL), and no run starts two trapezoids
+  at one x on one line with their edges in different sort groups (mutant 14).
