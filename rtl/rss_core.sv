@@ -258,6 +258,7 @@ module rss_core #(
   ) u_register_file (
     .clock           (core_clk),
     .reset_n         (core_reset_n),
+    .scan_enable     (scan_en),
     .request_toggle  (request_toggle),
     .request_read    (request_read),
     .request_address (request_address),
@@ -313,6 +314,7 @@ module rss_core #(
   rss_figure_port u_figure_port (
     .fig_clock   (fig_clock),
     .fig_reset_n (fig_reset_n),
+    .scan_enable (scan_en),
     .clock       (core_clk),
     .reset_n     (figure_reset_n),
     .fig_data    (fig_data),
@@ -483,6 +485,7 @@ module rss_core #(
   rss_line_control u_line_control (
     .clock            (core_clk),
     .reset_n          (engine_reset_n),
+    .scan_enable      (scan_en),
     .line_sync        (line_sync),
     .swath_sync       (swath_sync),
     .swath_lines      (swath_lines),
@@ -506,6 +509,7 @@ module rss_core #(
     .pass_start       (pass_start),
     .pass_line        (pass_line),
     .pass_done        (pass_done),
+    .sweep_busy       (sweep_busy),
     .active_clear     (active_clear),
     .print_left       (print_left),
     .print_right      (print_right),
@@ -555,6 +559,7 @@ module rss_core #(
   rss_merge u_merge (
     .clock          (core_clk),
     .reset_n        (engine_reset_n),
+    .scan_enable    (scan_en),
     .pass_start     (pass_start),
     .head_valid     (head_valid),
     .head_lanes     (head_lanes),
@@ -643,6 +648,7 @@ module rss_core #(
   rss_span_port u_span_port (
     .clock           (core_clk),
     .reset_n         (span_core_reset_n),
+    .scan_enable     (scan_en),
     .span_clock      (span_clock),
     .span_reset_n    (span_reset_n),
     .span_phase      (span_phase),
