@@ -380,6 +380,21 @@ foreach macro $macros {
   }
   set branch [dict create]
   set net [[$nearest findITerm CLK] getNet]
+  # Climb from behind the capture register's clock gate to the tree
+  while {![dict exists $core_tree $net]} {
+    set source [driver $net]
+    if {$source eq "NULL"} {
+      break
+    }
+    set cell [[[$source getInst] getMaster] getName]
+    if {[string match sg13g2_slgcp_* $cell]} {
+      set net [[[$source getInst] findITerm CLK] getNet]
+    } elseif {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+      set net [[[$source getInst] findITerm A] getNet]
+    } else {
+      break
+    }
+  }
   while {[dict exists $core_tree $net]} {
     dict set branch $net [dict get $core_tree $net]
     set net [[[driver $net] getInst] findITerm A]
