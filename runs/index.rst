@@ -282,6 +282,17 @@ corner, and a positive WNS is the smallest setup slack.
      - 0 (router)
      - n/a
      - r26_scan_chain_order.rst
+   * - 27
+     - f5a30eb (layout inputs)
+     - First layout of the clock-gated RTL, to sign-off's power and slack
+       checks only; 34.8 mW at 116 MHz, 39.7 mW at 133 MHz
+     - +0.260 (7.5 ns); +1.380 (8.62 ns)
+     - 0
+     - +0.115
+     - 42 tracks over the cut, with free tracks (flow)
+     - 0 (router)
+     - n/a
+     - r27_clock_gated_layout.rst
 
 RTL freeze
 ----------
