@@ -7,8 +7,9 @@ with a concrete failing case. A second reading of the plan against the
 requirements added S1 to S6, and the interface work added D1 to D4. E1 to
 E4 came from reading release 1.0 as the owner of a fix after tape-out. F1 to
 F3 came from reading release 1.2 for a faster layout, G1 to G3 from the
-review of the speed grade's plan, and H1 to H5 from reading release 2.1 as
-a block owner taking it over would. The
+review of the speed grade's plan, H1 to H5 from reading release 2.1 as
+a block owner taking it over would, P1 to P4 from the review of the power
+recovery plan of release 3.0, and J1 to J4 from reading release 2.2. The
 "Covered by" column names the bench run (``+test=NAME``) or the layout run that
 shows the fix.
 
@@ -341,3 +342,66 @@ shows the fix.
        disables, sign-off's timer does, and the model writer times in the
        router.
      - runs 20 and 22; ``make handoff-compare``
+   * - P1
+     - An attempt judged at global route reads +0.25 ns on the group buffer
+       to merge paths, which sign-off reads 0.32 ns harsher, and a tree at
+       0.25 ns of skew on the estimate routes to 0.44 ns.
+     - high
+     - Every attempt is routed and judged on its own extraction and
+       sign-off's slack check; global route screens placement changes only.
+     - run 27 (routed, sign-off's slack check +0.260 ns at 7.5 ns)
+   * - P2
+     - The 10% target needs every named item at its limit: the plan's items
+       give about 5 mW of the 5.3 mW needed.
+     - medium
+     - A breakdown before any change found the clock pins and leaf buffers
+       of registers that seldom load; its table estimates about 10 mW from
+       the capture and FIFO gates alone.
+     - runs 25 and 27 (34.8 mW at 116 MHz)
+   * - P3
+     - A mutant that forces a capture gate's enable to 1 changes only power,
+       so no bench run catches it.
+     - high
+     - Enables come from existing registers or load conditions; the added
+       sites were counted and the expected kill rate set before the RTL
+       landed, and such survivors are argued in the Verification document.
+     - Verification, "Clock-gated RTL"; sign-off's mutant check not yet run
+       on a layout of this RTL
+   * - P4
+     - Removing a hold buffer chosen by setup slack leaves its path under
+       +0.1 ns of hold.
+     - medium
+     - Hold buffers are only counted after hold repair on the new tree; run
+       25 shows that the 1,391 of release 2.2 take 0.01 mW.
+     - runs 25 and 27 (1,244 hold buffers, hold +0.115 ns)
+   * - J1
+     - Two project steps missed their aims without a row in the pending
+       list.
+     - medium
+     - signoff/pending lists the hand-off model's spi_cs_n removal and the
+       global-route estimate, each with its figure.
+     - signoff/pending; what the full sign-off run prints for them is not
+       yet recorded
+   * - J2
+     - The integration notes gave run 14's power (48.9 mW) for a release
+       that reads 52.8 and 60.0 mW.
+     - medium
+     - The power and IR-drop table gives release 2.2's figures in both
+       grades; the scan and BIST cycle figures there still come from run 14
+       and are to be taken from release 3.0's run.
+     - doc/integration.rst
+   * - J3
+     - The routing stage added about 1,700 drive-1 buffers to balance the
+       core_clk leaves after detailed routing.
+     - medium
+     - With the seldom-loading registers behind gates, the routed span is
+       0.249 ns before any balancing on the extraction, and the routing
+       stage adds none; a tree built from the floorplan is still open.
+     - run 27
+   * - J4
+     - The scan chains started across the die from their pads, which is the
+       only reason for the flow-only scan-input exception.
+     - low
+     - Each chain runs from the slice nearest its scan-in pad to its
+       scan-out pad; the exception stays with its measured reason.
+     - run 26
