@@ -848,3 +848,56 @@ that the flow's remaining difference from sign-off (11 ps on hold) leaves
 a margin of several tens of ps in sign-off. The registers that are clocked
 apart on purpose (SRAM clock pins, span divider, status registers) are not
 counted in the skew.
+
+Power recovery
+--------------
+
+Release 3.0 is the same die at lower power: functional power at most
+47.5 mW at 116 MHz and 54.0 mW at 133 MHz, against release 2.2's 52.8 and
+60.0 mW. The breakdown of release 2.2 (run 25) puts 17.9 mW in the
+registers' clock pins and 13.2 mW in the clock network, against 1.1 mW of
+combinational logic and 0.5 mW of register data. The output pads take
+15.1 mW, which no change on the die reaches. An ungated register costs
+about 4.4 uW at 116 MHz whether it loads or not, so the savings lie in
+registers that seldom load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Release 2.2 (run 23)
+     - Clock-gated RTL (run 27)
+   * - Clock network (power check's clock group)
+     - 13.2 mW
+     - 6.2 mW
+   * - Registers (sequential group)
+     - 18.4 mW
+     - 7.6 mW
+   * - Combinational logic
+     - 1.1 mW
+     - 0.9 mW
+   * - Macros
+     - 5.0 mW
+     - 5.0 mW
+   * - Pads
+     - 15.1 mW
+     - 15.1 mW
+   * - Total at 116 MHz
+     - 52.8 mW
+     - 34.8 mW
+
+The RTL gates the read capture register beside each of the 11 macros on
+the macro's read, registered at its edge, each entry of the span port's and
+figure port's FIFOs on a push to its slot, and register groups of the
+active list, stitch list, merge, line control and register file on their
+existing load conditions. The Verification document lists the 91 gates.
+Every gate is an ``rss_clock_gate`` with scan_en on its test enable, so
+scan shift clocks every register.
+
+The core_clk tree is still built by the tree builder and balanced at the
+tree stage. With the gated registers off the balanced leaves, the routed
+register span of run 27 is 0.249 ns before any balancing on the
+extraction, so the routing stage adds no balancing buffer, against about
+1,700 in release 2.2. The tree stage still adds 440. A tree built from the
+floorplan (a trunk from the south pad, taps into each channel, clock gates
+beside their registers) has not been adopted.
