@@ -484,8 +484,11 @@ as survivors.
 
 The four-state check passed on the RTL and on the synthesized netlist
 (``make xcheck XCHECK_NETLIST=build/synth/rss_chip.synth.v``), and its
-failing case failed as it must. Not run on the clock-gated RTL: gatesim and
-the scan shift simulation, which need the routed netlist, and sign-off's
+failing case failed as it must. The project's equivalence script proved the
+synthesized netlist equal to the RTL with scan_en and test_mode held low
+(``tools/equiv.sh`` on ``build/synth/rss_chip.synth.v``, work folder
+``build/synth/equiv_synth/work``). Not run on the clock-gated RTL: gatesim
+and the scan shift simulation, which need the routed netlist, and sign-off's
 equivalence, RTL, structure and crossing checks, which read the layout's DEF.
 
 Known weaknesses
