@@ -420,6 +420,13 @@ The figures below come from ``signoff run signoff/rss_chip.toml`` on commit
    * - Mutants caught, control logic
      - 14 of 20
      - 19 of 20
+   * - Planted faults caught (out folder ``build/signoff/rtl_faults``)
+     - all
+     - 4 of 4
+
+``read_one_cycle_late.patch`` now delays the response toggle and the
+response word's clock gate by one cycle, since the response word has a gate
+of its own. It fails the same_cycle run as before.
 
 Seven mutants of the first draw and one of the control draw survive. Three
 of the first draw and the control draw's survivor are release 2.2's,
