@@ -343,10 +343,12 @@ low gives a gated register its reset value only at a clock edge, and these
 registers are read before their first load.
 
 Where a gate takes the place of a load condition (the FIFO and prefetch
-entries, the head words, word B, the command and the write words), the
-registers load the same values in the same cycles as before. Three groups
-load less often than before, and their values differ in cycles in which
-nothing reads them:
+entries, the head words, word B, the command and the active list's write
+word), the registers load the same values in the same cycles as before. The
+register file's configuration and response gates and line control's gates
+keep the load conditions inside, so their registers hold the same values
+too. Three groups load less often than before, and their values differ in
+cycles in which nothing reads them:
 
 - A capture register now loads only in the cycle after a read, and holds its
   reset value until the first read after a reset. The macro changes A_DOUT
