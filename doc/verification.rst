@@ -343,10 +343,12 @@ low gives a gated register its reset value only at a clock edge, and these
 registers are read before their first load.
 
 Where a gate takes the place of a load condition (the FIFO and prefetch
-entries, the head words, word B, the command and the write words), the
-registers load the same values in the same cycles as before. Three groups
-load less often than before, and their values differ in cycles in which
-nothing reads them:
+entries, the head words, word B, the command and the active list's write
+word), the registers load the same values in the same cycles as before. The
+register file's configuration and response gates and line control's gates
+keep the load conditions inside, so their registers hold the same values
+too. Three groups load less often than before, and their values differ in
+cycles in which nothing reads them:
 
 - A capture register now loads only in the cycle after a read, and holds its
   reset value until the first read after a reset. The macro changes A_DOUT
@@ -420,6 +422,13 @@ The figures below come from ``signoff run signoff/rss_chip.toml`` on commit
    * - Mutants caught, control logic
      - 14 of 20
      - 19 of 20
+   * - Planted faults caught (out folder ``build/signoff/rtl_faults``)
+     - all
+     - 4 of 4
+
+``read_one_cycle_late.patch`` now delays the response toggle and the
+response word's clock gate by one cycle, since the response word has a gate
+of its own. It fails the same_cycle run as before.
 
 Seven mutants of the first draw and one of the control draw survive. Three
 of the first draw and the control draw's survivor are release 2.2's,
@@ -484,8 +493,11 @@ as survivors.
 
 The four-state check passed on the RTL and on the synthesized netlist
 (``make xcheck XCHECK_NETLIST=build/synth/rss_chip.synth.v``), and its
-failing case failed as it must. Not run on the clock-gated RTL: gatesim and
-the scan shift simulation, which need the routed netlist, and sign-off's
+failing case failed as it must. The project's equivalence script proved the
+synthesized netlist equal to the RTL with scan_en and test_mode held low
+(``tools/equiv.sh`` on ``build/synth/rss_chip.synth.v``, work folder
+``build/synth/equiv_synth/work``). Not run on the clock-gated RTL: gatesim
+and the scan shift simulation, which need the routed netlist, and sign-off's
 equivalence, RTL, structure and crossing checks, which read the layout's DEF.
 
 Known weaknesses
