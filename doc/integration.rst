@@ -211,8 +211,9 @@ Start-up
 1. Run core_clk and fig_clk, hold test_mode and scan_en low, and hold rst_n
    low for at least four core_clk cycles. fig_ready needs fig_clk to leave
    reset.
-2. Release rst_n. The SPI works at once. The bucket sweep takes 512 cycles,
-   after which fig_ready rises.
+2. Release rst_n. Start the first SPI frame at least 50 ns later, so that the
+   first rising edge of spi_sclk comes after every SPI register has left
+   reset. The bucket sweep takes 512 cycles, after which fig_ready rises.
 3. Read ID (0x5253) to check the SPI link. Write SWATH_LINES, SWATH_LEFT,
    SWATH_WIDTH and OVERLAP_WIDTH, and EVENT_ENABLE for the events that should
    raise irq.
@@ -237,7 +238,8 @@ and scan_en low. It resets the engine at once, so run it between jobs.
 4. Read the result from the pins or the registers, as the table below shows.
    bist_done and bist_fail change in the same cycle. BIST_FAIL_MAP names the
    failing memories (Madaripuro-RSS interface, Memory BIST). The BIST_DONE
-   event is set as well, and you clear it by writing 0x0200 to EVENTS.
+   event is set in the next cycle, and you clear it by writing 0x0200 to
+   EVENTS.
 5. Restart the job from band 0 of swath 0 and a swath_sync. The engine is in
    the state that an engine reset leaves, and the swath registers keep their
    values.

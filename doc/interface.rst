@@ -216,7 +216,8 @@ OVERLAP_WIDTH. Swath s spans
 
 and its overlap zones are [left(s), left(s) + OVERLAP_WIDTH) and
 [right(s) - OVERLAP_WIDTH, right(s)). The right overlap zone of swath s is the
-left overlap zone of swath s + 1. Swath numbers count from 0 after rst_n, an
+left overlap zone of swath s + 1. The chip computes left(s) and right(s) in 16
+bits, so both must stay below 65,536. Swath numbers count from 0 after rst_n, an
 engine reset or BIST. Write these registers while the engine is in reset (or
 right after it, before the first trapezoid). A write at another time takes
 effect in the next cycle for every unit, so the records of the swaths in
@@ -247,7 +248,8 @@ being filled (s):
 A trapezoid whose swath tag names an earlier swath, or which names the swath
 being filled with a band older than the band being filled, is LATE. It is
 dropped whole, neither binned nor copied, and sets LATE. The OUTSIDE checks of
-the first row come before this one.
+the first row come before this one. A trapezoid that fails the first row of the
+binning table is rejected at once, without waiting.
 
 A trapezoid that would be binned is rejected from binning instead, and the
 matching event set, when:
@@ -261,6 +263,8 @@ matching event set, when:
      - LINE_LIMIT
    * - The band already holds 1,024 edges (512 trapezoids).
      - BAND_FULL
+
+When both hold, only LINE_LIMIT is set.
 
 A copy that finds the stitch list full (256 trapezoids) is dropped and sets
 STITCH_FULL. Rejection from binning does not stop a copy, and a dropped copy
@@ -293,18 +297,25 @@ these cases only:
      - None
      - Unchanged.
 
-The walk of line y happens before line y's spans are computed, about one line
-ahead of line y's line sync. The practical rules for the host are these:
+The walk of line y happens before line y's spans are computed. It can happen
+as soon as the line sync of line y - 2 has come. The practical rules for the
+host are these:
 
 - Send every trapezoid of band 0 of a swath before that swath's swath_sync.
+  Transfer its last word at least two fig_clk periods and 128 cycles before
+  swath_sync.
 - Send swath_sync at least 256 cycles before the first line_sync of the swath.
 - Send every trapezoid of band b + 1 before the line sync of line
-  512(b + 1) - 3. Trapezoids for band b + 2 are accepted only after that point.
+  512(b + 1) - 3. Transfer its last word at least two fig_clk periods and
+  128 cycles before that line sync. Trapezoids for band b + 2 are accepted
+  only after that point.
 - A swath_sync that arrives before every line of the running swath has been
   computed is ignored and sets SYNC_ERROR. Line syncs before the first
   swath_sync, and those beyond the last line of the swath, are ignored. The
   line sync of a swath's last line is accepted even when the spans of that
-  line were computed before it came.
+  line were computed before it came. A swath_sync that comes before the line
+  sync of the running swath's last line drops that line's span records. Its
+  end-of-line record may still be sent, with UNDERRUN.
 
 Stitch list
 ~~~~~~~~~~~
@@ -358,7 +369,7 @@ span_valid low.
    * - End of line
      - 1
      - 15
-     - UNDERRUN: some records of this line were dropped.
+     - UNDERRUN: span records of this line were dropped.
    * - End of line
      - 1
      - 14
@@ -413,7 +424,8 @@ next. When more than 1,024 edges of line y continue on line y + 1, the chip
 keeps the first 1,024 in x order and drops the rest, sets OVERFLOW in the
 end-of-line record of line y, and sets the ACTIVE_OVERFLOW event. The spans of
 line y itself are complete. Those of the following lines are undefined to the
-right of the last edge kept, until the dropped trapezoids end.
+right of the last edge kept, until the dropped trapezoids end. This holds on a
+swath's last line too.
 
 Edges that start at the same x on the same line are ordered by slope, and at
 equal slope a right edge comes before a left edge. Two trapezoids that touch at
@@ -434,7 +446,9 @@ line of 480 spans and its end-of-line record take 962 words. All words of a
 line must leave before the next line sync. If they do not, the chip finishes
 the record in progress, drops the line's remaining span records, sends its
 end-of-line record with UNDERRUN set, sets the UNDERRUN event, and then starts
-the new line.
+the new line. UNDERRUN and the UNDERRUN event mark dropped span records. The
+record in progress and the end-of-line record are always sent, after the next
+line sync if need be.
 
 SPI
 ---
@@ -592,8 +606,9 @@ Reading a register has no side effect.
 ENGINE_IDLE is 1 while no swath is running, no trapezoid is being assembled,
 binned or replayed, the input FIFO is empty, and neither the sweep nor BIST
 runs. SWATH_ACTIVE is 1 from a swath_sync until the spans of the swath's last
-line have been computed. SWEEP_BUSY and BIST_BUSY are 1 while the bucket sweep
-and BIST run.
+line have been computed. SWEEP_BUSY is 1 from the start of an engine reset or
+BIST until the sweep after it ends, and during the sweep after rst_n. BIST_BUSY
+is 1 while BIST runs.
 
 .. list-table::
    :header-rows: 1
@@ -624,7 +639,7 @@ and BIST run.
      - A line would hold more than 1,024 edges.
    * - 7
      - UNDERRUN
-     - A line's records did not all leave before the next line sync.
+     - Span records of a line were dropped at the next line sync.
    * - 8
      - SYNC_ERROR
      - A swath_sync arrived while a swath was running.
@@ -694,8 +709,9 @@ logic behind it is in reset.
      - What it clears
      - Seen at the pins
    * - rst_n low
-     - Everything, registers included. The SPI slave leaves reset at once when
-       rst_n rises, the other domains two clocks later.
+     - Everything, registers included. The SPI slave leaves reset when rst_n
+       rises, the other domains two clocks later. The first rising edge of
+       spi_sclk must come at least 50 ns after rst_n rises.
      - fig_ready, span_valid, irq, bist_done, bist_fail and spi_miso low, and
        span_clk high, at once. After release, the sweep runs and fig_ready
        rises about 520 cycles later, provided that fig_clk runs.
@@ -707,7 +723,8 @@ logic behind it is in reset.
        list, the active list, the line and swath state, the span FIFO. Swath
        numbers restart at 0. The sweep runs after release.
      - fig_ready low until the sweep ends. span_valid low. Line syncs are
-       ignored until the next swath_sync.
+       ignored until the next swath_sync. A sync pulse that lies wholly
+       inside an engine reset or BIST is ignored.
    * - SPAN_RESET
      - The span FIFO and the span port's state.
      - span_valid low. The engine is never stalled by the port meanwhile, and
@@ -744,8 +761,8 @@ these steps:
    and keeps a sticky fail bit.
 3. It releases the engine, which then sweeps the bucket heads in 512 cycles.
 4. In one cycle it clears BUSY, sets DONE, sets FAIL if any memory failed,
-   loads BIST_FAIL_MAP, sets the BIST_DONE event, and drives bist_done high
-   and bist_fail to FAIL.
+   loads BIST_FAIL_MAP, and drives bist_done high and bist_fail to FAIL. The
+   BIST_DONE event is set in the next cycle.
 
 From the 24th rising edge of the write to bist_done the run must take at most
 12,000 cycles. The result holds on the pins and in the registers until the

@@ -150,7 +150,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
 modes = ["func", "bist"]
-reason = "the SPI domain leaves reset on rst_n directly, because spi_sclk runs only during transfers, which start well after rst_n rises"
+reason = "the SPI domain leaves reset on rst_n directly, because spi_sclk runs only during transfers, and the interface (Resets) puts the first rising edge of spi_sclk at least 50 ns after rst_n rises, longer than the one core period that bounds rst_n's path to the SPI registers"
 
 [[crossing]]
 scheme = "reset"
