@@ -201,7 +201,7 @@ foreach iterm $held {
 # plain logic.
 set clock_cells {}
 foreach inst [$block getInsts] {
-  if {[regexp {u_(clock_gate|\w+_clock_mux)\\/u_cell$} [$inst getName]]} {
+  if {[regexp {u_(\w*clock_gate|\w+_clock_mux)\\/u_cell$} [$inst getName]]} {
     lappend clock_cells [string map {\\ {}} [$inst getName]]
   }
 }
