@@ -23,6 +23,9 @@ SIM_RUN = $(SIM) sim --threads $(THREADS)
 # then the bench's plusargs.
 BENCH_SIM = $(SIM_RUN) -DFUNCTIONAL --timescale 1ns/1ps --top rss_chip_tb
 
+# Override of a bench top parameter, followed by NAME=VALUE
+BENCH_PARAMETER = -G
+
 # Equivalence
 # Arguments: work folder, netlist, synthesis stages, file list.
 EQUIV = eqcheck
