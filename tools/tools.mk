@@ -26,6 +26,9 @@ BENCH_SIM = $(SIM_RUN) -DFUNCTIONAL --timescale 1ns/1ps --top rss_chip_tb
 # Override of a bench top parameter, followed by NAME=VALUE
 BENCH_PARAMETER = -G
 
+# Definition of a bench macro, followed by its name
+BENCH_DEFINE = -D
+
 # Equivalence
 # Arguments: work folder, netlist, synthesis stages, file list.
 EQUIV = eqcheck
