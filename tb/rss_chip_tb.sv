@@ -2,7 +2,9 @@
 
 `timescale 1ns/1ps
 
-module rss_chip_tb;
+module rss_chip_tb #(
+  parameter int GROUP_WIDTH = 8
+);
   import rss_model_pkg::*;
 
   // Pads
@@ -27,7 +29,17 @@ module rss_chip_tb;
   wire bist_done;
   wire bist_fail;
 
+  // Chip at the bench's group width
+  // Sign-off builds the chip as it stands and refuses a bench that overrides
+  // its parameters, so the override is compiled only where the group-width
+  // target defines RSS_BENCH_GROUP_WIDTH.
+`ifdef RSS_BENCH_GROUP_WIDTH
+  rss_chip #(
+    .GROUP_WIDTH(GROUP_WIDTH)
+  ) dut (
+`else
   rss_chip dut (
+`endif
     .core_clk(core_clk),
     .rst_n(rst_n),
     .fig_clk(fig_clk),
@@ -1079,6 +1091,86 @@ module rss_chip_tb;
     start_swath(0);
     finish_swath();
     check_events(16'h0000, "geometry");
+
+    check_walk_latency();
+  endtask
+
+  // Line latency after full lines whose 4 x G new edges the pass merges last
+  task automatic check_walk_latency();
+    int per_line;
+    int ramp;
+    int height;
+    int band_lines;
+    int first;
+    int last;
+    int lines;
+    int shift;
+    int value;
+    int worst_before;
+    per_line = 2 * group_width;
+    worst_before = latency_max;
+
+    // Full line y + 1 after full line y, each with 4 x G new edges at the right
+    control_write(CONTROL_ENGINE_RESET);
+    wait_cycles(20);
+    forget_job(40);
+    control_write(16'h0000);
+    ramp = 480 / per_line - 1;
+    lines = ramp + 5;
+    configure_swath(lines, 0, 32000, 0);
+    wait_figure_ready("engine reset", 5000, value);
+    note($sformatf("walk latency: lines %0d and %0d with 480 spans, each starting %0d edges right of the others",
+                   ramp + 2, ramp + 3, 2 * per_line));
+    latency_max = 0;
+    latency_max_line = -1;
+    for (int index = 0; index < 480 + per_line; index++) begin
+      first = (index < 480 - per_line) ? index / per_line : ramp + 2 + (index - (480 - per_line)) / per_line;
+      last = (index < per_line) ? ramp + 2 : lines - 1;
+      send_trapezoid(make_trapezoid(0, first, last, 20 + 60 * index, 45 + 60 * index, 0, 0));
+    end
+    start_swath(0);
+    print_until(ramp - 1);
+    fixed_gap = 2048;
+    finish_swath();
+    fixed_gap = 0;
+    check_events(16'h0000, "walk latency after full lines");
+    note($sformatf("walk latency: worst %0d cycles on line %0d", latency_max, latency_max_line));
+    if (latency_max > worst_before) worst_before = latency_max;
+
+    // Band switch after a full line whose new edges lie at the right
+    // Every line from the end of the ramp on starts 4 x G edges and ends as
+    // many. The empty lines before the ramp go at 100 cycles to save time.
+    control_write(CONTROL_ENGINE_RESET);
+    wait_cycles(20);
+    forget_job(40);
+    control_write(16'h0000);
+    height = 480 / per_line;
+    band_lines = 512 / per_line;
+    shift = height - 1 - 511 % height;
+    lines = 514;
+    configure_swath(lines, 0, 32000, 0);
+    wait_figure_ready("engine reset", 5000, value);
+    note($sformatf("walk latency: band switch with %0d trapezoids starting and ending on every line", per_line));
+    latency_max = 0;
+    latency_max_line = -1;
+    for (int y = 512 - band_lines; y < lines; y++) begin
+      if (y == 512) start_swath(0);
+      for (int slot = 0; slot < per_line; slot++) begin
+        first = ((y + shift) % height) * per_line + slot;
+        send_trapezoid(make_trapezoid(0, y, y + height - 1, 20 + 60 * first, 45 + 60 * first, 0, 0));
+      end
+    end
+    while (next_line < 511 - band_lines) begin
+      wait_next_line_time(100);
+      issue_line_sync();
+    end
+    print_until(507);
+    fixed_gap = 2048;
+    finish_swath();
+    fixed_gap = 0;
+    check_events(16'h0000, "walk latency across a band switch");
+    note($sformatf("walk latency: worst %0d cycles on line %0d across the band switch", latency_max, latency_max_line));
+    if (worst_before > latency_max) latency_max = worst_before;
   endtask
 
   // Bands: stitching across a 2,048-line swath, late trapezoids, band starts, a 1,000-line swath
@@ -2039,6 +2131,7 @@ module rss_chip_tb;
     case (test_name)
       "workload": run_workload();
       "geometry": run_geometry();
+      "walk_latency": check_walk_latency();
       "bands": run_bands();
       "limits": run_limits();
       "spi": run_spi();
