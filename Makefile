@@ -285,7 +285,7 @@ bench-grade:
 	signoff run $(BASE_CONFIG) --only design,bench -j $(THREADS) --out $(SIGNOFF_RUN_DIR).design
 
 # Continuous integration
-ci: bench bench-grades place early equiv scan scan-case xcheck xcheck-case
+ci: bench bench-grades bench-g16 place early equiv scan scan-case xcheck xcheck-case
 
 # Full sign-off of the last stage's layout
 # Each step runs in a make of its own even when one before it fails, so that
