@@ -146,7 +146,7 @@ module rss_core #(
   logic [GROUP_WIDTH-1:0]      sorted_lane_valid;
   logic                        sorted_end;
   logic                        groups_ready;
-  logic                        buffer_empty;
+  logic [2:0]                  groups_open;
   logic                        pass_start;
   logic [15:0]                 pass_line;
   logic                        pass_done;
@@ -462,12 +462,15 @@ module rss_core #(
     .bist_fail           (bist_fail_result[10])
   );
 
-  rss_bucket_walker u_bucket_walker (
+  rss_bucket_walker #(
+    .GROUP_WIDTH (GROUP_WIDTH)
+  ) u_bucket_walker (
     .clock        (core_clk),
     .reset_n      (engine_reset_n),
     .walk_start   (walk_start),
     .walk_line    (walk_line),
     .walk_slot    (walk_slot),
+    .groups_open  (groups_open),
     .bucket_read  (drain_bucket_read),
     .bucket_clear (drain_bucket_clear),
     .bucket_slot  (drain_bucket_slot),
@@ -505,7 +508,6 @@ module rss_core #(
     .walk_slot        (walk_slot),
     .walk_done        (walk_done),
     .groups_ready     (groups_ready),
-    .buffer_empty     (buffer_empty),
     .pass_start       (pass_start),
     .pass_line        (pass_line),
     .pass_done        (pass_done),
@@ -553,7 +555,7 @@ module rss_core #(
     .head_valid        (head_valid),
     .head_lanes        (head_lanes),
     .groups_ready      (groups_ready),
-    .buffer_empty      (buffer_empty)
+    .groups_open       (groups_open)
   );
 
   rss_merge u_merge (

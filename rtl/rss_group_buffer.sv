@@ -16,27 +16,26 @@ module rss_group_buffer #(
   output logic [3:0]                head_valid,
   output logic [4*48-1:0]           head_lanes,
   output logic                      groups_ready,
-  output logic                      buffer_empty
+  output logic [2:0]                groups_open
 );
 
   localparam int LANE_WIDTH  = 48;
   localparam int INDEX_WIDTH = $clog2(GROUP_WIDTH);
 
-  typedef enum logic [1:0] {
-    EMPTY   = 2'd0,
-    READY   = 2'd1,
-    IN_PASS = 2'd2
-  } buffer_state_t;
-
-  buffer_state_t          state;
-  logic [2:0]             write_pointer;
   logic [3:0]             loaded;
+  logic [3:0]             in_pass;
+  logic [3:0]             exhausted;
+  logic [3:0]             free;
+  logic [3:0]             write_select;
   logic [INDEX_WIDTH:0]   read_index [4];
-  logic                   consumed;
 
-  assign groups_ready = (state == READY);
-  assign buffer_empty = (state == EMPTY);
-  assign consumed     = (head_valid == 4'b0000);
+  assign free = ~(loaded | in_pass);
+
+  // Write each sorted group into the lowest free group
+  assign write_select = free & (~free + 4'd1);
+
+  // Groups that the running pass no longer holds
+  assign groups_open = 3'd4 - 3'(in_pass[0]) - 3'(in_pass[1]) - 3'(in_pass[2]) - 3'(in_pass[3]);
 
   for (genvar group = 0; group < 4; group++) begin : g_group
     logic                  group_clock;
@@ -44,7 +43,7 @@ module rss_group_buffer #(
     logic [LANE_WIDTH-1:0] lane [GROUP_WIDTH];
     logic [GROUP_WIDTH-1:0] lane_valid;
 
-    assign write = sorted_valid && (write_pointer == 3'(group));
+    assign write = sorted_valid && write_select[group];
 
     // Hold one sorted group
     rss_clock_gate u_clock_gate (
@@ -85,45 +84,34 @@ module rss_group_buffer #(
 
     // Offer the lane at the read index
     assign head_lanes[group*LANE_WIDTH +: LANE_WIDTH] = lane[read_index[group][INDEX_WIDTH-1:0]];
-    assign head_valid[group] = (state == IN_PASS) && loaded[group] &&
-                               !read_index[group][INDEX_WIDTH] &&
-                               lane_valid[read_index[group][INDEX_WIDTH-1:0]];
+    assign exhausted[group]  = read_index[group][INDEX_WIDTH] ||
+                               !lane_valid[read_index[group][INDEX_WIDTH-1:0]];
+    assign head_valid[group] = in_pass[group] && !exhausted[group];
   end
 
-  // Load groups, hand them to one pass, empty when consumed
+  // Load groups, hand them to one pass, free each group once consumed
+  // A group that the pass has consumed takes the next line's sorted edges
+  // while the pass goes on, so that the walk of the next line need not wait
+  // for the whole pass. Its head stays invalid until the next pass starts.
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
-      state         <= EMPTY;
-      write_pointer <= '0;
-      loaded        <= '0;
+      loaded       <= '0;
+      in_pass      <= '0;
+      groups_ready <= 1'b0;
     end else begin
-      if (sorted_valid && !write_pointer[2]) begin
-        write_pointer <= write_pointer + 1'b1;
-        loaded        <= loaded | (4'b0001 << write_pointer[1:0]);
+      if (pass_start) begin
+        in_pass      <= loaded;
+        loaded       <= '0;
+        groups_ready <= 1'b0;
+      end else begin
+        in_pass <= in_pass & ~exhausted;
+        if (sorted_valid) begin
+          loaded <= loaded | write_select;
+        end
+        if (sorted_end) begin
+          groups_ready <= 1'b1;
+        end
       end
-
-      case (state)
-        EMPTY: begin
-          if (sorted_end) begin
-            state <= READY;
-          end
-        end
-        READY: begin
-          if (pass_start) begin
-            state <= IN_PASS;
-          end
-        end
-        IN_PASS: begin
-          if (consumed) begin
-            state         <= EMPTY;
-            write_pointer <= '0;
-            loaded        <= '0;
-          end
-        end
-        default: begin
-          state <= EMPTY;
-        end
-      endcase
     end
   end
 

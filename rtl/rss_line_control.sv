@@ -23,7 +23,6 @@ module rss_line_control (
   output logic        walk_slot,
   input  logic        walk_done,
   input  logic        groups_ready,
-  input  logic        buffer_empty,
   output logic        pass_start,
   output logic [15:0] pass_line,
   input  logic        pass_done,
@@ -127,8 +126,7 @@ module rss_line_control (
   assign swap         = swap_request && swap_grant;
   assign walk_last    = (walk_line == last_line);
   assign pass_last    = (pass_line == last_line);
-  assign walk_allowed = swath_active && !swap_request && !walk_busy && !walks_finished &&
-                        groups_claimed && buffer_empty;
+  assign walk_allowed = swath_active && !swap_request && !walk_busy && !walks_finished && groups_claimed;
   assign pass_allowed = swath_active && !pass_busy && groups_ready && (pass_line <= released_count);
 
   // Swath start and swap requests
