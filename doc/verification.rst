@@ -29,7 +29,10 @@ Bench runs
        the first span word.
    * - geometry
      - Touching corners, apex triangles, abutting and clipped openings,
-       stitched spans, and one long joined span after a full line.
+       stitched spans, and one long joined span after a full line. Then the
+       line latency after a full line whose 4 x G new edges lie right of all
+       others, and across a band switch with 4 x G edges starting and ending
+       on every line.
    * - bands
      - Every band of two swaths, stitched copies, a trapezoid for a band
        already swapped out, and a 1,000-line swath with the next one.
@@ -56,6 +59,14 @@ Bench runs
      - BIST starts taken in the last BUSY cycle and in the first cycle after
        it, and a BIST run held after its march by ENGINE_RESET, then
        released.
+
+The chip is built at G = 8, so sign-off's runs see that width only. ``make
+bench-g16`` builds the bench with the chip's GROUP_WIDTH set to 16 and runs
+geometry, limits, bands, workload and both random seeds, each of which must
+pass. Every other run also passes at G = 4 and G = 16, except limits at
+G = 4. Its overflow set starts 2G trapezoids a line from line 480, so at
+G = 4 it runs on past line 517, where the underrun is expected, and the
+underrun does not come.
 
 Accesses in one cycle
 ---------------------
