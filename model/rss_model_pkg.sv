@@ -289,15 +289,15 @@ package rss_model_pkg;
       return stores[swath];
     endfunction
 
-    // Move the filling band on, replaying stitch copies
+    // Move the filling band on, replaying the copies left for each band it closes
     function void advance_to(int swath, int band);
       int next_swath;
       int next_band;
       while (period_before(fill_swath, fill_band, swath, band)) begin
+        replay_band();
         next_period(fill_swath, fill_band, next_swath, next_band);
         fill_swath = next_swath;
         fill_band = next_band;
-        replay_band();
       end
     endfunction
 
@@ -310,6 +310,9 @@ package rss_model_pkg;
     endfunction
 
     // Replay copies of the previous swath for the filling band
+    // Host trapezoids of the band go ahead of the copies not yet replayed, so
+    // the copies are checked only when the band closes or one of its lines
+    // is computed.
     function void replay_band();
       stitch_entry_t entry;
       int index;
@@ -428,6 +431,7 @@ package rss_model_pkg;
       swath_store store;
       key = longint'(swath) * 65536 + longint'(y);
       if (results.exists(key)) return results[key];
+      if (swath == fill_swath && band_of(y) == fill_band) replay_band();
       store = store_of(swath);
       while (store.next_line <= y) begin
         results[longint'(swath) * 65536 + longint'(store.next_line)] = compute_line(swath, store, store.next_line);
@@ -541,6 +545,15 @@ package rss_model_pkg;
       end
       words.push_back({1'b1, y[14:0]});
       words.push_back({1'b0, result.overflow, 2'b00, result.spans.size() > 4095 ? 12'hFFF : 12'(result.spans.size())});
+    endfunction
+
+    // Trapezoids checked for a band, its copies still to be replayed included
+    function int band_work(int swath, int band);
+      int count;
+      count = 0;
+      foreach (decisions[index]) if (decisions[index].swath == swath && decisions[index].band == band) count++;
+      foreach (stitch[index]) if (stitch[index].made_in_swath == swath - 1 && band_of(stitch[index].shape.y_first) == band) count++;
+      return count;
     endfunction
 
     function int binned_count(int swath);

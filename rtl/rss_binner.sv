@@ -90,6 +90,7 @@ module rss_binner #(
   logic [15:0] replay_slope_left;
   logic [15:0] replay_slope_right;
 
+  logic        between;
   logic        host_offered;
   logic        reject_outside;
   logic        reject_late;
@@ -180,17 +181,23 @@ module rss_binner #(
   assign host_waits     = host_distance == 2'd1
                        || (host_distance == 2'd0 && host_band > fill_band);
 
-  assign host_offered   = state == IDLE && !swap_request && fill_open && trapezoid_valid;
+  // Offer host trapezoids between replayed ones too, ahead of the copies
+  // A swap can cut the replay short, and the band's own trapezoids must not be
+  // found still queued behind it.
+  assign between        = state == IDLE || state == REPLAY;
+  assign host_offered   = between && !swap_request && fill_open && trapezoid_valid;
   assign reject_outside = host_offered && host_malformed;
   assign reject_late    = host_offered && !host_malformed && host_earlier;
   assign host_start     = host_offered && !host_malformed && !host_earlier && !host_waits;
 
   assign trapezoid_ready = reject_outside || reject_late || host_start;
 
-  // Swap only between trapezoids
-  assign swap_grant = state == IDLE && swap_request;
+  // Swap only between trapezoids, replayed ones included
+  // The copies not yet replayed then belong to a band that no longer fills,
+  // and the stitch list drops them as stale.
+  assign swap_grant = between && swap_request;
 
-  assign replay_start = state == REPLAY && replay_valid;
+  assign replay_start = state == REPLAY && replay_valid && !swap_request && !host_start;
   assign replay_pop   = replay_start;
   assign replay_band  = fill_band;
   assign replay_swath = fill_swath - 2'd1;
@@ -198,9 +205,9 @@ module rss_binner #(
   assign load = host_start || replay_start;
   assign act  = state == ACT;
 
-  // Select the source by state
+  // Select the replayed or the host trapezoid
   always_comb begin
-    if (state == REPLAY) begin
+    if (replay_start) begin
       source_y_first     = replay_y_first;
       source_y_last      = replay_y_last;
       source_x_left      = replay_x_left;
@@ -334,7 +341,9 @@ module rss_binner #(
         end
       end
       REPLAY: begin
-        if (replay_valid) begin
+        if (swap_request) begin
+          state_next = REPLAY;
+        end else if (host_start || replay_valid) begin
           state_next = MULTIPLY;
         end else if (replay_done) begin
           state_next = IDLE;

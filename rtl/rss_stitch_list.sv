@@ -228,8 +228,9 @@ module rss_stitch_list (
   assign head_distance = head_tag - replay_swath;
   assign head_current  = head_distance == 2'd0;
 
-  // Drop an entry whose band has already been replayed, so that a copy made
-  // out of band order cannot block the list.
+  // Drop an entry whose band no longer fills, so that neither a copy made out
+  // of band order nor one left over from a replay cut short by a swap can
+  // block the list.
   assign head_stale = head_loaded
                    && ((head_current && head_band < replay_band) || head_distance[1]);
 

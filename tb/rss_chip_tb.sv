@@ -1151,6 +1151,68 @@ module rss_chip_tb;
     wait_next_line_time(line_gap(print_swath, next_line - 1));
     wait_output_done("swath 1 of the 1,000-line job");
     check_events(16'h0000, "1,000-line swaths");
+
+    for (int lines = 1; lines <= 3; lines++) run_bands_sync_in_replay(lines);
+  endtask
+
+  // swath_sync of a one-band swath while 250 copies are still being replayed
+  task automatic run_bands_sync_in_replay(int lines);
+    int value;
+    int first_sync;
+    longint swath_1_words;
+    trapezoid_t shape;
+    control_write(CONTROL_ENGINE_RESET);
+    wait_cycles(20);
+    forget_job(40);
+    control_write(16'h0000);
+    configure_swath(lines, 100, 3000, 500);
+    wait_figure_ready("engine reset", 5000, value);
+    note($sformatf("bands: %0d-line swaths, swath_sync of swath 1 while the copies of swath 0 replay", lines));
+
+    // Send 250 copies on line 0 of swath 0, 2G of them binned
+    for (int index = 0; index < 250; index++)
+      send_trapezoid(make_trapezoid(0, 0, 0, 2620 + 2 * index, 2621 + 2 * index, 0, 0));
+    wait_figure_sent(figure_queued, "copies of swath 0");
+    wait_cycles(300);
+
+    // Start swath 0 and send swath 1's band 0 at once
+    note("swath_sync for swath 0, then six trapezoids of swath 1");
+    pulse_swath_sync();
+    model.advance_for_print(0, 0);
+    print_swath = 0;
+    next_line = 0;
+    swath_running = 1;
+    for (int index = 0; index < 6; index++) begin
+      shape = make_trapezoid(1, index % lines, index % lines, 3500 + 300 * index, 3560 + 300 * index, 0, 0);
+      send_trapezoid(shape);
+      if (!model.decisions[$].binned) fail($sformatf("bands: the model does not bin trapezoid %0d of swath 1", index));
+    end
+    swath_1_words = figure_queued;
+
+    // Print swath 0 and start swath 1 as soon as its last line is out
+    fixed_gap = 2048;
+    wait_cycles(250);
+    print_lines(lines);
+    wait_output_done("swath 0 of the replay case");
+    bench_events[EVENT_SWATH_DONE] = 1'b1;
+    if (figure_sent < swath_1_words)
+      fail($sformatf("bands: %0d words of swath 1 still not accepted at its swath_sync", swath_1_words - figure_sent));
+    note("swath_sync for swath 1");
+    pulse_swath_sync();
+    model.advance_for_print(1, 0);
+    print_swath = 1;
+    next_line = 0;
+    wait_cycles(250);
+    first_sync = syncs.size();
+    print_lines(lines);
+    wait_output_done("swath 1 of the replay case");
+    fixed_gap = 0;
+    swath_running = 0;
+
+    // Line 0 of swath 1 was checked against the model, latency included
+    if (!syncs[first_sync].printed) fail("bands: line 0 of swath 1 not printed");
+    note($sformatf("bands: swath 1 holds %0d trapezoids", model.binned_count(1)));
+    check_events(16'h0000, $sformatf("%0d-line swaths with a replay cut short", lines));
   endtask
 
   // Limits and errors
@@ -1758,6 +1820,8 @@ module rss_chip_tb;
       foreach (groups[key][index]) send_trapezoid(groups[key][index]);
     end
     for (int swath = 0; swath < swaths; swath++) begin
+      // Leave the binner about 20 cycles for each trapezoid and copy of band 0
+      if (swath > 0) wait_cycles(20 * model.band_work(swath, 0));
       start_swath(swath);
       finish_swath();
     end
