@@ -309,11 +309,20 @@ ahead of line y's line sync. The practical rules for the host are these:
 Stitch list
 ~~~~~~~~~~~
 
-The stitch list keeps copies in the order in which they were made. When band b
-of swath s + 1 starts filling, the chip first replays every copy made in swath
-s whose first line lies in band b, through the same checks as a trapezoid from
-the host (against swath s + 1). A replayed trapezoid that reaches into swath
-s + 2 is copied again. The host never resends it.
+The stitch list keeps copies in the order in which they were made. While band b
+of swath s + 1 fills, the chip replays every copy made in swath s whose first
+line lies in band b, through the same checks as a trapezoid from the host
+(against swath s + 1). A trapezoid from the host for band b goes ahead of the
+copies that are still to be replayed. A replayed trapezoid that reaches into
+swath s + 2 is copied again. The host never resends it.
+
+The chip checks about one trapezoid every 20 cycles, copies included. Copies
+that have not been replayed when band b stops filling are dropped without an
+event, because the swap that ends the band does not wait for them. To keep
+every copy, leave about 20 cycles for each copy and each host trapezoid of
+band b between the start of its filling and its end. This matters for band 0
+of a swath whose previous swath has one band or a short last band, because
+band 0 fills only while that last band is printed.
 
 Span port
 ---------
