@@ -205,9 +205,9 @@ module rss_binner #(
   assign load = host_start || replay_start;
   assign act  = state == ACT;
 
-  // Select the replayed or the host trapezoid
+  // Select the host or the replayed trapezoid
   always_comb begin
-    if (replay_start) begin
+    if (state == REPLAY && !host_start) begin
       source_y_first     = replay_y_first;
       source_y_last      = replay_y_last;
       source_x_left      = replay_x_left;
