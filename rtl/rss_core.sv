@@ -153,9 +153,8 @@ module rss_core #(
   logic                        active_clear;
   logic [15:0]                 print_left;
   logic [15:0]                 print_right;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [15:0]                 released_line;
-  /* verilator lint_on UNUSEDSIGNAL */
+  logic [5:0]                  pass_tag;
+  logic [5:0]                  release_tag;
   logic                        sync_error_event;
   logic                        swath_done_event;
   logic                        swath_active;
@@ -186,7 +185,7 @@ module rss_core #(
   logic [15:0]                 span_word;
   logic                        span_word_second;
   logic                        span_word_line_first;
-  logic [1:0]                  span_word_line;
+  logic [5:0]                  span_word_line;
   logic                        span_word_ready;
   logic                        underrun_event;
 
@@ -513,7 +512,8 @@ module rss_core #(
     .active_clear     (active_clear),
     .print_left       (print_left),
     .print_right      (print_right),
-    .released_line    (released_line),
+    .pass_tag         (pass_tag),
+    .release_tag      (release_tag),
     .sync_error_event (sync_error_event),
     .swath_done_event (swath_done_event),
     .swath_active     (swath_active),
@@ -626,6 +626,7 @@ module rss_core #(
     .reset_n         (engine_reset_n),
     .pass_start      (pass_start),
     .pass_line       (pass_line[14:0]),
+    .pass_tag        (pass_tag),
     .print_left      (print_left),
     .print_right     (print_right),
     .overlap_width   (overlap_width),
@@ -658,7 +659,7 @@ module rss_core #(
     .word_line_first (span_word_line_first),
     .word_line       (span_word_line),
     .word_ready      (span_word_ready),
-    .released_line   (released_line[1:0]),
+    .released_line   (release_tag),
     .span_data       (span_data),
     .span_valid      (span_valid),
     .underrun_event  (underrun_event)

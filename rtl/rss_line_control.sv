@@ -31,7 +31,8 @@ module rss_line_control (
   output logic        active_clear,
   output logic [15:0] print_left,
   output logic [15:0] print_right,
-  output logic [15:0] released_line,
+  output logic [5:0]  pass_tag,
+  output logic [5:0]  release_tag,
   output logic        sync_error_event,
   output logic        swath_done_event,
   output logic        swath_active,
@@ -50,6 +51,9 @@ module rss_line_control (
   logic        swap_for_swath;
   logic        release_open;
   logic [15:0] released_count;
+  logic [15:0] released_line;
+  logic [16:0] release_lead;
+  logic        release_far;
   logic [15:0] fill_swath_number;
   logic [15:0] fill_offset;
   logic [15:0] print_offset;
@@ -272,16 +276,22 @@ module rss_line_control (
     end
   end
 
+  // Count passes, releases and line tags
+  // A swath start skips one tag when the last line never had its line sync,
+  // so the port finds that line older than every line of the new swath.
   always_ff @(posedge line_clock or negedge reset_n) begin
     if (!reset_n) begin
       pass_line      <= '0;
       released_count <= '0;
+      pass_tag       <= '0;
     end else if (accept_swath) begin
       pass_line      <= '0;
       released_count <= '0;
+      pass_tag       <= pass_tag + 6'(released_count != pass_line);
     end else begin
       if (pass_done && !pass_allowed) begin
         pass_line <= pass_line + 1'b1;
+        pass_tag  <= pass_tag + 1'b1;
       end
 
       if (accept_line) begin
@@ -295,6 +305,13 @@ module rss_line_control (
   assign walk_slot     = ~fill_slot;
   assign released_line = released_count - 1'b1;
   assign line_number   = (released_count == 16'd0) ? 16'd0 : released_line;
+
+  // Tag of the released line, held at most one line past the pass
+  // A release far ahead is cut to the line after the pass, which already
+  // makes every queued line older, so the port's six-bit tags never wrap.
+  assign release_lead = {1'b0, released_count} - {1'b0, pass_line};
+  assign release_far  = !release_lead[16] && (release_lead[15:1] != '0);
+  assign release_tag  = pass_tag - 1'b1 + (release_far ? 6'd2 : release_lead[5:0]);
 
   // Walks and passes run only while a swath is active
   assign engine_busy = swath_active;

@@ -5,6 +5,7 @@ module rss_span_emitter (
   input  logic        reset_n,
   input  logic        pass_start,
   input  logic [14:0] pass_line,
+  input  logic [5:0]  pass_tag,
   input  logic [15:0] print_left,
   input  logic [15:0] print_right,
   input  logic [14:0] overlap_width,
@@ -19,7 +20,7 @@ module rss_span_emitter (
   output logic [15:0] word,
   output logic        word_second,
   output logic        word_line_first,
-  output logic [1:0]  word_line,
+  output logic [5:0]  word_line,
   input  logic        word_ready,
   output logic        pass_done
 );
@@ -270,7 +271,7 @@ module rss_span_emitter (
         word            <= emit_word;
         word_second     <= emit_second;
         word_line_first <= line_first;
-        word_line       <= pass_line[1:0];
+        word_line       <= pass_tag;
       end else if (word_ready) begin
         word_valid <= 1'b0;
       end

@@ -11,13 +11,9 @@ module rss_span_port (
   input  logic [15:0] word,
   input  logic        word_second,
   input  logic        word_line_first,
-  input  logic [1:0]  word_line,
+  input  logic [5:0]  word_line,
   output logic        word_ready,
-  input  logic [1:0]  released_line,
-  // The released line number alone decides on each word, so the release
-  // pulse is not needed here.
-  /* verilator lint_off UNUSEDSIGNAL */
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [5:0]  released_line,
   output logic [15:0] span_data,
   output logic        span_valid,
   output logic        underrun_event
@@ -25,18 +21,18 @@ module rss_span_port (
 
   localparam int DEPTH = 32;
 
-  logic [19:0] entry [DEPTH];
+  logic [23:0] entry [DEPTH];
   logic [4:0]  write_pointer;
   logic [4:0]  read_pointer;
   logic [5:0]  entry_count;
   logic        push;
 
-  logic [19:0] head;
+  logic [23:0] head;
   logic [15:0] head_word;
   logic        head_second;
   logic        head_line_first;
-  logic [1:0]  head_line;
-  logic [1:0]  line_distance;
+  logic [5:0]  head_line;
+  logic [5:0]  line_distance;
   logic        head_present;
   logic        head_older;
   logic        head_end_of_line;
@@ -94,17 +90,19 @@ module rss_span_port (
   end
 
   // Decide on the head word against the released line
+  // Tags count lines in the order of the passes, and a queued line lies at
+  // most 20 lines behind the release or two ahead of it.
   assign head             = entry[read_pointer];
   assign head_word        = head[15:0];
   assign head_second      = head[16];
   assign head_line_first  = head[17];
-  assign head_line        = head[19:18];
+  assign head_line        = head[23:18];
   assign head_present     = (entry_count != '0);
   assign line_distance    = head_line - released_line;
-  assign head_older       = line_distance[1];
+  assign head_older       = line_distance[5];
   assign head_end_of_line = !head_second && head_word[15];
 
-  assign sendable     = (line_distance == 2'd0) ||
+  assign sendable     = (line_distance == 6'd0) ||
                         (record_open && head_second) ||
                         (head_older && head_end_of_line);
   assign leave_resync = resync && head_present && head_line_first;
