@@ -543,6 +543,21 @@ package rss_model_pkg;
       words.push_back({1'b0, result.overflow, 2'b00, result.spans.size() > 4095 ? 12'hFFF : 12'(result.spans.size())});
     endfunction
 
+    // Words expected for a line that sent only its first records
+    function void prefix_words(int swath, int y, int sent, ref logic [15:0] words[$]);
+      line_result result;
+      int count;
+      result = line(swath, y);
+      count = result.spans.size();
+      words.delete();
+      for (int index = 0; index < sent && index < count; index++) begin
+        words.push_back({1'b0, result.spans[index].start[14:0]});
+        words.push_back({result.spans[index].overlap, result.spans[index].stop[14:0]});
+      end
+      words.push_back({1'b1, y[14:0]});
+      words.push_back({sent < count, result.overflow, 2'b00, count > 4095 ? 12'hFFF : 12'(count)});
+    endfunction
+
     function int binned_count(int swath);
       return store_of(swath).shapes.size();
     endfunction

@@ -1261,6 +1261,11 @@ module rss_chip_tb;
     bench_events[EVENT_UNDERRUN] = 1'b1;
     finish_swath();
     check_events(16'h0000, "overflow and underrun");
+
+    run_order_ahead(400, 800);
+    run_order_ahead(300, 1500);
+    run_order_swath(4, 2048);
+    run_order_swath(6, 1024);
   endtask
 
   // Start lines for the overflow set: 16 a line from 480, the last 16 on line 512
@@ -1269,6 +1274,184 @@ module rss_chip_tb;
     if (index == 496) return 511;
     return 480 + index / (2 * group_width);
   endfunction
+
+  // ------------------------------------------------------------------
+  // Line order on the span port
+
+  // Lines in the order in which the pins must send them
+  typedef struct {
+    int swath;
+    int line;
+    bit synced;
+    realtime not_before;
+  } order_line_t;
+
+  bit order_capture = 0;
+  logic [15:0] order_words[$];
+  realtime order_times[$];
+  order_line_t order_lines[$];
+
+  // Capture span words while an order check runs
+  always @(posedge span_clk) begin
+    if (order_capture && span_valid === 1'b1) begin
+      order_words.push_back(span_data);
+      order_times.push_back($realtime);
+    end
+  end
+
+  // Restart the engine and take the span words away from the line monitor
+  task automatic order_begin(int lines, int left, int width, int overlap, string what);
+    int waited;
+    control_write(CONTROL_ENGINE_RESET);
+    wait_cycles(20);
+    forget_job(40);
+    control_write(16'h0000);
+    configure_swath(lines, left, width, overlap);
+    wait_figure_ready("engine reset", 5000, waited);
+    note(what);
+    ignore_until = 1.0e18;
+    order_words.delete();
+    order_times.delete();
+    order_lines.delete();
+    order_capture = 1;
+  endtask
+
+  // Send the next line sync after the given gap
+  task automatic order_sync(int gap);
+    order_line_t entry;
+    wait_next_line_time(gap);
+    issue_line_sync();
+    entry.swath = print_swath;
+    entry.line = next_line - 1;
+    entry.synced = 1;
+    entry.not_before = last_sync_time;
+    order_lines.push_back(entry);
+  endtask
+
+  // Wait until the pins have sent the given number of end-of-line records
+  // A stream that lost its word order is left to the check, which names the
+  // first wrong word.
+  task automatic order_wait_ends(int count);
+    longint deadline;
+    int scanned;
+    int ends;
+    deadline = cycle + 40000;
+    scanned = 0;
+    ends = 0;
+    while (ends < count && cycle < deadline) begin
+      while (scanned + 1 < order_words.size()) begin
+        if (order_words[scanned][15]) ends++;
+        scanned += 2;
+      end
+      if (ends < count) wait_cycles(64);
+    end
+    if (ends < count) note($sformatf("order: only %0d of %0d end-of-line records found, checking what came", ends, count));
+  endtask
+
+  // Wait for every expected line, then for 800 quiet cycles
+  task automatic order_drain();
+    int size;
+    order_wait_ends(order_lines.size());
+    do begin
+      size = order_words.size();
+      wait_cycles(800);
+    end while (order_words.size() != size);
+  endtask
+
+  // Split the words into lines and check each against the model
+  task automatic order_check(string what);
+    logic [15:0] expected[$];
+    order_line_t entry;
+    int position;
+    int start;
+    int sent;
+    int count;
+    int underruns;
+    order_capture = 0;
+    position = 0;
+    underruns = 0;
+    foreach (order_lines[index]) begin
+      entry = order_lines[index];
+      start = position;
+      while (position + 1 < order_words.size() && !order_words[position][15]) position += 2;
+      if (position + 1 >= order_words.size()) begin
+        fail($sformatf("%s: swath %0d line %0d has no end-of-line record", what, entry.swath, entry.line));
+        return;
+      end
+      position += 2;
+      sent = (position - start - 2) / 2;
+      count = model.line(entry.swath, entry.line).spans.size();
+      if (sent > count) begin
+        fail($sformatf("%s: swath %0d line %0d sent %0d span records, it has %0d", what, entry.swath, entry.line, sent, count));
+        return;
+      end
+
+      // Compare whole records, a prefix of the line, then its end-of-line record
+      model.prefix_words(entry.swath, entry.line, sent, expected);
+      for (int offset = 0; offset < position - start; offset++) begin
+        if (order_words[start + offset] !== expected[offset]) begin
+          fail($sformatf("%s: swath %0d line %0d word %0d is 0x%04h, expected 0x%04h", what, entry.swath, entry.line,
+                         offset, order_words[start + offset], expected[offset]));
+          return;
+        end
+      end
+      if (!entry.synced && sent > 0)
+        fail($sformatf("%s: swath %0d line %0d sent %0d span records without its line sync", what, entry.swath, entry.line, sent));
+      if (order_times[start] <= entry.not_before)
+        fail($sformatf("%s: swath %0d line %0d began at %0.1f ns, before %s at %0.1f ns", what, entry.swath, entry.line,
+                       order_times[start], entry.synced ? "its line sync" : "the next swath_sync", entry.not_before));
+      if (sent < count) underruns++;
+      note($sformatf("%s: swath %0d line %0d sent %0d of %0d span records%s", what, entry.swath, entry.line, sent, count,
+                     (sent < count) ? " and UNDERRUN" : ""));
+    end
+    if (position != order_words.size())
+      fail($sformatf("%s: %0d words after the last line", what, order_words.size() - position));
+    if (underruns > 0) bench_events[EVENT_UNDERRUN] = 1'b1;
+    bench_events[EVENT_SWATH_DONE] = 1'b1;
+    check_events(16'h0000, what);
+    monitor_reset(0);
+  endtask
+
+  // Line syncs that run ahead of the engine from about line 8
+  task automatic run_order_ahead(int gap_low, int gap_high);
+    int per_line;
+    int x;
+    per_line = 2 * group_width;
+    order_begin(24, 200, 32000, 64, $sformatf("order: %0d trapezoids start on each of lines 0 to 19, line syncs %0d to %0d cycles apart",
+                                              per_line, gap_low, gap_high));
+    for (int index = 0; index < 20 * per_line; index++) begin
+      x = 300 + 60 * index;
+      send_trapezoid(make_trapezoid(0, index / per_line, 23, x, x + 20, 0, 0));
+    end
+    start_swath(0);
+    for (int y = 0; y < 24; y++) order_sync(random_range(gap_low, gap_high));
+    order_drain();
+    order_check($sformatf("order ahead %0d to %0d", gap_low, gap_high));
+  endtask
+
+  // A swath whose last line never gets its line sync, then the next swath
+  task automatic run_order_swath(int lines, int gap);
+    order_line_t entry;
+    order_begin(lines, 200, 4096, 64, $sformatf("order: %0d-line swath without the last line sync, then the next swath", lines));
+    for (int y = 0; y < lines; y++) send_trapezoid(make_trapezoid(0, y, y, 1000 + 100 * y, 1040 + 100 * y, 0, 0));
+    start_swath(0);
+    for (int y = 0; y + 1 < lines; y++) order_sync(gap);
+
+    // Send swath_sync about 3,000 cycles after the last synced line ends
+    // start_swath waits 300 of these cycles itself.
+    order_wait_ends(lines - 1);
+    wait_cycles(2700);
+    for (int y = 0; y < lines; y++) send_trapezoid(make_trapezoid(1, y, y, 5000 + 100 * y, 5040 + 100 * y, 0, 0));
+    entry.swath = 0;
+    entry.line = lines - 1;
+    entry.synced = 0;
+    entry.not_before = $realtime;
+    order_lines.push_back(entry);
+    start_swath(1);
+    for (int y = 0; y < lines; y++) order_sync(gap);
+    order_drain();
+    order_check($sformatf("order %0d-line swaths", lines));
+  endtask
 
   // Registers through SPI
   task automatic run_spi();
