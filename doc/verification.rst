@@ -35,7 +35,10 @@ Bench runs
        already swapped out, and a 1,000-line swath with the next one.
    * - limits
      - Line limit, framing, outside and sync errors, full bands and stitch
-       list, active-list overflow and underrun.
+       list, active-list overflow and underrun. The order of lines on the
+       span port when line syncs run ahead of the engine, and when a swath's
+       last line gets no line sync before the next swath (swaths of 4 and 6
+       lines).
    * - spi
      - Reset values, writable and read-only registers, event clearing and
        irq, cut-short frames, and a transfer right after rst_n.
