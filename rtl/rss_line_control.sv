@@ -278,21 +278,27 @@ module rss_line_control (
 
   // Count passes, releases and line tags
   // A swath start skips one tag when the last line never had its line sync,
-  // so the port finds that line older than every line of the new swath.
+  // so the port finds that line older than every line of the new swath. The
+  // lead of the releases over the passes has a register of its own to keep a
+  // subtractor off the path into the release counter.
   always_ff @(posedge line_clock or negedge reset_n) begin
     if (!reset_n) begin
       pass_line      <= '0;
       released_count <= '0;
       pass_tag       <= '0;
+      release_lead   <= '0;
     end else if (accept_swath) begin
       pass_line      <= '0;
       released_count <= '0;
-      pass_tag       <= pass_tag + 6'(released_count != pass_line);
+      pass_tag       <= pass_tag + 6'(release_lead != '0);
+      release_lead   <= '0;
     end else begin
       if (pass_done && !pass_allowed) begin
         pass_line <= pass_line + 1'b1;
         pass_tag  <= pass_tag + 1'b1;
       end
+
+      release_lead <= release_lead + 17'(accept_line) - 17'(pass_done && !pass_allowed);
 
       if (accept_line) begin
         released_count <= released_count + 1'b1;
@@ -309,7 +315,6 @@ module rss_line_control (
   // Tag of the released line, held at most one line past the pass
   // A release far ahead is cut to the line after the pass, which already
   // makes every queued line older, so the port's six-bit tags never wrap.
-  assign release_lead = {1'b0, released_count} - {1'b0, pass_line};
   assign release_far  = !release_lead[16] && (release_lead[15:1] != '0);
   assign release_tag  = pass_tag - 1'b1 + (release_far ? 6'd2 : release_lead[5:0]);
 
