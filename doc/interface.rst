@@ -695,7 +695,8 @@ logic behind it is in reset.
      - Seen at the pins
    * - rst_n low
      - Everything, registers included. The SPI slave leaves reset at once when
-       rst_n rises, the other domains two clocks later.
+       rst_n rises, the core two core_clk cycles later, and the figure port's
+       capture and the span pins two cycles of their own clock after that.
      - fig_ready, span_valid, irq, bist_done, bist_fail and spi_miso low, and
        span_clk high, at once. After release, the sweep runs and fig_ready
        rises about 520 cycles later, provided that fig_clk runs.

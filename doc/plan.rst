@@ -375,13 +375,13 @@ Resets
      - engine_reset_n, FIGURE_RESET
      - Figure FIFO read side, assembler
    * - fig_reset_n
-     - rst_n, FIGURE_RESET, ENGINE_RESET, BIST hold, synchronized to fig_clk
+     - figure_reset_n, synchronized to fig_clk
      - Figure capture and FIFO write side
    * - span_core_reset_n
      - engine_reset_n, SPAN_RESET
      - Span FIFO
    * - span_reset_n
-     - rst_n, SPAN_RESET, ENGINE_RESET, BIST hold, synchronized to span_clk_int
+     - span_core_reset_n, synchronized to span_clk_int
      - Span output registers
    * - spi_reset_n
      - rst_n
@@ -390,7 +390,12 @@ Resets
      - rst_n, spi_cs_n
      - SPI bit counter and shift register
 
-Each reset asserts at once and is released by a synchronizer on its own clock.
+rst_n asserts every reset at once, and each synchronizer releases its reset on
+its own clock. A soft reset enters its synchronizer through the data path, so
+it asserts as well as releases at an edge of the clock of the logic that it
+clears, two edges after the request. fig_reset_n and span_reset_n follow the
+core side of their port, which therefore enters reset first and leaves it
+first, and fig_ready and the span pins change only at their own clock's edge.
 The SPI domain leaves reset directly on rst_n, because spi_sclk runs only
 during transfers. The memory wrappers stay on core_reset_n, so their collars
 work while BIST holds the engine in reset.

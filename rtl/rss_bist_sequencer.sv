@@ -41,7 +41,7 @@ module rss_bist_sequencer (
   localparam logic [2:0] ELEMENT_UP_R0     = 3'd5;
 
   state_t      state;
-  logic        wait_count;
+  logic [1:0]  wait_count;
   logic [2:0]  element;
   logic        second_operation;
   logic        element_down;
@@ -118,7 +118,7 @@ module rss_bist_sequencer (
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state              <= STATE_IDLE;
-      wait_count         <= 1'b0;
+      wait_count         <= 2'd0;
       element            <= ELEMENT_UP_W0;
       second_operation   <= 1'b0;
       bist_enable        <= 1'b0;
@@ -140,7 +140,7 @@ module rss_bist_sequencer (
         STATE_IDLE: begin
           if (start) begin
             state       <= STATE_HOLD;
-            wait_count  <= 1'b0;
+            wait_count  <= 2'd0;
             bist_clear  <= 1'b1;
             engine_hold <= 1'b1;
             busy        <= 1'b1;
@@ -151,9 +151,11 @@ module rss_bist_sequencer (
         end
 
         // Let the engine reset end all memory traffic
+        // The hold reaches the engine two edges later through its reset
+        // synchronizer, and the port switches two cycles after that.
         STATE_HOLD: begin
-          wait_count <= 1'b1;
-          if (wait_count) begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd3) begin
             state       <= STATE_SETTLE;
             bist_enable <= 1'b1;
           end
@@ -173,7 +175,7 @@ module rss_bist_sequencer (
         STATE_MARCH: begin
           if (march_end) begin
             state       <= STATE_DRAIN;
-            wait_count  <= 1'b0;
+            wait_count  <= 2'd0;
             bist_access <= 1'b0;
             bist_write  <= 1'b0;
           end else begin
@@ -187,8 +189,8 @@ module rss_bist_sequencer (
 
         // Wait for the compare of the last read
         STATE_DRAIN: begin
-          wait_count <= 1'b1;
-          if (wait_count) begin
+          wait_count <= 2'd1;
+          if (wait_count[0]) begin
             state       <= STATE_DISABLE;
             bist_enable <= 1'b0;
           end

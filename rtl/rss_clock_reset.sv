@@ -80,16 +80,18 @@ module rss_clock_reset (
   assign span_clock_out = ~span_clock_forward;
 
   // Combine reset requests
-  // The soft requests are scan registers, so they are masked in test mode to
-  // keep the synchronizer stages under rst_n alone while the chains shift.
-  assign engine_request_n = rst_n & (test_mode | ~(engine_reset | engine_hold));
-  assign figure_request_n = rst_n & (test_mode | ~(engine_reset | engine_hold | figure_reset));
-  assign span_request_n   = rst_n & (test_mode | ~(engine_reset | engine_hold | span_reset));
+  assign engine_request_n = ~(engine_reset | engine_hold);
+  assign figure_request_n = ~(engine_reset | engine_hold | figure_reset);
+  assign span_request_n   = ~(engine_reset | engine_hold | span_reset);
 
-  // Release each domain on its own clock
+  // Assert and release each domain on its own clock
+  // rst_n clears every stage at once. A soft request is taken at core_clk
+  // edges, and the figure and span pin domains follow their core side, so
+  // fig_ready and the span pins change only at their own clock's edge.
   rss_reset_synchronizer u_core_reset_sync (
     .clock        (core_clk),
     .reset_in_n   (rst_n),
+    .request_n    (1'b1),
     .test_mode    (test_mode),
     .test_reset_n (rst_n),
     .reset_out_n  (core_reset_n)
@@ -97,7 +99,8 @@ module rss_clock_reset (
 
   rss_reset_synchronizer u_engine_reset_sync (
     .clock        (core_clk),
-    .reset_in_n   (engine_request_n),
+    .reset_in_n   (rst_n),
+    .request_n    (engine_request_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_n),
     .reset_out_n  (engine_reset_n)
@@ -105,7 +108,8 @@ module rss_clock_reset (
 
   rss_reset_synchronizer u_figure_reset_sync (
     .clock        (core_clk),
-    .reset_in_n   (figure_request_n),
+    .reset_in_n   (rst_n),
+    .request_n    (figure_request_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_n),
     .reset_out_n  (figure_reset_n)
@@ -113,7 +117,8 @@ module rss_clock_reset (
 
   rss_reset_synchronizer u_fig_reset_sync (
     .clock        (fig_clock),
-    .reset_in_n   (figure_request_n),
+    .reset_in_n   (rst_n),
+    .request_n    (figure_reset_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_n),
     .reset_out_n  (fig_reset_n)
@@ -121,7 +126,8 @@ module rss_clock_reset (
 
   rss_reset_synchronizer u_span_core_reset_sync (
     .clock        (core_clk),
-    .reset_in_n   (span_request_n),
+    .reset_in_n   (rst_n),
+    .request_n    (span_request_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_n),
     .reset_out_n  (span_core_reset_n)
@@ -129,7 +135,8 @@ module rss_clock_reset (
 
   rss_reset_synchronizer u_span_reset_sync (
     .clock        (span_clock),
-    .reset_in_n   (span_request_n),
+    .reset_in_n   (rst_n),
+    .request_n    (span_core_reset_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_n),
     .reset_out_n  (span_reset_n)

@@ -3,6 +3,7 @@
 module rss_reset_synchronizer (
   input  logic clock,
   input  logic reset_in_n,
+  input  logic request_n,
   input  logic test_mode,
   input  logic test_reset_n,
   output logic reset_out_n
@@ -11,13 +12,15 @@ module rss_reset_synchronizer (
   logic sync_stage_0;
   logic sync_stage_1;
 
-  // Assert at once, release on the clock
+  // Clear at once on reset_in_n, and take the soft request on the clock
+  // The request enters through the data path, so a soft reset both asserts
+  // and releases at an edge of this clock.
   always_ff @(posedge clock or negedge reset_in_n) begin
     if (!reset_in_n) begin
       sync_stage_0 <= 1'b0;
       sync_stage_1 <= 1'b0;
     end else begin
-      sync_stage_0 <= 1'b1;
+      sync_stage_0 <= request_n;
       sync_stage_1 <= sync_stage_0;
     end
   end

@@ -156,7 +156,7 @@ reason = "the SPI domain leaves reset on rst_n directly, because spi_sclk runs o
 scheme = "reset"
 from = ["rst_n", "u_core.u_register_file.figure_reset", "u_core.u_register_file.engine_reset", "u_core.u_bist_sequencer.engine_hold"]
 modes = ["func", "bist"]
-reason = "rst_n and the soft resets assert at once and are released on each domain's clock by its reset synchronizer"
+reason = "rst_n asserts at once and is released on each domain's clock by its reset synchronizer; the soft resets enter the synchronizers through their data path, so they assert as well as release at an edge of the clock of the logic that they clear, and the fig_clk and span_clk_int synchronizers take the core side's synchronized reset as their request"
 
 # Faults that the bench runs of same-cycle accesses must catch
 [[fault]]

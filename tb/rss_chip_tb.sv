@@ -855,6 +855,65 @@ module rss_chip_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // Port pins against their own clocks
+
+  // fig_ready may change only in its output window after rising fig_clk.
+  // span_valid and span_data may change only at their launch, one and a
+  // half core periods ahead of rising span_clk, which is half a core period
+  // after the rise before it. rst_n alone acts at once, so it is left out.
+  localparam real FIG_READY_WINDOW = 2.0;
+  localparam real SPAN_LAUNCH_WINDOW = 1.0;
+  bit port_clock_watch = 0;
+  realtime fig_clk_rise_time = 0;
+  realtime span_clk_rise_time = 0;
+
+  always @(posedge fig_clk) fig_clk_rise_time = $realtime;
+  always @(posedge span_clk) span_clk_rise_time = $realtime;
+
+  always @(fig_ready) begin
+    realtime after;
+    after = $realtime - fig_clk_rise_time;
+    if (port_clock_watch && rst_n === 1'b1 && after > FIG_READY_WINDOW)
+      fail($sformatf("fig_ready changed to %b %0.2f ns after rising fig_clk, outside its 0 to %0.1f ns window",
+                     fig_ready, after, FIG_READY_WINDOW));
+  end
+
+  always @(span_valid or span_data) begin
+    realtime after;
+    after = $realtime - span_clk_rise_time - period_ns / 2.0;
+    if (port_clock_watch && rst_n === 1'b1 && (after < -0.01 || after > SPAN_LAUNCH_WINDOW))
+      fail($sformatf("span pins changed to valid %b data 0x%04h %0.2f ns before rising span_clk, not at their launch %0.2f ns before it",
+                     span_valid, span_data, 1.5 * period_ns - after, 1.5 * period_ns));
+  end
+
+  // Write a register at an edge and report the port pins just before it
+  task automatic port_write_at(logic [6:0] address, logic [15:0] value, longint take_edge,
+                               output bit ready_before, output bit valid_before);
+    fork
+      register_write_at(address, value, take_edge);
+      begin
+        wait_past_edge(take_edge - 1);
+        ready_before = (fig_ready === 1'b1);
+        valid_before = (span_valid === 1'b1);
+      end
+    join
+  endtask
+
+  // Time from the last rise of fig_clk to a core edge (the bench's fig_clk period is 10 ns)
+  function automatic real fig_phase_of_edge(longint number);
+    real after;
+    after = time_of_edge(number) - fig_clk_rise_time;
+    return after - 10.0 * $floor(after / 10.0);
+  endfunction
+
+  // Edge a given number of cycles after the last line sync, on a chosen span_clk phase
+  function automatic longint edge_after_sync(int cycles_after, int phase);
+    longint target;
+    target = edge_number + cycles_after - longint'(($realtime - last_sync_time) / period_ns);
+    return target - (target % 2) + phase;
+  endfunction
+
+  // ------------------------------------------------------------------
   // Events and registers
 
   task automatic check_events(logic [15:0] dont_care, string what);
@@ -1452,6 +1511,34 @@ module rss_chip_tb;
     finish_swath();
     fixed_gap = 0;
     check_events(16'h0000, "span resets");
+    span_reset_at_launch();
+  endtask
+
+  // SPAN_RESET taken on both phases of span_clk while span_valid is high
+  task automatic span_reset_at_launch();
+    longint take_edge;
+    bit ready_before;
+    bit valid_before;
+    note("span_reset: SPAN_RESET on both span_clk phases, pins watched against span_clk");
+    port_clock_watch = 1;
+    send_columns(1, 96, 0, 24, 4200, 8, 4, 40);
+    start_swath(1);
+    print_until(7);
+    for (int round = 0; round < 4; round++) begin
+      take_edge = edge_after_sync(250, round % 2);
+      port_write_at(REG_CONTROL, CONTROL_SPAN_RESET, take_edge, ready_before, valid_before);
+      monitor_reset(12);
+      if (!valid_before) fail($sformatf("span_reset: span_valid low before the SPAN_RESET taken at edge %0d", take_edge));
+      wait_cycles(12);
+      if (span_valid !== 1'b0) fail("span_reset: span_valid high during SPAN_RESET");
+      note($sformatf("span_reset: SPAN_RESET taken at edge %0d (span_clk phase %0d) with span_valid high",
+                     take_edge, round % 2));
+      control_write(16'h0000);
+      print_lines(2);
+    end
+    finish_swath();
+    port_clock_watch = 0;
+    check_events(16'h0000, "span resets at launch");
   endtask
 
   // Start an SPI write so that its 24th edge comes the given cycles after the last sync
@@ -1584,6 +1671,73 @@ module rss_chip_tb;
     register_expect(REG_SCRATCH, 16'h0F0F, 16'hFFFF, "SCRATCH right after a cut read");
     finish_swath();
     check_events(16'h0000, "resets");
+    resets_at_port_clocks();
+  endtask
+
+  // Soft resets at several fig_clk phases and both span_clk phases, pins watched
+  task automatic resets_at_port_clocks();
+    longint take_edge;
+    bit ready_before;
+    bit valid_before;
+    int waited;
+    int swath;
+    note("resets: soft resets at several port clock phases, pins watched against their clocks");
+    port_clock_watch = 1;
+
+    // Figure port reset with fig_ready high, taken in each quarter of the fig_clk period
+    for (int round = 0; round < 4; round++) begin
+      take_edge = edge_number + 250;
+      while (fig_phase_of_edge(take_edge) < 2.5 * round || fig_phase_of_edge(take_edge) >= 2.5 * (round + 1))
+        take_edge++;
+      port_write_at(REG_CONTROL, CONTROL_FIGURE_RESET, take_edge, ready_before, valid_before);
+      if (!ready_before) fail($sformatf("resets: fig_ready low before the FIGURE_RESET taken at edge %0d", take_edge));
+      wait_cycles(12);
+      if (fig_ready !== 1'b0) fail("resets: fig_ready high during FIGURE_RESET");
+      note($sformatf("resets: FIGURE_RESET taken at edge %0d, %0.2f ns after rising fig_clk",
+                     take_edge, fig_phase_of_edge(take_edge)));
+      control_write(16'h0000);
+      wait_figure_ready("after FIGURE_RESET at a fig_clk phase", 200, waited);
+    end
+
+    // Engine reset and BIST in mid-line, on both span_clk phases
+    // The run has finished swath 0, and each reset restarts the count at 0.
+    for (int round = 0; round < 4; round++) begin
+      swath = (round == 0) ? 1 : 0;
+      send_columns(swath, 96, 0, 24, model.window_left(swath) + 200 + 40 * round, 8, 4, 40);
+      start_swath(swath);
+      print_until(7);
+      take_edge = edge_after_sync(250, round % 2);
+      if (round < 2) begin
+        port_write_at(REG_CONTROL, CONTROL_ENGINE_RESET, take_edge, ready_before, valid_before);
+        forget_job(12);
+        figure_flush();
+      end else begin
+        fork
+          bist_start_at(take_edge, "resets: BIST at a span_clk phase");
+          begin
+            wait_past_edge(take_edge - 1);
+            ready_before = (fig_ready === 1'b1);
+            valid_before = (span_valid === 1'b1);
+          end
+        join
+      end
+      if (!ready_before || !valid_before)
+        fail($sformatf("resets: fig_ready %b span_valid %b before the reset taken at edge %0d",
+                       ready_before, valid_before, take_edge));
+      wait_cycles(12);
+      if (fig_ready !== 1'b0 || span_valid !== 1'b0) fail("resets: fig_ready or span_valid high during the reset");
+      note($sformatf("resets: %s taken at edge %0d (span_clk phase %0d) with fig_ready and span_valid high",
+                     (round < 2) ? "ENGINE_RESET" : "BIST start", take_edge, round % 2));
+      if (round < 2) begin
+        control_write(16'h0000);
+      end else begin
+        wait_done_edge(-1, "resets: BIST at a span_clk phase");
+        check_bist_result();
+      end
+      wait_figure_ready("after a reset at a span_clk phase", 5000, waited);
+    end
+    port_clock_watch = 0;
+    check_events(16'h0000, "resets at port clocks");
   endtask
 
   // Columns and mixed shapes, about 50 spans a line
