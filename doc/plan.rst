@@ -396,6 +396,10 @@ it asserts as well as releases at an edge of the clock of the logic that it
 clears, two edges after the request. fig_reset_n and span_reset_n follow the
 core side of their port, which therefore enters reset first and leaves it
 first, and fig_ready and the span pins change only at their own clock's edge.
+Where logic outside a soft reset takes a value from logic inside it (the
+register file's events, the BIST sequencer's sweep_busy and the binner's
+trapezoid offer), the capture also takes the reset itself, so that no capture
+depends on a clear-to-output arc, which the timer does not time.
 The SPI domain leaves reset directly on rst_n, because spi_sclk runs only
 during transfers. The memory wrappers stay on core_reset_n, so their collars
 work while BIST holds the engine in reset.

@@ -6,6 +6,7 @@ module rss_binner #(
   input  logic         clock,
   input  logic         reset_n,
   input  logic         scan_enable,
+  input  logic         assembler_reset_n,
   input  logic         trapezoid_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   // The start code, reserved bits and bit 15 of x are not used
@@ -180,7 +181,10 @@ module rss_binner #(
   assign host_waits     = host_distance == 2'd1
                        || (host_distance == 2'd0 && host_band > fill_band);
 
-  assign host_offered   = state == IDLE && !swap_request && fill_open && trapezoid_valid;
+  // Ignore the trapezoid from the edge that resets the assembler
+  // FIGURE_RESET clears the assembler alone, through a clear-to-output arc
+  // that the timer does not time, so its reset drops the offer instead.
+  assign host_offered   = state == IDLE && !swap_request && fill_open && trapezoid_valid && assembler_reset_n;
   assign reject_outside = host_offered && host_malformed;
   assign reject_late    = host_offered && !host_malformed && host_earlier;
   assign host_start     = host_offered && !host_malformed && !host_earlier && !host_waits;

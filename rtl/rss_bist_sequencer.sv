@@ -4,6 +4,7 @@ module rss_bist_sequencer (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        start,
+  input  logic        engine_reset_n,
   input  logic        sweep_busy,
   output logic        bist_enable,
   output logic        bist_access,
@@ -56,6 +57,7 @@ module rss_bist_sequencer (
   logic        next_data;
   logic        compare_pipe;
   logic        expect_pipe;
+  logic        sweep_seen;
 
   // Decode the element in progress
   assign element_down = (element == ELEMENT_DOWN_R0W1) || (element == ELEMENT_DOWN_R1W0);
@@ -113,6 +115,11 @@ module rss_bist_sequencer (
       end
     endcase
   end
+
+  // Take the sweep as busy from the edge that resets the engine
+  // The reset sets sweep_busy through a preset-to-output arc that the timer
+  // does not time, so the reset itself is taken on a timed path.
+  assign sweep_seen = sweep_busy || !engine_reset_n;
 
   // Sequence the run
   always_ff @(posedge clock or negedge reset_n) begin
@@ -203,7 +210,7 @@ module rss_bist_sequencer (
 
         // The bucket heads hold sweep_busy high from their reset on
         STATE_SWEEP: begin
-          if (!sweep_busy) begin
+          if (!sweep_seen) begin
             state      <= STATE_IDLE;
             busy       <= 1'b0;
             done       <= 1'b1;

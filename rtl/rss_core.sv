@@ -58,6 +58,7 @@ module rss_core #(
   logic [14:0] swath_width;
   logic [14:0] overlap_width;
   logic [10:0] event_set;
+  logic [10:0] event_reset_n;
   logic        engine_idle;
 
   // BIST broadcast
@@ -246,6 +247,14 @@ module rss_core #(
                       late_event,
                       framing_event};
 
+  // Reset of each event's source
+  assign event_reset_n = {engine_reset_n,
+                          core_reset_n,
+                          engine_reset_n,
+                          span_core_reset_n,
+                          {6{engine_reset_n}},
+                          figure_reset_n};
+
   assign engine_idle = !engine_busy
                        && binner_idle
                        && !assembler_busy
@@ -265,7 +274,8 @@ module rss_core #(
     .request_data    (request_data),
     .response_toggle (response_toggle),
     .response_data   (response_data),
-    .event_set       (event_set),
+    .event_pulse     (event_set),
+    .event_reset_n   (event_reset_n),
     .engine_idle     (engine_idle),
     .swath_active    (swath_active),
     .sweep_busy      (sweep_busy),
@@ -290,6 +300,7 @@ module rss_core #(
     .clock               (core_clk),
     .reset_n             (core_reset_n),
     .start               (bist_start),
+    .engine_reset_n      (engine_reset_n),
     .sweep_busy          (sweep_busy),
     .bist_enable         (bist_enable),
     .bist_access         (bist_access),
@@ -346,6 +357,7 @@ module rss_core #(
     .clock             (core_clk),
     .reset_n           (engine_reset_n),
     .scan_enable       (scan_en),
+    .assembler_reset_n (figure_reset_n),
     .trapezoid_valid   (trapezoid_valid),
     .trapezoid         (trapezoid),
     .trapezoid_ready   (trapezoid_ready),

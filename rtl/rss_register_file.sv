@@ -14,7 +14,8 @@ module rss_register_file #(
   output logic        response_toggle,
   output logic [15:0] response_data,
 
-  input  logic [10:0] event_set,
+  input  logic [10:0] event_pulse,
+  input  logic [10:0] event_reset_n,
   input  logic        engine_idle,
   input  logic        swath_active,
   input  logic        sweep_busy,
@@ -67,6 +68,7 @@ module rss_register_file #(
   logic        write_window;
   logic        write_clock;
   logic        response_clock;
+  logic [10:0] event_set;
   logic [10:0] events;
   logic [10:0] event_enable;
   logic [10:0] event_clear;
@@ -157,6 +159,11 @@ module rss_register_file #(
       endcase
     end
   end
+
+  // Take each event only while its source is out of reset
+  // A soft reset clears an event's source through a clear-to-output arc
+  // that the timer does not time, so the source's reset masks the pulse.
+  assign event_set = event_pulse & event_reset_n;
 
   // Set and clear events
   // A set in the same cycle as a write of 1 wins, so no event is lost.
