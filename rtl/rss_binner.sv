@@ -6,6 +6,7 @@ module rss_binner #(
   input  logic         clock,
   input  logic         reset_n,
   input  logic         scan_enable,
+  input  logic         assembler_reset_n,
   input  logic         trapezoid_valid,
   /* verilator lint_off UNUSEDSIGNAL */
   // The start code, reserved bits and bit 15 of x are not used
@@ -183,9 +184,11 @@ module rss_binner #(
 
   // Offer host trapezoids between replayed ones too, ahead of the copies
   // A swap can cut the replay short, and the band's own trapezoids must not be
-  // found still queued behind it.
+  // found still queued behind it. The trapezoid is ignored from the edge that
+  // resets the assembler, since FIGURE_RESET clears the assembler alone
+  // through a clear-to-output arc.
   assign between        = state == IDLE || state == REPLAY;
-  assign host_offered   = between && !swap_request && fill_open && trapezoid_valid;
+  assign host_offered   = between && !swap_request && fill_open && trapezoid_valid && assembler_reset_n;
   assign reject_outside = host_offered && host_malformed;
   assign reject_late    = host_offered && !host_malformed && host_earlier;
   assign host_start     = host_offered && !host_malformed && !host_earlier && !host_waits;

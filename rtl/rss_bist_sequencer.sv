@@ -4,6 +4,7 @@ module rss_bist_sequencer (
   input  logic        clock,
   input  logic        reset_n,
   input  logic        start,
+  input  logic        engine_reset_n,
   input  logic        sweep_busy,
   output logic        bist_enable,
   output logic        bist_access,
@@ -41,7 +42,7 @@ module rss_bist_sequencer (
   localparam logic [2:0] ELEMENT_UP_R0     = 3'd5;
 
   state_t      state;
-  logic        wait_count;
+  logic [1:0]  wait_count;
   logic [2:0]  element;
   logic        second_operation;
   logic        element_down;
@@ -56,6 +57,7 @@ module rss_bist_sequencer (
   logic        next_data;
   logic        compare_pipe;
   logic        expect_pipe;
+  logic        sweep_seen;
 
   // Decode the element in progress
   assign element_down = (element == ELEMENT_DOWN_R0W1) || (element == ELEMENT_DOWN_R1W0);
@@ -114,11 +116,16 @@ module rss_bist_sequencer (
     endcase
   end
 
+  // Take the sweep as busy from the edge that resets the engine
+  // The reset sets sweep_busy through a preset-to-output arc that the timer
+  // does not time, so the reset itself is taken on a timed path.
+  assign sweep_seen = sweep_busy || !engine_reset_n;
+
   // Sequence the run
   always_ff @(posedge clock or negedge reset_n) begin
     if (!reset_n) begin
       state              <= STATE_IDLE;
-      wait_count         <= 1'b0;
+      wait_count         <= 2'd0;
       element            <= ELEMENT_UP_W0;
       second_operation   <= 1'b0;
       bist_enable        <= 1'b0;
@@ -140,7 +147,7 @@ module rss_bist_sequencer (
         STATE_IDLE: begin
           if (start) begin
             state       <= STATE_HOLD;
-            wait_count  <= 1'b0;
+            wait_count  <= 2'd0;
             bist_clear  <= 1'b1;
             engine_hold <= 1'b1;
             busy        <= 1'b1;
@@ -151,9 +158,11 @@ module rss_bist_sequencer (
         end
 
         // Let the engine reset end all memory traffic
+        // The hold reaches the engine two edges later through its reset
+        // synchronizer, and the port switches two cycles after that.
         STATE_HOLD: begin
-          wait_count <= 1'b1;
-          if (wait_count) begin
+          wait_count <= wait_count + 2'd1;
+          if (wait_count == 2'd3) begin
             state       <= STATE_SETTLE;
             bist_enable <= 1'b1;
           end
@@ -173,7 +182,7 @@ module rss_bist_sequencer (
         STATE_MARCH: begin
           if (march_end) begin
             state       <= STATE_DRAIN;
-            wait_count  <= 1'b0;
+            wait_count  <= 2'd0;
             bist_access <= 1'b0;
             bist_write  <= 1'b0;
           end else begin
@@ -187,8 +196,8 @@ module rss_bist_sequencer (
 
         // Wait for the compare of the last read
         STATE_DRAIN: begin
-          wait_count <= 1'b1;
-          if (wait_count) begin
+          wait_count <= 2'd1;
+          if (wait_count[0]) begin
             state       <= STATE_DISABLE;
             bist_enable <= 1'b0;
           end
@@ -201,7 +210,7 @@ module rss_bist_sequencer (
 
         // The bucket heads hold sweep_busy high from their reset on
         STATE_SWEEP: begin
-          if (!sweep_busy) begin
+          if (!sweep_seen) begin
             state      <= STATE_IDLE;
             busy       <= 1'b0;
             done       <= 1'b1;
