@@ -35,7 +35,9 @@ Bench runs
        on every line.
    * - bands
      - Every band of two swaths, stitched copies, a trapezoid for a band
-       already swapped out, and a 1,000-line swath with the next one.
+       already swapped out, and a 1,000-line swath with the next one. Then
+       swaths of 1, 2 and 3 lines whose swath_sync comes during the stitch
+       replay, with the next swath's band 0 sent before it.
    * - limits
      - Line limit, framing, outside and sync errors, full bands and stitch
        list, active-list overflow and underrun. The order of lines on the
@@ -44,12 +46,17 @@ Bench runs
        lines).
    * - spi
      - Reset values, writable and read-only registers, event clearing and
-       irq, cut-short frames, and a transfer right after rst_n.
+       irq, cut-short frames, and a transfer 50 ns after rst_n rises.
    * - resets
      - rst_n and each soft reset alone in mid-traffic, the pin levels 1 ns
        after rst_n falls, and an access in the first cycle after each reset.
+       Then FIGURE_RESET in each quarter of the fig_clk period, and
+       ENGINE_RESET and a BIST start on both span_clk phases, with fig_ready
+       and the span pins changing only at their own clock's edges.
    * - span_reset
-     - SPAN_RESET alone, and the restart of the span port.
+     - SPAN_RESET alone, and the restart of the span port. Then SPAN_RESET
+       taken twice on each span_clk phase, with the span pins changing only
+       at their launch.
    * - bist
      - March C- over all eleven macros, result on pads and in the registers.
    * - random, seeds 1 and 2

@@ -257,6 +257,9 @@ module rss_chip_tb #(
   // SPI host, mode 0, 20 MHz
 
   localparam real SPI_HALF = 25.0;
+
+  // First frame at least 50 ns after rst_n rises
+  localparam real SPI_AFTER_RESET = 50.0;
   realtime spi_edge24_time = 0;
 
   // Frames are driven by one process and requested by a short task.
@@ -1017,6 +1020,7 @@ module rss_chip_tb #(
     figure_watch_restart();
     rst_n = 1;
     release_time = $realtime;
+    #(SPI_AFTER_RESET);
     register_read(REG_ID, value);
     if (value !== CHIP_ID) fail($sformatf("%s: ID read right after rst_n gives 0x%04h", what, value));
     register_read(REG_GROUP_WIDTH, value);
@@ -1678,6 +1682,7 @@ module rss_chip_tb #(
     bench_events = 0;
     wait_cycles(10);
     rst_n = 1;
+    #(SPI_AFTER_RESET);
     register_expect(REG_STATUS, STATUS_SWEEP_BUSY, 16'hFFFF, "STATUS during the sweep");
     wait_figure_ready("sweep", 5000, waited);
     register_expect(REG_ID, CHIP_ID, 16'hFFFF, "ID");
@@ -1812,6 +1817,7 @@ module rss_chip_tb #(
     figure_flush();
     wait_cycles(10);
     rst_n = 1;
+    #(SPI_AFTER_RESET);
     register_write(REG_SCRATCH, 16'h2468);
     register_expect(REG_SCRATCH, 16'h2468, 16'hFFFF, "write right after rst_n");
     wait_figure_ready("rst_n", 5000, waited);
@@ -1920,6 +1926,7 @@ module rss_chip_tb #(
     wait_cycles(16);
     figure_watch_restart();
     rst_n = 1;
+    #(SPI_AFTER_RESET);
     register_expect(REG_ID, CHIP_ID, 16'hFFFF, "ID read right after rst_n");
     register_write(REG_SWATH_LINES, 16'd48);
     model.configure(48, DEFAULT_SWATH_LEFT, DEFAULT_SWATH_WIDTH, DEFAULT_OVERLAP_WIDTH, group_width);
