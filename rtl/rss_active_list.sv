@@ -130,11 +130,14 @@ module rss_active_list (
 
   // Side A is banks 0 and 1, side B banks 2 and 3. The side that is not
   // read is written, so the side register is the write strobe.
+  // The engine reset also gates each bank's enable as data, because the
+  // requests that it clears change through clear-to-output arcs, which
+  // are not timed.
   rss_sram_512x64 u_bank_0 (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[0]),
+    .enable              (bank_enable[0] && reset_n),
     .write               (side),
     .address             (side_address[0]),
     .write_data          ({write_data, 3'b000}),
@@ -154,7 +157,7 @@ module rss_active_list (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[1]),
+    .enable              (bank_enable[1] && reset_n),
     .write               (side),
     .address             (side_address[0]),
     .write_data          ({write_data, 3'b000}),
@@ -174,7 +177,7 @@ module rss_active_list (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[2]),
+    .enable              (bank_enable[2] && reset_n),
     .write               (~side),
     .address             (side_address[1]),
     .write_data          ({write_data, 3'b000}),
@@ -194,7 +197,7 @@ module rss_active_list (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[3]),
+    .enable              (bank_enable[3] && reset_n),
     .write               (~side),
     .address             (side_address[1]),
     .write_data          ({write_data, 3'b000}),

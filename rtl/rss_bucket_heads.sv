@@ -94,11 +94,14 @@ module rss_bucket_heads (
   end
 
   // Banks
+  // The engine reset also gates each bank's enable as data, because the
+  // requests that it clears change through clear-to-output arcs, which
+  // are not timed.
   rss_sram_512x32 u_bank_0 (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[0]),
+    .enable              (bank_enable[0] && reset_n),
     .write               (bank_write[0]),
     .address             (bank_address[0]),
     .write_data          ({15'd0, bank_data[0]}),
@@ -118,7 +121,7 @@ module rss_bucket_heads (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[1]),
+    .enable              (bank_enable[1] && reset_n),
     .write               (bank_write[1]),
     .address             (bank_address[1]),
     .write_data          ({15'd0, bank_data[1]}),

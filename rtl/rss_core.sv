@@ -60,6 +60,10 @@ module rss_core #(
   logic [10:0] event_set;
   logic [10:0] event_reset_n;
   logic        engine_idle;
+  logic        status_sweep_busy;
+  logic        status_swath_active;
+  logic [15:0] status_line_number;
+  logic [15:0] status_swath_number;
 
   // BIST broadcast
   logic        bist_start;
@@ -254,11 +258,19 @@ module rss_core #(
                           {6{engine_reset_n}},
                           figure_reset_n};
 
-  assign engine_idle = !engine_busy
-                       && binner_idle
-                       && !assembler_busy
-                       && figure_empty
-                       && !sweep_busy
+  // Status at its reset values while its source is in reset
+  // The soft resets clear these sources through clear-to-output arcs, which
+  // are not timed, so the register file takes each reset as data beside them.
+  assign status_sweep_busy   = sweep_busy || !engine_reset_n;
+  assign status_swath_active = swath_active && engine_reset_n;
+  assign status_line_number  = engine_reset_n ? line_number : 16'd0;
+  assign status_swath_number = engine_reset_n ? swath_number : 16'd0;
+
+  assign engine_idle = !(engine_busy && engine_reset_n)
+                       && (binner_idle || !engine_reset_n)
+                       && !(assembler_busy && figure_reset_n)
+                       && (figure_empty || !figure_reset_n)
+                       && !status_sweep_busy
                        && !bist_busy;
 
   rss_register_file #(
@@ -276,10 +288,10 @@ module rss_core #(
     .event_pulse     (event_set),
     .event_reset_n   (event_reset_n),
     .engine_idle     (engine_idle),
-    .swath_active    (swath_active),
-    .sweep_busy      (sweep_busy),
-    .line_number     (line_number),
-    .swath_number    (swath_number),
+    .swath_active    (status_swath_active),
+    .sweep_busy      (status_sweep_busy),
+    .line_number     (status_line_number),
+    .swath_number    (status_swath_number),
     .bist_busy       (bist_busy),
     .bist_done       (bist_done),
     .bist_fail       (bist_fail),

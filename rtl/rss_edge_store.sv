@@ -85,11 +85,14 @@ module rss_edge_store (
   assign right_data = {1'b0, right_fields, 1'b0, 5'd0, right_link};
 
   // Banks
+  // The engine reset also gates each bank's enable as data, because the
+  // requests that it clears change through clear-to-output arcs, which
+  // are not timed.
   rss_sram_512x64 u_bank_0 (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[0]),
+    .enable              (bank_enable[0] && reset_n),
     .write               (slot_write[0]),
     .address             (slot_address[0]),
     .write_data          (left_data),
@@ -109,7 +112,7 @@ module rss_edge_store (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[1]),
+    .enable              (bank_enable[1] && reset_n),
     .write               (slot_write[0]),
     .address             (slot_address[0]),
     .write_data          (right_data),
@@ -129,7 +132,7 @@ module rss_edge_store (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[2]),
+    .enable              (bank_enable[2] && reset_n),
     .write               (slot_write[1]),
     .address             (slot_address[1]),
     .write_data          (left_data),
@@ -149,7 +152,7 @@ module rss_edge_store (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (bank_enable[3]),
+    .enable              (bank_enable[3] && reset_n),
     .write               (slot_write[1]),
     .address             (slot_address[1]),
     .write_data          (right_data),

@@ -119,11 +119,15 @@ module rss_stitch_list (
     end
   end
 
+  // Bank
+  // The engine reset also gates each bank's enable as data, because the
+  // requests that it clears change through clear-to-output arcs, which
+  // are not timed.
   rss_sram_512x64 u_bank_0 (
     .clock               (clock),
     .reset_n             (memory_reset_n),
     .scan_enable         (scan_enable),
-    .enable              (memory_enable),
+    .enable              (memory_enable && reset_n),
     .write               (memory_write),
     .address             (memory_address),
     .write_data          (memory_write_data),
