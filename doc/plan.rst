@@ -229,10 +229,14 @@ full. Because the span port drains one word every two cycles, a full line of
 480 spans keeps the pass busy until its last 32 words are in the FIFO, about
 1,860 cycles after its line sync.
 
-Line control starts the walk of line y + 1 once the new edges of line y have
-all left the group buffer, and the pass of line y + 1 once the pass of line y
-is done, the walk of line y + 1 is sorted, and the line sync of line y has
-come. The pass therefore runs at most one line ahead of the port, and with 480
+Line control starts the walk of line y + 1 as soon as the pass of line y has
+started. The group buffer holds four groups of G edges. Each group is freed
+once the pass has merged its last edge, and takes the next sorted group of
+line y + 1, which the merge sees only from the next pass on. The walker holds
+back the edge that would complete a group while no group is free, and the
+edges before it wait in the sorting network. Line control starts the pass of
+line y + 1 once the pass of line y is done, the walk of line y + 1 is sorted,
+and the line sync of line y has come. The pass therefore runs at most one line ahead of the port, and with 480
 spans on line y it starts about 1,980 cycles after line y's sync, about 70
 cycles before the sync of line y + 1, with its first words in the FIFO by
 then.
