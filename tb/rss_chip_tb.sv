@@ -1315,6 +1315,7 @@ module rss_chip_tb #(
     int value;
     int first_sync;
     longint swath_1_words;
+    realtime swath_0_start;
     trapezoid_t shape;
     control_write(CONTROL_ENGINE_RESET);
     wait_cycles(20);
@@ -1333,6 +1334,7 @@ module rss_chip_tb #(
     // Start swath 0 and send swath 1's band 0 at once
     note("swath_sync for swath 0, then six trapezoids of swath 1");
     pulse_swath_sync();
+    swath_0_start = $realtime;
     model.advance_for_print(0, 0);
     print_swath = 0;
     next_line = 0;
@@ -1352,6 +1354,11 @@ module rss_chip_tb #(
     bench_events[EVENT_SWATH_DONE] = 1'b1;
     if (figure_sent < swath_1_words)
       fail($sformatf("bands: %0d words of swath 1 still not accepted at its swath_sync", swath_1_words - figure_sent));
+
+    // Leave 20 cycles for each trapezoid that line 0 can take
+    // The model bins every copy that the line limit admits, so each of them
+    // must be replayed before the swath_sync cuts the replay short.
+    while (cycles_since(swath_0_start) < 20 * 2 * group_width + 64) wait_cycles(1);
     note("swath_sync for swath 1");
     pulse_swath_sync();
     model.advance_for_print(1, 0);
@@ -1636,8 +1643,9 @@ module rss_chip_tb #(
     per_line = 2 * group_width;
     order_begin(24, 200, 32000, 64, $sformatf("order: %0d trapezoids start on each of lines 0 to 19, line syncs %0d to %0d cycles apart",
                                               per_line, gap_low, gap_high));
+    // Pitch of 60 pixels at G = 8, so the last one stays inside the swath
     for (int index = 0; index < 20 * per_line; index++) begin
-      x = 300 + 60 * index;
+      x = 300 + (480 / group_width) * index;
       send_trapezoid(make_trapezoid(0, index / per_line, 23, x, x + 20, 0, 0));
     end
     start_swath(0);
