@@ -292,7 +292,7 @@ ci: bench bench-grades bench-g16 place early equiv scan scan-case xcheck xcheck-
 # one call gives every figure, and the call fails if any step failed. The
 # steps run with KEEP_LAYOUT=1. The BIST case reruns power and IR drop on the
 # bench's BIST run, with all eleven macros active.
-SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case correlate correlate-case path-classes path-classes-case signoff-bist-power check-layout check-layout-case scan-routed xcheck-routed \
+SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case correlate correlate-case path-classes path-classes-case signoff-bist-power check-layout check-layout-case reset-arcs reset-arcs-case scan-routed xcheck-routed \
   fill-timing fill-timing-case handoff handoff-case handoff-compare handoff-compare-case eco-case
 SIGNOFF_LAYOUT = place equiv gds
 FAILED_DIR = $(SIGNOFF_OUT)/failed

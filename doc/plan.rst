@@ -404,6 +404,23 @@ The SPI domain leaves reset directly on rst_n, because spi_sclk runs only
 during transfers. The memory wrappers stay on core_reset_n, so their collars
 work while BIST holds the engine in reset.
 
+``make reset-arcs`` checks on the routed layout that no capture outside a soft
+reset depends on a clear arc. For each soft reset it follows the net from the
+synchronizer's last stage through buffers, inverters and the test mux to the
+RESET_B pins that it clears. The registers of the figure and span-core
+synchronizers count as inside the engine reset, because an engine request
+asserts all three at the same core_clk edge, and a clock gate counts as inside
+a reset when every register that it clocks is. With clear arcs enabled, every
+path from the synchronizer through a clear arc to an endpoint outside the reset
+is timed at the slow corner and the grade's period. Scan data pins and lockup
+latches are left out. Each endpoint must meet setup through the arc or be
+clamped. An endpoint is clamped when a timed path from the synchronizer still
+reaches it with clear arcs disabled, and an SRAM pin is also clamped when its
+macro's enable is. The report goes to ``build/reset_arcs/GRADE/report.txt``.
+The check reads the flow's own slow extraction rather than sign-off's, and it
+does not check hold through the arcs. ``make reset-arcs-case`` runs it with
+clamp detection off, and must fail.
+
 Floorplan
 ---------
 
