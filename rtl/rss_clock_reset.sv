@@ -20,6 +20,7 @@ module rss_clock_reset (
   output logic engine_reset_n,
   output logic figure_reset_n,
   output logic fig_reset_n,
+  output logic fig_pin_reset_n,
   output logic span_core_reset_n,
   output logic span_reset_n,
   output logic spi_reset_n,
@@ -122,6 +123,18 @@ module rss_clock_reset (
     .test_mode    (test_mode),
     .test_reset_n (rst_n),
     .reset_out_n  (fig_reset_n)
+  );
+
+  // Reset of the fig_ready register, from rst_n alone
+  // The soft resets reach fig_ready as data, so that it changes only at its
+  // clock-to-output after a fig_clk edge.
+  rss_reset_synchronizer u_fig_pin_reset_sync (
+    .clock        (fig_clock),
+    .reset_in_n   (rst_n),
+    .request_n    (1'b1),
+    .test_mode    (test_mode),
+    .test_reset_n (rst_n),
+    .reset_out_n  (fig_pin_reset_n)
   );
 
   rss_reset_synchronizer u_span_core_reset_sync (

@@ -38,6 +38,7 @@ module rss_core #(
   logic engine_reset_n;
   logic figure_reset_n;
   logic fig_reset_n;
+  logic fig_pin_reset_n;
   logic span_core_reset_n;
   logic span_reset_n;
   logic spi_reset_n;
@@ -217,6 +218,7 @@ module rss_core #(
     .engine_reset_n    (engine_reset_n),
     .figure_reset_n    (figure_reset_n),
     .fig_reset_n       (fig_reset_n),
+    .fig_pin_reset_n   (fig_pin_reset_n),
     .span_core_reset_n (span_core_reset_n),
     .span_reset_n      (span_reset_n),
     .spi_reset_n       (spi_reset_n),
@@ -334,19 +336,20 @@ module rss_core #(
   assign accept = !sweep_busy;
 
   rss_figure_port u_figure_port (
-    .fig_clock   (fig_clock),
-    .fig_reset_n (fig_reset_n),
-    .scan_enable (scan_en),
-    .clock       (core_clk),
-    .reset_n     (figure_reset_n),
-    .fig_data    (fig_data),
-    .fig_valid   (fig_valid),
-    .fig_ready   (fig_ready),
-    .accept      (accept),
-    .word_valid  (word_valid),
-    .word        (word),
-    .word_ready  (word_ready),
-    .empty       (figure_empty)
+    .fig_clock       (fig_clock),
+    .fig_reset_n     (fig_reset_n),
+    .fig_pin_reset_n (fig_pin_reset_n),
+    .scan_enable     (scan_en),
+    .clock           (core_clk),
+    .reset_n         (figure_reset_n),
+    .fig_data        (fig_data),
+    .fig_valid       (fig_valid),
+    .fig_ready       (fig_ready),
+    .accept          (accept),
+    .word_valid      (word_valid),
+    .word            (word),
+    .word_ready      (word_ready),
+    .empty           (figure_empty)
   );
 
   rss_trapezoid_assembler u_trapezoid_assembler (

@@ -3,6 +3,7 @@
 module rss_figure_port (
   input  logic        fig_clock,
   input  logic        fig_reset_n,
+  input  logic        fig_pin_reset_n,
   input  logic        scan_enable,
   input  logic        clock,
   input  logic        reset_n,
@@ -109,11 +110,13 @@ module rss_figure_port (
 
   // Keep room for three words beyond the write pointer: the one in the
   // capture register, the one taken at this edge and the one this ready admits.
-  always_ff @(posedge fig_clock or negedge fig_reset_n) begin
-    if (!fig_reset_n) begin
+  // Only rst_n clears fig_ready at once. The soft resets lower it as data, at
+  // its clock-to-output after a fig_clk edge, inside its output window.
+  always_ff @(posedge fig_clock or negedge fig_pin_reset_n) begin
+    if (!fig_pin_reset_n) begin
       fig_ready <= 1'b0;
     end else begin
-      fig_ready <= accept_synchronized && (used <= 6'(DEPTH - 3));
+      fig_ready <= fig_reset_n && accept_synchronized && (used <= 6'(DEPTH - 3));
     end
   end
 
