@@ -1836,6 +1836,16 @@ module rss_chip_tb #(
     start_swath(0);
     finish_swath();
     check_events(16'h0000, "spi run swath");
+
+    spi_unlisted_control();
+  endtask
+
+  // Write to an unlisted address that differs from CONTROL in bit 5 alone
+  task automatic spi_unlisted_control();
+    register_write(7'h21, 16'h0002);
+    register_expect(7'h21, 16'h0000, 16'hFFFF, "unlisted address 0x21 after a write");
+    register_expect(REG_CONTROL, 16'h0000, 16'hFFFF, "CONTROL after a write to 0x21");
+    note("spi: write to unlisted address 0x21 changed nothing");
   endtask
 
   // Span port reset in 480-span lines
