@@ -1156,6 +1156,42 @@ module rss_chip_tb #(
     check_events(16'h0000, "geometry");
 
     check_walk_latency();
+    check_vertex_across_groups();
+  endtask
+
+  // Two trapezoids touching at a vertex, their edges in sort groups 0 and 1
+  // The touching pair must leave the merge by slope. In the wrong order the
+  // stepper clamps the right edge of the first trapezoid onto the left edge of
+  // the second, which joins their spans from the next line on.
+  task automatic check_vertex_across_groups();
+    int fillers;
+    int value;
+    fillers = group_width / 2 - 1;
+
+    control_write(CONTROL_ENGINE_RESET);
+    wait_cycles(20);
+    forget_job(40);
+    control_write(16'h0000);
+    configure_swath(48, 0, 32000, 0);
+    wait_figure_ready("engine reset", 5000, value);
+    note($sformatf("vertex across groups: %0d trapezoids on lines 0 and 24", 2 * fillers + 4));
+
+    // Put the left trapezoid in group 1 on line 0
+    send_trapezoid(make_trapezoid(0, 0, 20, 2050, 2100, 0, -2048));
+    for (int index = 0; index < fillers; index++) send_trapezoid(make_trapezoid(0, 0, 20, 3000 + 20 * index, 3010 + 20 * index, 0, 0));
+    send_trapezoid(make_trapezoid(0, 0, 20, 2100, 2150, 2048, 0));
+    for (int index = 0; index < fillers; index++) send_trapezoid(make_trapezoid(0, 0, 20, 4000 + 20 * index, 4010 + 20 * index, 0, 0));
+
+    // Put the right trapezoid in group 1 on line 24
+    send_trapezoid(make_trapezoid(0, 24, 44, 2100, 2150, 2048, 0));
+    for (int index = 0; index < fillers; index++) send_trapezoid(make_trapezoid(0, 24, 44, 3000 + 20 * index, 3010 + 20 * index, 0, 0));
+    send_trapezoid(make_trapezoid(0, 24, 44, 2050, 2100, 0, -2048));
+    for (int index = 0; index < fillers; index++) send_trapezoid(make_trapezoid(0, 24, 44, 4000 + 20 * index, 4010 + 20 * index, 0, 0));
+
+    start_swath(0);
+    finish_swath();
+    check_events(16'h0000, "vertex across groups");
+    note("vertex across groups: spans checked");
   endtask
 
   // Line latency after full lines whose 4 x G new edges the pass merges last
