@@ -293,6 +293,18 @@ corner, and a positive WNS is the smallest setup slack.
      - 0 (router)
      - n/a
      - r27_clock_gated_layout.rst
+   * - 28
+     - 948ed3a, b2467e0, 89a5a00
+     - Three layouts of the mended RTL, to the routing stage's extraction,
+       for the soft resets' clear-arc paths (make reset-arcs): 39, 1 and 0
+       endpoints unclamped
+     - +0.357, +0.268, +0.639 (flow, 7.5 ns)
+     - 0
+     - +0.120, +0.115, +0.120 (flow)
+     - not read
+     - not read
+     - n/a
+     - r28_soft_reset_trials.rst
 
 RTL freeze
 ----------
