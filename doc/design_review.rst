@@ -9,7 +9,8 @@ E4 came from reading release 1.0 as the owner of a fix after tape-out. F1 to
 F3 came from reading release 1.2 for a faster layout, G1 to G3 from the
 review of the speed grade's plan, H1 to H5 from reading release 2.1 as
 a block owner taking it over would, P1 to P4 from the review of the power
-recovery plan of release 3.0, and J1 to J4 from reading release 2.2. The
+recovery plan of release 3.0, J1 to J4 from reading release 2.2, and K1 to
+K5 from legal inputs at the pins of release 3.0's RTL. The
 "Covered by" column names the bench run (``+test=NAME``) or the layout run that
 shows the fix.
 
@@ -405,3 +406,46 @@ shows the fix.
      - Each chain runs from the slice nearest its scan-in pad to its
        scan-out pad; the exception stays with its measured reason.
      - run 26
+   * - K1
+     - With line syncs running three or four lines ahead of the engine, or a
+       swath's last line left without its line sync, the span port sent a
+       queued line as the current one, from the middle of a record.
+     - high
+     - Span words carry a six-bit pass tag, which skips one value after an
+       unsynced last line, and the release tag is held at most one line past
+       the pass, so the port's older, current and newer never wrap.
+     - ``+test=limits``
+   * - K2
+     - A soft reset cleared fig_ready and the span pins asynchronously at a
+       core_clk edge, outside their output windows; registers outside a soft
+       reset took values through untimed clear-to-output arcs.
+     - high
+     - Each soft reset asserts through the data path of its domain's reset
+       synchronizer; fig_ready is lowered as data; captures outside a reset
+       take the reset as data beside the value; ``make reset-arcs`` times
+       every clear-arc path into logic outside its reset.
+     - ``+test=resets``, ``+test=span_reset``, run 28
+   * - K3
+     - At G = 16 the first word of a line after a full line came 86 to 89
+       cycles after its line sync, since the walk of the next line waited
+       for the whole group buffer.
+     - high
+     - The walk of line y + 1 starts with the pass of line y, and the group
+       buffer frees each group once the pass has merged it.
+     - ``+test=geometry``, ``make bench-g16``
+   * - K4
+     - A swath_sync during the stitch replay of a one-band swath waited for
+       the whole replay, dropped the next swath's band 0 as LATE and delayed
+       its line 0 by thousands of cycles.
+     - high
+     - The binner grants the swap between replayed copies and takes host
+       trapezoids ahead of the copies; copies not replayed when the band
+       stops filling are dropped, as the interface states.
+     - ``+test=bands``
+   * - K5
+     - The interface let the host clock the SPI at once after rst_n, though
+       rst_n's path to the SPI registers is bounded only by one core period.
+     - medium
+     - The first rising edge of spi_sclk must come at least 50 ns after rst_n
+       rises; the bench waits that long.
+     - ``+test=spi``
