@@ -126,6 +126,11 @@ reason = "toggles of the SPI request and response handshake"
 
 [[crossing]]
 scheme = "synchroniser"
+from = ["u_core.u_clock_reset.u_figure_reset_sync.sync_stage_1"]
+reason = "the figure reset, synchronized on core_clk, enters the fig_clk domain through the two stages of that domain's reset synchronizer, and holds for the whole reset"
+
+[[crossing]]
+scheme = "synchroniser"
 from = ["u_core.u_bucket_heads.sweep_busy_q"]
 reason = "the figure port accepts words only after the bucket-head sweep, a level that holds for 512 cycles"
 
@@ -154,9 +159,9 @@ reason = "the SPI domain leaves reset on rst_n directly, because spi_sclk runs o
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "u_core.u_register_file.figure_reset", "u_core.u_register_file.engine_reset", "u_core.u_bist_sequencer.engine_hold"]
+from = ["rst_n"]
 modes = ["func", "bist"]
-reason = "rst_n asserts at once and is released on each domain's clock by its reset synchronizer; the soft resets enter the synchronizers through their data path, so they assert as well as release at an edge of the clock of the logic that they clear, and the fig_clk and span_clk_int synchronizers take the core side's synchronized reset as their request"
+reason = "rst_n asserts at once and is released on each domain's clock by its reset synchronizer; the soft resets reach no asynchronous pin from another clock, because they enter the core_clk synchronizers through their data path and so assert as well as release at an edge of the clock of the logic that they clear"
 
 # Faults that the bench runs of same-cycle accesses must catch
 [[fault]]
