@@ -220,7 +220,8 @@ a copy of the project and requires the named run to go from pass to fail.
      - bist_edges
      - bist_done fell one edge after the start.
    * - ``sweep_hidden_in_reset.patch``
-     - sweep_busy reads low while the engine is in reset.
+     - The BIST sequencer reads the sweep as over while the engine is in
+       reset.
      - bist_edges
      - bist_done rose while ENGINE_RESET held the run.
 
