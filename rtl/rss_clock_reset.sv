@@ -32,6 +32,7 @@ module rss_clock_reset (
   logic engine_request_n;
   logic figure_request_n;
   logic span_request_n;
+  logic span_power_reset_n;
 
   // Test clock muxes
   rss_clock_mux u_fig_clock_mux (
@@ -146,9 +147,15 @@ module rss_clock_reset (
     .reset_out_n  (span_core_reset_n)
   );
 
+  // Clear the span pin domain on rst_n, and again once the core side is clear
+  // span_clk_int stands still while the core is in reset, so a simulation
+  // whose rst_n is low from time zero would leave this synchronizer unknown
+  // without the second event. Both terms come from rst_n alone.
+  assign span_power_reset_n = rst_n & core_reset_n;
+
   rss_reset_synchronizer u_span_reset_sync (
     .clock        (span_clock),
-    .reset_in_n   (rst_n),
+    .reset_in_n   (span_power_reset_n),
     .request_n    (span_core_reset_n),
     .test_mode    (test_mode),
     .test_reset_n (rst_n),
