@@ -149,12 +149,14 @@ holds the window at its pins in both grades:
 Power and IR drop
 -----------------
 
-The figures below come from release 2.2, the sign-off runs of run 23 under
-both grades' configurations, on the layout that both grades share. Power is
-taken at the typical corner (1.20 V, 25 C) from the switching activity of one
-testbench run at the grade's core clock, averaged over the whole run. The
-static IR drop is computed for that power with ideal supplies at the core
-supply pads, against a limit of 3% on each rail.
+The figures below come from run 29, the sign-off runs of release 3.0's
+layout under both grades' configurations, on the layout that both grades
+share. Power is taken at the typical corner (1.20 V, 25 C) from the
+switching activity of one testbench run at the grade's core clock, averaged
+over the whole run. The static IR drop is computed for that power with ideal
+supplies at the core supply pads, against a limit of 3% on each rail. The
+BIST case at 116 MHz did not run on that layout, and its row gives release
+2.2's figures (run 23), measured before the clock gating of release 3.0.
 
 .. list-table::
    :header-rows: 1
@@ -168,27 +170,27 @@ supply pads, against a limit of 3% on each rail.
    * - Functional, mode func
      - 116 MHz
      - 830 us
-     - 52.8 mW
-     - 0.26% (3.2 mV)
-     - 0.19% (2.2 mV)
+     - 34.1 mW
+     - 0.14% (1.7 mV)
+     - 0.10% (1.2 mV)
    * - Functional, mode func
      - 133 MHz
      - 724 us
-     - 60.0 mW
-     - 0.30% (3.6 mV)
-     - 0.21% (2.5 mV)
+     - 38.9 mW
+     - 0.16% (1.9 mV)
+     - 0.11% (1.4 mV)
    * - BIST, mode bist, all eleven macros active
      - 116 MHz
      - 737 us
-     - 61.0 mW
+     - 61.0 mW (run 23)
      - 0.32% (3.8 mV)
      - 0.22% (2.6 mV)
    * - BIST, mode bist, all eleven macros active
      - 133 MHz
      - 649 us
-     - 69.3 mW
-     - 0.36% (4.3 mV)
-     - 0.25% (3.0 mV)
+     - 49.1 mW
+     - 0.22% (2.7 mV)
+     - 0.15% (1.8 mV)
 
 The functional workload is the testbench run workload: one swath of 41 lines
 with a line sync every 2,048 cycles, which rises to 480 spans a line over its
@@ -231,8 +233,8 @@ and scan_en low. It resets the engine at once, so run it between jobs.
 2. Write 0x0001 to BIST_CONTROL. The SPI frame is 24 clocks of 0x0B 0x00 0x01,
    most significant bit first. bist_done and bist_fail fall within eight
    cycles, and BIST_STATUS reads 0x0004.
-3. Wait for bist_done to rise, or poll BIST_STATUS until DONE is 1. In run 14
-   the testbench measured 5,647 cycles (48.7 us at 116 MHz) from the 24th
+3. Wait for bist_done to rise, or poll BIST_STATUS until DONE is 1. In run 29
+   the testbench measured 5,649 cycles (48.7 us at 116 MHz) from the 24th
    rising edge of spi_sclk to bist_done, both from idle and in mid-traffic. The limit is
    12,000 cycles.
 4. Read the result from the pins or the registers, as the table below shows.
@@ -299,46 +301,46 @@ i takes scan-in from fig_data[i] and gives scan-out on span_data[i].
    * - 0
      - fig_data[0] (27)
      - span_data[0] (54)
-     - 1,021
-     - 1,021
+     - 1,038
+     - 1,038
    * - 1
      - fig_data[1] (26)
      - span_data[1] (55)
-     - 1,021
-     - 1,021
+     - 1,046
+     - 1,046
    * - 2
      - fig_data[2] (25)
      - span_data[2] (56)
-     - 1,022
-     - 1,022
+     - 1,045
+     - 1,045
    * - 3
      - fig_data[3] (24)
      - span_data[3] (57)
-     - 1,021
-     - 1,020
+     - 1,045
+     - 1,044
    * - 4
      - fig_data[4] (23)
      - span_data[4] (58)
-     - 1,021
-     - 1,021
+     - 1,046
+     - 1,046
    * - 5
      - fig_data[5] (22)
      - span_data[5] (59)
-     - 1,022
-     - 1,022
+     - 1,045
+     - 1,045
    * - 6
      - fig_data[6] (21)
      - span_data[6] (60)
-     - 1,021
-     - 1,021
+     - 1,046
+     - 1,046
    * - 7
      - fig_data[7] (20)
      - span_data[7] (61)
-     - 1,022
-     - 1,022
+     - 1,046
+     - 1,046
 
-The lengths were traced from the routed layout of run 14, the release run of 1.1, and
-the scan simulation of its routed netlist shifted a stream through every chain
+The lengths were traced from the routed layout of run 29, and the scan
+simulation of its routed netlist shifted a stream through every chain
 and through a capture. A bit that you drive in one tester cycle appears at the
 strobe of the cycle that comes the chain's shift cycles later. Lockup latches
 between clock trees add no cycle. Chain 3 starts at the falling-edge flip-flop
@@ -355,7 +357,7 @@ from the layout that you test.
    core_clk at its pin, and strobe span_data[7:0] and every other output 5 ns
    before the next rising edge. An earlier drive would race the clock tree,
    whose insertion delay is over 3 ns at the slow corner. Every chain is
-   loaded after 1,022 cycles.
+   loaded after 1,046 cycles.
 3. Capture with one tester cycle in which scan_en is low. Keep test_mode and
    rst_n high and the other inputs at their pattern values, and keep the
    40 ns period, because the capture paths are timed at the shift clock only.
@@ -366,8 +368,8 @@ from the layout that you test.
 
 The enable, write and address registers of the SRAMs sit in the chains, so the
 shift reads and writes the macros at random. Model the macros' outputs as
-unknown when you generate patterns. The scan simulation of run 14 captured 448
-of its 8,170 bits as unknown.
+unknown when you generate patterns. The scan simulation of run 29 captured 128
+of its 8,356 bits as unknown.
 
 Spare cells and metal-only ECOs
 -------------------------------

@@ -305,6 +305,19 @@ corner, and a positive WNS is the smallest setup slack.
      - not read
      - n/a
      - r28_soft_reset_trials.rst
+   * - 29
+     - 143059b (layout inputs of d703dc7)
+     - Full sign-off of the mended, clock-gated RTL: SIGNOFF PASS in both
+       grades; 38.9 mW at 133 MHz, 34.1 mW at 116 MHz; the standard grade's
+       project steps did not run, and xcheck-routed failed (mended in RTL
+       at a4c201d, not laid out)
+     - +0.560 (7.5 ns); +1.355 (8.62 ns)
+     - 0
+     - +0.120
+     - not read
+     - 0 (router), 3 of 3 (sign-off)
+     - 864,235
+     - r29_mended_rtl_layout.rst
 
 RTL freeze
 ----------
