@@ -318,6 +318,19 @@ corner, and a positive WNS is the smallest setup slack.
      - 0 (router), 3 of 3 (sign-off)
      - 864,235
      - r29_mended_rtl_layout.rst
+   * - 30
+     - 86d68a6
+     - Full sign-off of the head's RTL (release 3.0): SIGNOFF PASS in both
+       grades; 40.2 mW at 133 MHz, 35.3 mW at 116 MHz; every project step
+       of both grades ran and passed but check-layout (core_clk falling
+       edge 0.361 ns)
+     - +0.293 (7.5 ns); +1.147 (8.62 ns)
+     - 0
+     - +0.120
+     - not read
+     - 0 (router), 3 of 3 (sign-off)
+     - 881,162
+     - r30_head_rtl_layout.rst
 
 RTL freeze
 ----------
