@@ -164,4 +164,8 @@ Not run or not checked
 - The release bars, which run on the commit that records this run (see
   the README's releases).
 - The growth of the hold and leaf-balancing buffers since run 27 (1,244
-  and 440) has not been traced.
+  and 440) has not been traced. ``python3 scripts/hold_buffer_sinks.py
+  build/flow/6_finish.v`` on this run's routed netlist gives 1,850 hold
+  buffers that serve scan data pins alone, 529 that serve data pins alone
+  and 145 that serve other pins or both; on the synthesized netlist, which
+  has none, it fails as it must.
