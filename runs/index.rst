@@ -408,3 +408,18 @@ folder beside the locked limits, run the same command, then check out
 e974da6 in that folder and run the release bars as the README gives them.
 The same layout (the same DEF) was first recorded as 2a383f2, from run 22
 at 57cd055.
+
+Release 3.0
+-----------
+
+Release 3.0 is commit 335682b: the layout of run 30, closed at 7.5 ns and
+built from a clean checkout of 86d68a6 by
+``make -j2 signoff-grades THREADS=7 RECORD=1``, signed off under both
+configurations in that one call, in which every project step passed but
+the layout check's core_clk falling-edge skew, with the recorded figures
+of run 30 and the layout's picture. The release bars of both
+configurations gave ``SIGNOFF PASS`` over 31 checks on 335682b
+(``runs/r30/release_133.txt`` and ``runs/r30/release_116.txt``). To
+rebuild it, check out 86d68a6 into an empty folder beside the locked
+limits, run the same command, then check out 335682b in that folder and
+run the release bars as the README gives them.

@@ -158,11 +158,21 @@ Every project step of the standard grade passed but ``check-layout``, on
 the same falling-edge skew as the speed grade's. The call ended with
 ``signoff-grades: failed: check-layout (133), check-layout (116)``.
 
+Release bars
+------------
+
+In the same folder, checked out at 335682b, the commit that records this
+run, ``signoff run signoff/rss_chip_133.toml --release -j 7 --out
+build/signoff/release_133`` and ``signoff run signoff/rss_chip.toml
+--release -j 7 --out build/signoff/release_116`` ran side by side. Both
+gave ``SIGNOFF PASS`` over 31 checks, the recorded figures included
+(``runs/r30/release_133.txt`` and ``runs/r30/release_116.txt``). At a
+release of over 10,000 cells sign-off leaves out the kit's extra DRC rules,
+which the sign-off runs of the call above did run.
+
 Not run or not checked
 ----------------------
 
-- The release bars, which run on the commit that records this run (see
-  the README's releases).
 - The growth of the hold and leaf-balancing buffers since run 27 (1,244
   and 440) has not been traced. ``python3 scripts/hold_buffer_sinks.py
   build/flow/6_finish.v`` on this run's routed netlist gives 1,850 hold
