@@ -327,13 +327,21 @@ line lies in band b, through the same checks as a trapezoid from the host
 copies that are still to be replayed. A replayed trapezoid that reaches into
 swath s + 2 is copied again. The host never resends it.
 
-The chip checks about one trapezoid every 20 cycles, copies included. Copies
-that have not been replayed when band b stops filling are dropped without an
-event, because the swap that ends the band does not wait for them. To keep
-every copy, leave about 20 cycles for each copy and each host trapezoid of
-band b between the start of its filling and its end. This matters for band 0
-of a swath whose previous swath has one band or a short last band, because
-band 0 fills only while that last band is printed.
+The chip checks one trapezoid in 20 cycles, copies included. The swap that
+ends the filling of band b waits for the trapezoid being checked, but not for
+the copies still to be replayed. Those copies are dropped, and each sets LATE.
+
+Every copy is replayed when each band fills for at least 20 (n + 1) cycles,
+where n counts the copies of the band and the host trapezoids of the band that
+are not rejected at once. The filling starts and ends at the events in the
+table of `Filling and printing`_. Timed at the pins, a band fills at least
+from the rising edge of the swath_sync that starts it, or from the end-of-line
+record of the line whose walk starts it, until the rising edge of the
+swath_sync that ends it, or until the line sync of the line two before the
+one whose walk ends it. This matters for band 0 of a swath whose previous
+swath has one band or a short last band, because band 0 fills only while that
+last band is printed. For example, 192 copies of a one-band swath need 3,860
+cycles between the two swath_syncs.
 
 Span port
 ---------
@@ -630,7 +638,8 @@ is 1 while BIST runs.
      - A word without the start code was discarded.
    * - 1
      - LATE
-     - A trapezoid arrived after its band.
+     - A trapezoid arrived after its band, or a stitch copy was dropped
+       before its replay.
    * - 2
      - LINE_LIMIT
      - A line would exceed 4 x G new edges.

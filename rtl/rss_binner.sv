@@ -46,6 +46,7 @@ module rss_binner #(
   output logic [6:0]   replay_band,
   output logic [1:0]   replay_swath,
   input  logic         replay_done,
+  input  logic         replay_drop,
   output logic         late_event,
   output logic         line_limit_event,
   output logic         band_full_event,
@@ -196,8 +197,8 @@ module rss_binner #(
   assign trapezoid_ready = reject_outside || reject_late || host_start;
 
   // Swap only between trapezoids, replayed ones included
-  // The copies not yet replayed then belong to a band that no longer fills,
-  // and the stitch list drops them as stale.
+  // The copies not yet replayed then belong to a band that no longer fills.
+  // The stitch list drops them as stale, and each drop sets LATE.
   assign swap_grant = between && swap_request;
 
   assign replay_start = state == REPLAY && replay_valid && !swap_request && !host_start;
@@ -419,7 +420,7 @@ module rss_binner #(
       stitch_full_event <= 1'b0;
       outside_event     <= 1'b0;
     end else begin
-      late_event        <= reject_late;
+      late_event        <= reject_late || replay_drop;
       line_limit_event  <= act && bin_q && line_limit_hit;
       band_full_event   <= act && bin_q && !line_limit_hit && band_full_hit;
       stitch_full_event <= act && copy_q && append_full;

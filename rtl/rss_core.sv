@@ -121,6 +121,7 @@ module rss_core #(
   logic [6:0]   replay_band;
   logic [1:0]   replay_swath;
   logic         replay_done;
+  logic         replay_drop;
   logic         late_event;
   logic         line_limit_event;
   logic         band_full_event;
@@ -402,6 +403,7 @@ module rss_core #(
     .replay_band       (replay_band),
     .replay_swath      (replay_swath),
     .replay_done       (replay_done),
+    .replay_drop       (replay_drop),
     .late_event        (late_event),
     .line_limit_event  (line_limit_event),
     .band_full_event   (band_full_event),
@@ -477,6 +479,7 @@ module rss_core #(
     .replay_band         (replay_band),
     .replay_swath        (replay_swath),
     .replay_done         (replay_done),
+    .replay_drop         (replay_drop),
     .bist_enable         (bist_enable),
     .bist_access         (bist_access),
     .bist_write          (bist_write),

@@ -17,6 +17,7 @@ module rss_stitch_list (
   input  logic [6:0]   replay_band,
   input  logic [1:0]   replay_swath,
   output logic         replay_done,
+  output logic         replay_drop,
   input  logic         bist_enable,
   input  logic         bist_access,
   input  logic         bist_write,
@@ -234,7 +235,7 @@ module rss_stitch_list (
 
   // Drop an entry whose band no longer fills, so that neither a copy made out
   // of band order nor one left over from a replay cut short by a swap can
-  // block the list.
+  // block the list. Each drop is reported, since the copy is lost.
   assign head_stale = head_loaded
                    && ((head_current && head_band < replay_band) || head_distance[1]);
 
@@ -242,7 +243,8 @@ module rss_stitch_list (
   assign replay_done  = count == 9'd0 || (head_loaded && !replay_valid && !head_stale);
   assign replay_entry = {head_word_a, head_word_b, 30'd0};
 
-  assign drop = head_stale;
+  assign drop        = head_stale;
+  assign replay_drop = drop;
   assign pop  = (replay_pop && replay_valid) || drop;
 
   // Pointers
