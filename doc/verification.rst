@@ -38,7 +38,10 @@ Bench runs
      - Every band of two swaths, stitched copies, a trapezoid for a band
        already swapped out, and a 1,000-line swath with the next one. Then
        swaths of 1, 2 and 3 lines whose swath_sync comes during the stitch
-       replay, with the next swath's band 0 sent before it.
+       replay, with the next swath's band 0 sent before it. Last, 192 copies
+       of a 24-line swath, with the next swath_sync as soon as the swath is
+       out, then 3,860 and 3,820 cycles after the swath_sync before it.
+       Copies cut from a replay must set LATE.
    * - limits
      - Line limit, framing, outside and sync errors, full bands and stitch
        list, active-list overflow and underrun. The order of lines on the

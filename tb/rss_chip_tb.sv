@@ -698,6 +698,10 @@ module rss_chip_tb #(
   longint span_words = 0;
   longint lines_checked = 0;
 
+  // Lines of this swath may lack spans, as when copies were not replayed
+  int subset_swath = -1;
+  int subset_position = 0;
+
   always @(span_data or span_valid) span_change_time = $realtime;
 
   // Judge span words only once rst_n has acted
@@ -755,6 +759,7 @@ module rss_chip_tb #(
     line_index = index;
     line_open = 1;
     line_record = 0;
+    subset_position = 0;
     line_half = 0;
     line_early_end = 0;
     line_expect = model.line(syncs[index].swath, syncs[index].line);
@@ -785,6 +790,10 @@ module rss_chip_tb #(
     if (!line_open) monitor_line_start(appear);
     if (!line_open) return;
     record = syncs[line_index];
+    if (record.swath == subset_swath) begin
+      monitor_subset_word(record, word);
+      return;
+    end
     expected_count = line_expect.spans.size();
     truncated = line_expect.cut >= 0;
 
@@ -843,6 +852,52 @@ module rss_chip_tb #(
         if (truncated && line_record < expected_count)
           fail($sformatf("swath %0d line %0d: %0d spans left of the dropped edges, expected %0d",
                          record.swath, record.line, line_record, expected_count));
+        line_open = 0;
+        lines_checked++;
+      end
+    end
+  endfunction
+
+  // Check a word of a line that may lack some of the model's spans
+  // Each span received must be the next of the model's spans or a later one,
+  // and the end-of-line count must equal the spans received.
+  function automatic void monitor_subset_word(sync_record_t record, logic [15:0] word);
+    int count;
+    span_t expected_span;
+    count = line_expect.spans.size();
+    if (!line_half) begin
+      line_first_word = word;
+      line_half = 1;
+      if (word[15] == 1'b0) begin
+        while (subset_position < count && line_expect.spans[subset_position].start[14:0] != word[14:0]) subset_position++;
+        if (subset_position >= count)
+          fail($sformatf("swath %0d line %0d record %0d: span start %0d is not one of the model's %0d spans in order",
+                         record.swath, record.line, line_record, word[14:0], count));
+      end else if (word[14:0] != record.line[14:0]) begin
+        fail($sformatf("swath %0d line %0d: end-of-line record carries line %0d", record.swath, record.line, word[14:0]));
+      end
+    end else begin
+      line_half = 0;
+      if (line_first_word[15] == 1'b0) begin
+        if (subset_position < count) begin
+          expected_span = line_expect.spans[subset_position];
+          if (word[14:0] != expected_span.stop[14:0] || word[15] != expected_span.overlap)
+            fail($sformatf("swath %0d line %0d record %0d [%0d,%0d): end %0d overlap %0d, expected end %0d overlap %0d",
+                           record.swath, record.line, line_record, expected_span.start, expected_span.stop,
+                           word[14:0], word[15], expected_span.stop, expected_span.overlap));
+        end
+        subset_position++;
+        line_record++;
+        spans_done[line_index]++;
+      end else begin
+        if (word[15] != record.underrun)
+          fail($sformatf("swath %0d line %0d: UNDERRUN %0d, expected %0d", record.swath, record.line, word[15], record.underrun));
+        if (word[14] != line_expect.overflow)
+          fail($sformatf("swath %0d line %0d: OVERFLOW %0d, expected %0d", record.swath, record.line, word[14], line_expect.overflow));
+        if (word[13:12] != 2'b00)
+          fail($sformatf("swath %0d line %0d: end-of-line bits 13:12 set", record.swath, record.line));
+        if (word[11:0] != 12'(line_record))
+          fail($sformatf("swath %0d line %0d: span count %0d, %0d spans received", record.swath, record.line, word[11:0], line_record));
         line_open = 0;
         lines_checked++;
       end
@@ -1344,6 +1399,7 @@ module rss_chip_tb #(
     check_events(16'h0000, "1,000-line swaths");
 
     for (int lines = 1; lines <= 3; lines++) run_bands_sync_in_replay(lines);
+    run_replay_cut();
   endtask
 
   // swath_sync of a one-band swath while 250 copies are still being replayed
@@ -1352,6 +1408,7 @@ module rss_chip_tb #(
     int first_sync;
     longint swath_1_words;
     realtime swath_0_start;
+    realtime swath_1_start;
     trapezoid_t shape;
     control_write(CONTROL_ENGINE_RESET);
     wait_cycles(20);
@@ -1396,6 +1453,7 @@ module rss_chip_tb #(
     // must be replayed before the swath_sync cuts the replay short.
     while (cycles_since(swath_0_start) < 20 * 2 * group_width + 64) wait_cycles(1);
     note("swath_sync for swath 1");
+    swath_1_start = $realtime;
     pulse_swath_sync();
     model.advance_for_print(1, 0);
     print_swath = 1;
@@ -1410,7 +1468,138 @@ module rss_chip_tb #(
     // Line 0 of swath 1 was checked against the model, latency included
     if (!syncs[first_sync].printed) fail("bands: line 0 of swath 1 not printed");
     note($sformatf("bands: swath 1 holds %0d trapezoids", model.binned_count(1)));
+
+    // Expect LATE, because the swath_sync always cuts the replay
+    // swath_sync 1 comes at most about 4,400 cycles after swath_sync 0 (three
+    // lines), so at one check in 20 cycles the chip reaches at most 220 of the
+    // six host trapezoids and 250 copies.
+    bench_events[EVENT_LATE] = 1'b1;
+    wait_drops_over(swath_1_start);
     check_events(16'h0000, $sformatf("%0d-line swaths with a replay cut short", lines));
+  endtask
+
+  // Wait until the copies cut by a swath_sync have all been dropped
+  // Each drop sets LATE again, up to 2,048 cycles after the filling ends.
+  task automatic wait_drops_over(realtime sync_time);
+    while (cycles_since(sync_time) < 2048 + 64) wait_cycles(1);
+  endtask
+
+  // Copies of a one-band swath replayed while it prints
+  // Swath 0 makes 192 copies, 8 a line. Swath 1 starts as soon as swath 0 is
+  // out, then 3,860 cycles after swath 0 starts (20 cycles for each copy and
+  // one more), then 40 cycles sooner.
+  task automatic run_replay_cut();
+    replay_cut_case(1, 0, "replay cut: swath_sync of swath 1 right after swath 0");
+    replay_cut_case(1, 3860, "replay cut: swath_sync of swath 1 after 3,860 cycles");
+    replay_cut_case(1, 3820, "replay cut: swath_sync of swath 1 after 3,820 cycles");
+  endtask
+
+  // Line syncs, each 2 to 3 cycles after the end-of-line record of the line before
+  task automatic print_after_line_ends(int count, realtime first_sync_time);
+    longint ends;
+    longint deadline;
+    if (first_sync_time > $realtime) #(first_sync_time - $realtime);
+    for (int index = 0; index < count; index++) begin
+      ends = lines_checked;
+      issue_line_sync();
+      deadline = cycle + 20000;
+      while (lines_checked <= ends && cycle < deadline) @(lines_checked or posedge core_clk);
+      if (lines_checked <= ends) fail($sformatf("swath %0d line %0d: no end-of-line record", print_swath, next_line - 1));
+      if (index + 1 < count) #((2.0 + (random_word() % 1000) / 1000.0) * period_ns);
+    end
+  endtask
+
+  // One case: swath 0 with 192 copies, then swath 1 at a set time after swath 0
+  // A sync_cycles of 0 starts swath 1 at the end-of-line record of line 23.
+  // Below 3,860 cycles the lines of swath 1 may lack the spans of copies that
+  // were dropped, and each dropped copy must set LATE.
+  task automatic replay_cut_case(bit engine_reset, int sync_cycles, string what);
+    int value;
+    int x;
+    int copies;
+    int printed;
+    int first_sync;
+    bit exact;
+    string per_line;
+    logic [15:0] status;
+    longint deadline;
+    realtime swath_0_sync;
+    realtime swath_1_sync;
+    if (engine_reset) begin
+      control_write(CONTROL_ENGINE_RESET);
+      wait_cycles(20);
+      forget_job(40);
+      control_write(16'h0000);
+    end
+    configure_swath(24, 100, 3000, 500);
+    if (engine_reset) wait_figure_ready("engine reset", 5000, value);
+    note(what);
+
+    // Send eight one-pixel trapezoids on each line, all in the right overlap zone
+    copies = 0;
+    for (int y = 0; y < 24; y++) begin
+      for (int index = 0; index < 8; index++) begin
+        x = model.window_right(0) - 480 + 50 * index + 2 * (y % 10);
+        send_trapezoid(make_trapezoid(0, y, y, x, x + 1, 0, 0));
+        if (model.decisions[$].binned && model.decisions[$].copied) copies++;
+      end
+    end
+    if (copies != 192) fail($sformatf("replay cut: the model bins and copies %0d trapezoids, not 192", copies));
+    wait_figure_sent(figure_queued, "trapezoids of swath 0");
+
+    // Wait until every trapezoid has been binned
+    deadline = cycle + 20000;
+    status = 16'h0000;
+    while ((status & STATUS_ENGINE_IDLE) == 0 && cycle < deadline) register_read(REG_STATUS, status);
+    if ((status & STATUS_ENGINE_IDLE) == 0) fail("replay cut: ENGINE_IDLE not set after the trapezoids of swath 0");
+
+    // Print swath 0
+    swath_0_sync = $realtime;
+    pulse_swath_sync();
+    model.advance_for_print(0, 0);
+    print_swath = 0;
+    next_line = 0;
+    swath_running = 1;
+    print_after_line_ends(24, swath_0_sync + 256 * period_ns);
+    bench_events[EVENT_SWATH_DONE] = 1'b1;
+    note($sformatf("replay cut: swath 0 out %0d cycles after its swath_sync", cycles_since(swath_0_sync)));
+
+    // Start swath 1 at the set time
+    if (sync_cycles > 0) begin
+      if (swath_0_sync + sync_cycles * period_ns < $realtime)
+        fail($sformatf("replay cut: swath 0 still printing %0d cycles after its swath_sync", sync_cycles));
+      else #(swath_0_sync + sync_cycles * period_ns - $realtime);
+    end
+    swath_1_sync = $realtime;
+    exact = (sync_cycles >= 20 * (copies + 1));
+    subset_swath = exact ? -1 : 1;
+    first_sync = syncs.size();
+    note($sformatf("replay cut: swath_sync for swath 1, %0.1f cycles after swath 0's at the pin, spans %s",
+                   (swath_1_sync - swath_0_sync) / period_ns, exact ? "checked exactly" : "may be missing"));
+    pulse_swath_sync();
+    model.advance_for_print(1, 0);
+    print_swath = 1;
+    next_line = 0;
+    print_after_line_ends(24, swath_1_sync + 256 * period_ns);
+    swath_running = 0;
+    subset_swath = -1;
+
+    // Count the copies printed
+    printed = 0;
+    per_line = "";
+    for (int index = first_sync; index < syncs.size(); index++) begin
+      printed += spans_done[index];
+      per_line = {per_line, $sformatf(" %0d", spans_done[index])};
+    end
+    note($sformatf("replay cut: %0d of %0d copies printed, spans a line:%s", printed, copies, per_line));
+    if (exact && printed != copies) fail($sformatf("replay cut: %0d of %0d copies printed", printed, copies));
+    if (sync_cycles > 0 && !exact && printed >= copies)
+      fail($sformatf("replay cut: all %0d copies printed with %0d cycles of filling", copies, sync_cycles));
+
+    // Expect LATE exactly when a copy is missing
+    if (printed < copies) bench_events[EVENT_LATE] = 1'b1;
+    wait_drops_over(swath_1_sync);
+    check_events(16'h0000, what);
   endtask
 
   // Limits and errors
@@ -2595,6 +2784,7 @@ module rss_chip_tb #(
       "geometry": run_geometry();
       "walk_latency": check_walk_latency();
       "bands": run_bands();
+      "replay_cut": run_replay_cut();
       "limits": run_limits();
       "spi": run_spi();
       "resets": run_resets();
