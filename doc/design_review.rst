@@ -10,7 +10,7 @@ F3 came from reading release 1.2 for a faster layout, G1 to G3 from the
 review of the speed grade's plan, H1 to H5 from reading release 2.1 as
 a block owner taking it over would, P1 to P4 from the review of the power
 recovery plan of release 3.0, J1 to J4 from reading release 2.2, and K1 to
-K5 from legal inputs at the pins of release 3.0's RTL. The
+K6 from legal inputs at the pins of release 3.0's RTL. The
 "Covered by" column names the bench run (``+test=NAME``) or the layout run that
 shows the fix.
 
@@ -440,7 +440,7 @@ shows the fix.
      - high
      - The binner grants the swap between replayed copies and takes host
        trapezoids ahead of the copies; copies not replayed when the band
-       stops filling are dropped, as the interface states.
+       stops filling are dropped (K6).
      - ``+test=bands``
    * - K5
      - The interface let the host clock the SPI at once after rst_n, though
@@ -449,3 +449,12 @@ shows the fix.
      - The first rising edge of spi_sclk must come at least 50 ns after rst_n
        rises; the bench waits that long.
      - ``+test=spi``
+   * - K6
+     - A swath_sync or band switch that ended a band's filling dropped the
+       stitch copies still to be replayed without an event, so the host
+       could not tell that part of a figure was missing.
+     - high
+     - The stitch list reports each copy that it drops before its replay,
+       and the drop sets LATE. The interface gives the filling time that
+       keeps every copy as a bound (Interface, Stitch list).
+     - ``+test=bands``

@@ -329,7 +329,10 @@ swath s + 2 is copied again. The host never resends it.
 
 The chip checks one trapezoid in 20 cycles, copies included. The swap that
 ends the filling of band b waits for the trapezoid being checked, but not for
-the copies still to be replayed. Those copies are dropped, and each sets LATE.
+the copies still to be replayed. Those copies are dropped, and each sets LATE
+as it leaves the list, within 8 cycles of the one before. LATE can therefore
+be set again up to 2,048 cycles (a full list of 256 copies) after the filling
+ends.
 
 Every copy is replayed when each band fills for at least 20 (n + 1) cycles,
 where n counts the copies of the band and the host trapezoids of the band that
