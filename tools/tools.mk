@@ -34,6 +34,11 @@ BENCH_DEFINE = -D
 EQUIV = eqcheck
 EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) bash tools/equiv.sh
 
+# Repair settings
+# Sourced by flow/4_cts.tcl before the first timing repair; the design keeps
+# them for the later stages.
+REPAIR_HOOK = tools/repair_settings.tcl
+
 # Estimate of global routes from the extraction rules
 # Sourced by scripts/route_estimate_table.tcl for its third pricing; the
 # layout stages do not read it.
