@@ -564,6 +564,11 @@ set_dont_use {sg13g2_buf_1}
 estimate_parasitics -placement
 report_scenes Tree
 repair_design -slew_margin 50
+
+# Let setup repair close the ends within reach
+# RSS_REPAIR_HOOK names the router's own settings for that, which the later
+# stages keep, since the design stores them.
+source $::env(RSS_REPAIR_HOOK)
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.1
 detailed_placement
