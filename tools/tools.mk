@@ -34,6 +34,11 @@ BENCH_DEFINE = -D
 EQUIV = eqcheck
 EQUIV_RUN = SYNTH=$(SYNTH) EQUIV=$(EQUIV) bash tools/equiv.sh
 
+# Placement settings
+# Sourced by flow/3_place.tcl, which adds the options that it sets to global
+# placement.
+PLACEMENT_HOOK = tools/placement_settings.tcl
+
 # Repair settings
 # Sourced by flow/4_cts.tcl before the first timing repair; the design keeps
 # them for the later stages.
