@@ -132,7 +132,7 @@ FLOW_SHARED = $(filter-out $(STAGES:%=flow/%.tcl) flow/7_eco.tcl,$(wildcard flow
 # extractor, as sign-off does, through scripts/write_parasitics.tcl.
 FLOW_EXTRACTION = scripts/write_parasitics.tcl scripts/clock_arrivals.tcl
 export RSS_EXTRACT_RUN = openroad -exit -no_init -no_splash -threads $(THREADS)
-FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_CORE_PERIOD=$(LAYOUT_PERIOD) RSS_THREADS=$(THREADS) RSS_REPAIR_HOOK=$(REPAIR_HOOK)
+FLOW_ENV = RSS_NETLIST=$(NETLIST) RSS_SDC=constraints/$(TOP)_func.sdc RSS_CORE_PERIOD=$(LAYOUT_PERIOD) RSS_THREADS=$(THREADS) RSS_PLACEMENT_HOOK=$(PLACEMENT_HOOK) RSS_REPAIR_HOOK=$(REPAIR_HOOK)
 BASE = $(FLOW_DIR)/$(lastword $(STAGES))
 
 # Layout thread count
@@ -190,7 +190,7 @@ layout: $(FINAL).odb
 
 # Rules of stage $(1), which reads the database of stage $(2) if there is one
 define stage_rules
-$(FLOW_DIR)/$(1).sha: $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) flow/$(1).tcl $$(FLOW_SHARED) $$(FLOW_EXTRACTION) $$(REPAIR_HOOK) $$(SDC) FORCE \
+$(FLOW_DIR)/$(1).sha: $(if $(2),$(FLOW_DIR)/$(2).odb,$(NETLIST)) flow/$(1).tcl $$(FLOW_SHARED) $$(FLOW_EXTRACTION) $$(PLACEMENT_HOOK) $$(REPAIR_HOOK) $$(SDC) FORCE \
     | $$(LAYOUT_THREADS_FILE)
 	$$(call stamp,$$^,$$(PNR_RUN) $$(FLOW_ENV))
 

@@ -30,7 +30,10 @@ set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_d
 # Place the cells
 # The channels hold only about a third of their area in cells, so a density
 # of 0.6 keeps related logic together without crowding the macro pins.
-global_placement -timing_driven -routability_driven -density 0.6
+# RSS_PLACEMENT_HOOK names the router's own placement options, which it
+# sets as placement_options.
+source $::env(RSS_PLACEMENT_HOOK)
+global_placement -timing_driven -routability_driven -density 0.6 {*}$placement_options
 
 # Stitch the scan chains
 # The chains follow the placement, which is not run again: a second pass
