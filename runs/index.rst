@@ -331,6 +331,29 @@ corner, and a positive WNS is the smallest setup slack.
      - 0 (router), 3 of 3 (sign-off)
      - 881,162
      - r30_head_rtl_layout.rst
+   * - 31
+     - 5977da5
+     - Layout of the stale-drop event, stopped before sign-off: the flow's
+       last timing read -0.408 ns at 7.5 ns (group buffer to merge)
+     - -0.408 (flow, 7.5 ns)
+     - not read
+     - +0.257 (flow)
+     - not read
+     - 0 (router)
+     - n/a
+     - r31_stitch_drop_layout.rst
+   * - 32
+     - 4111eac
+     - Full sign-off of the stale-drop event with the router's placement
+       and repair settings (release 3.1): SIGNOFF PASS in both grades;
+       40.2 mW at 133 MHz, 35.3 mW at 116 MHz
+     - +0.297 (7.5 ns); +0.857 (8.62 ns)
+     - 0
+     - +0.120
+     - not read
+     - 0 (router), 3 of 3 (sign-off)
+     - 896,845
+     - r31_stitch_drop_layout.rst
 
 RTL freeze
 ----------
