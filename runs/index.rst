@@ -345,8 +345,9 @@ corner, and a positive WNS is the smallest setup slack.
    * - 32
      - 4111eac
      - Full sign-off of the stale-drop event with the router's placement
-       and repair settings (release 3.1): SIGNOFF PASS in both grades;
-       40.2 mW at 133 MHz, 35.3 mW at 116 MHz
+       and repair settings: SIGNOFF PASS in both grades;
+       40.2 mW at 133 MHz, 35.3 mW at 116 MHz; every project step of
+       both grades ran and passed
      - +0.297 (7.5 ns); +0.857 (8.62 ns)
      - 0
      - +0.120

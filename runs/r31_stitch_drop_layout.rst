@@ -39,15 +39,16 @@ flow repeats, and the new netlist had placed worse.
 
 Two causes were read from the logs (``tools/logs``). The placer's timing
 step moves registers along long late paths, and on this netlist it moved
-80 of them, which left the group buffer to merge paths far longer than in
-run 30. The tree stage's setup repair then stopped after a few rounds,
-because its first steps left the worst end over a tenth of the period
-short, and left ends that it could have closed.
+80 of them; the placement then ended 6 ns further from the target than run
+30's, on group buffer to merge paths. Which registers moved is not logged.
+The tree stage's setup repair then stopped after a few rounds, because its
+first steps left the worst end over a tenth of the period short, and left
+ends that it could have closed.
 
 Each cause got a setting of the router in a hook under ``tools/``, sourced
-by the stage (a7f9ce6 and 4111eac for placement, b17691e and e86c83d for
-repair). They were judged on run 31's netlist, one at a time, at the tree
-stage and then through routing:
+by the stage (b17691e and e86c83d for repair, a7f9ce6 and 4111eac for
+placement). They were judged on run 31's netlist at the tree stage and
+through routing, the repair setting first and then both:
 
 .. list-table::
    :header-rows: 1
@@ -66,7 +67,10 @@ stage and then through routing:
      - +0.268 ns (run 32)
 
 With both settings, run 30's netlist reaches +0.133 ns at the tree stage
-against +0.057 ns without them; it was not routed.
+against +0.057 ns without them; it was not routed. A first call of
+``make -j2 signoff-grades`` from a clean checkout of e86c83d, with the
+repair setting alone, was stopped during routing once the second row had
+shown that this flow would not close.
 
 Run 32: what ran
 ----------------
@@ -76,7 +80,11 @@ A clean checkout of 4111eac, with ``build/`` an empty folder under
 the layout once, then the sign-off run and every project step of the speed
 grade, and the standard grade's sign-off run beside the speed grade's
 steps, followed by every project step of the standard grade. Nothing was
-started or stopped by hand.
+stopped by hand. Beside the call, in the same folder, ``make picture``
+drew the layout after routing, and once the standard grade's sign-off run
+had ended the folder was checked out at 9fd5a58, which differs from
+4111eac in records and documents only, and the release bars were started
+beside the standard grade's steps.
 
 Speed grade
 -----------
@@ -157,10 +165,77 @@ still in the flow.
 Standard grade
 --------------
 
-FILL_116
+::
+
+   SIGNOFF PASS rss_chip: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 30
+     - Run 32
+   * - Setup, worst, slow corner, 8.62 ns
+     - +1.147 ns, reset recovery into the falling-edge span_clk forward
+       register
+     - +0.857 ns, the same path; other setup +1.435 ns; group buffer to
+       merge +1.483 ns
+   * - Hold, worst, fast corner
+     - +0.120 ns
+     - +0.120 ns
+   * - Functional power, 116 MHz (target 47.5 mW at most)
+     - 35.3 mW
+     - 35.3 mW
+   * - BIST power, 116 MHz
+     - 44.2 mW
+     - 44.1 mW
+   * - IR drop, functional workload, VDD and VSS
+     - 0.16% (2.0 mV), 0.11% (1.4 mV)
+     - 0.16% (1.9 mV), 0.11% (1.3 mV)
+   * - IR drop, BIST workload, VDD and VSS
+     - 0.21% (2.6 mV), 0.14% (1.7 mV)
+     - 0.21% (2.5 mV), 0.14% (1.7 mV)
+   * - Flow against sign-off (``make correlate``)
+     - 150 paths within 31 ps
+     - 150 paths within 29 ps (register setup)
+   * - Clear-arc paths of the soft resets at 8.62 ns
+     - 1,222 endpoints, none unclamped
+     - 1,225 endpoints, none unclamped; 14 counted unclamped with clamp
+       detection off
+   * - Fill-timing bound (estimate, all fill grounded)
+     - setup +1.052 ns, hold +0.120 ns
+     - setup +0.804 ns, hold +0.121 ns
+   * - Hand-off views against sign-off, port by port
+     - func 285, bist 285, shift 270; largest residual 13.7 ps
+     - func 285, bist 285, shift 270 of as many; largest residual 11.1 ps
+   * - DRC, LVS
+     - 3 of 3, 25 of 25
+     - 3 of 3, 25 of 25
+
+The recovery path into the span_clk forward register sets both grades'
+worst slack. It is a half-cycle path (the register is clocked on the
+falling edge), so at 8.62 ns it has 0.56 ns more than at 7.5 ns, and it
+stands 0.29 ns lower than on run 30 at 8.62 ns, where it was also the
+worst. Its cause was not traced.
+
+Every project step of the standard grade passed too, ``check-layout``
+included, on the same clock figures as the speed grade's
+(``runs/r32/signoff_116.txt``, ``runs/r32/reset_arcs_116.txt``). The call
+ended with ``signoff-grades: every step passed``.
+
+Release bars
+------------
+
+In the same folder, checked out at 9fd5a58, ``signoff run
+signoff/rss_chip_133.toml --release -j 5 --out build/signoff/release_133``
+and ``signoff run signoff/rss_chip.toml --release -j 5 --out
+build/signoff/release_116`` were started side by side after the standard
+grade's sign-off run; their results are not recorded at this commit.
 
 Not run or not checked
 ----------------------
 
-- The release bars were run as the releases table of the README records.
 - Run 30's netlist was not routed with the two new settings.
+- The lower recovery slack into the span_clk forward register, and the
+  growth of the hold buffers from 2,524 to 3,270, were not traced.
+- The global-route estimate against the extraction was not measured.
