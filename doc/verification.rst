@@ -453,265 +453,6 @@ the same coverage and mutant figures.
      - all
      - 4 of 4
 
-The planted faults are patches under ``tests/cases/``, listed as
-``[[fault]]`` entries in the sign-off configuration. Sign-off applies each to
-a copy of the project and requires the named run to go from pass to fail.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Patch
-     - Fault
-     - Run
-     - Failure seen
-   * - ``events_clear_beats_set.patch``
-     - A write of 1 to EVENTS clears a bit that an event sets in the same
-       cycle.
-     - same_cycle
-     - irq fell one edge after the clear.
-   * - ``read_one_cycle_late.patch``
-     - A read returns the register one cycle after the core took the
-       request.
-     - same_cycle
-     - BIST_STATUS read in the last BUSY cycle gave 0x0001.
-   * - ``bist_start_in_last_cycle.patch``
-     - A BIST start is taken in the last BUSY cycle once the sweep is over.
-     - bist_edges
-     - bist_done fell one edge after the start.
-   * - ``sweep_hidden_in_reset.patch``
-     - The BIST sequencer reads the sweep as over while the engine is in
-       reset.
-     - bist_edges
-     - bist_done rose while ENGINE_RESET held the run.
-
-Surviving mutants
------------------
-
-Four mutants survive in the mutants run above, the same four as before the
-two new runs. The changes below are those that ``mutants/mutants.csv`` in
-the out folder gives for each number. No bench run can show them, and
-an assertion on the internal signal is ruled out for the reason given at the
-top of this document. Each is answered by the argument in the table, which
-shows that it changes no pin for any input that keeps to the interface.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mutant
-     - Change
-     - Why the other registers' next states do not change
-   * - 11
-     - In the logic of the stepper's previous_valid, pass_start is
-       inverted, so previous_valid is cleared in every cycle but the pass
-       start and the order clamp never acts.
-     - The clamp replaces a stepped x that lies below the x written before
-       it. The list enters the stepper in key order, and two edges at the
-       same x are ordered by slope, so a stepped edge can pass its
-       predecessor only where two edges cross between two lines. That needs
-       a left edge right of its right edge or two overlapping trapezoids,
-       which the interface rules out. write_x then equals step_x in both
-       designs, and previous_valid, whose only reader is the clamp, is the
-       one register that differs.
-   * - 22
-     - In the core_clk reset synchronizer of the figure path, sync_stage_0
-       is stuck at 1, so the FIFO's read side and the assembler leave reset
-       one edge early.
-     - The figure side stores its first word no sooner than seven fig_clk
-       edges after the reset request ends (two for its own synchronizer, two
-       for the accept synchronizer, one each for fig_ready, the capture and
-       the write), at least 60 ns. The early release gives the core side one
-       extra edge within 17.24 ns, when the write pointer is still 0, so the
-       read pointer, the write pointer synchronizer and the assembler keep
-       their reset values at that edge. From the next edge on both designs
-       hold the same state. Only the synchronizer's second stage differs, for
-       one cycle.
-   * - 26
-     - The select of the span clock mux is inverted, so in functional mode
-       the span pin registers and the span reset synchronizer run on
-       core_clk, and in test mode on span_clk_int.
-     - The holding register changes only at the core_clk edges where
-       span_clk_int falls. At such an edge the pin registers load the value
-       from before it, which they already took at the rising edge of
-       span_clk_int before, so they keep their value. The span reset
-       synchronizer releases up to three edges earlier, while the holding
-       register is still at its reset value. After a soft reset the holding
-       register takes its first word no sooner than three edges after the
-       span port's core_clk side leaves reset, and after rst_n only once the
-       sweep is over. The same holds in test mode with the clocks
-       exchanged. The fault would break the layout's timing and scan chains,
-       which the RTL bench does not see.
-   * - 97
-     - The merge's stale_second register has no reset.
-     - stale_second loads stale_first at every core_clk edge, also while
-       reset is asserted, when stale_first is 0. After the first edge of any
-       reset it therefore equals the unchanged design's value. Before that
-       edge it is read only through take_new, take_active and take_end, which
-       pass_running holds low, because pass_running is reset to 0 and set
-       only by pass_start.
-
-Clock-gated RTL
----------------
-
-Release 3.0 puts 91 more clock gates into the RTL, each behind
-``rss_clock_gate`` with scan_en on its test enable. The table lists them with
-the share of cycles in which each gate opened on the bench's workload run.
-The shares were counted in a copy of the RTL whose clock gate wrapper counts
-its enable at every edge. The saving is estimated at 4.5 uW for each flop
-that stops at 116 MHz (3.9 uW on fig_clk), less the same for each gate cell
-and each new register, and is not a sign-off figure.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Unit
-     - Registers behind the gates
-     - Gates
-     - Enable
-     - Open on the workload
-     - Estimated saving
-   * - Memory wrappers (all 11)
-     - read_data_q, 640 flops
-     - 11
-     - the macro's read, registered at its edge
-     - 4.0 to 8.8% (active list), under 0.6% (the others)
-     - 2.7 mW
-   * - Span port
-     - 32 FIFO entries of 20 flops
-     - 32
-     - push to the entry's slot
-     - 0.8% each
-     - 2.7 mW
-   * - Figure port
-     - 32 FIFO entries of 16 flops (fig_clk)
-     - 32
-     - store to the entry's slot
-     - 0.1% each
-     - 1.9 mW
-   * - Active list
-     - 4 prefetch entries of 61 flops, the write word (61)
-     - 5
-     - read into the entry, stepper write
-     - 6.4% each, 25%
-     - 1.2 mW
-   * - Stitch list
-     - head words A (64) and B (34), word B (34), write word (64)
-     - 4
-     - read data arriving, append, the two writes of an append
-     - 0.0%
-     - 0.86 mW
-   * - Merge
-     - pair stage (102 flops), new-head stage (51)
-     - 2
-     - stale_first, stale_second
-     - 1.0%
-     - 0.67 mW
-   * - Register file
-     - configuration (91 flops), command (24), response word (16)
-     - 3
-     - write or sweep, request arrival, command
-     - under 0.6%
-     - 0.57 mW
-   * - Line control
-     - band-swap registers (72), line counters (48)
-     - 2
-     - swap or sweep, line event or sweep
-     - 0.6%, 0.7%
-     - 0.53 mW
-
-Every enable is a register or a load condition that the unit already had,
-and each is 0 or 1 once reset has acted. The gates of the register file's
-configuration registers and of line control also open during the bucket
-sweep that follows every reset. A simulation that starts with reset already
-low gives a gated register its reset value only at a clock edge, and these
-registers are read before their first load.
-
-Where a gate takes the place of a load condition (the FIFO and prefetch
-entries, the head words, word B, the command and the active list's write
-word), the registers load the same values in the same cycles as before. The
-register file's configuration and response gates and line control's gates
-keep the load conditions inside, so their registers hold the same values
-too. Three groups load less often than before, and their values differ in
-cycles in which nothing reads them:
-
-- A capture register now loads only in the cycle after a read, and holds its
-  reset value until the first read after a reset. The macro changes A_DOUT
-  only on a read (its A_REN is tied to the inverse of A_WEN, so no write is
-  written through), so from the first read on the capture holds the same word
-  as before in every cycle. Before that read no unit takes it in. The BIST
-  collar compares only in the cycle after a BIST read. The active list, the
-  stitch list, the bucket walker and the binner load read data only at the
-  end of their own read pipelines. The edge store's drain address takes the
-  link field of the drained word in every cycle, but feeds only the macro's
-  address pins while A_MEN is low.
-- The merge's lane stages load only after a pop or the pass start. The group
-  heads change only at those edges, and a lane is read only once both stale
-  flags have cleared, by which time both stages have loaded.
-- The stitch list's write word keeps the last word B between appends instead
-  of zero. It reaches only the macro's data pins, which no read or idle
-  cycle takes in.
-
-Mutation sites
-~~~~~~~~~~~~~~
-
-On the RTL as the mutant check elaborates it, the changes take the mutable
-cells from 2,231 to 2,317 and the sites (one bit of one cell, one change)
-from 129,027 to 114,994. The hold muxes that the FIFO and prefetch entries
-lose remove about 15,000 sites, and the 91 gates add 819. A change that
-only widens an enable changes power alone where the gated registers keep
-their load condition or load words that nothing reads: the capture gates
-and their read registers, the merge gates, the stitch list's write-word
-gate, and the register-file and line-control gates. A test pin stuck at 0
-changes only scan shift. Roughly 200 sites are of these kinds, under 0.2%
-of all. Their weight in the draw is larger, because the check draws each
-module's first-ranked cell before the rest, and ``rss_clock_gate`` and the
-two wrappers are modules of their own.
-
-The draw ranks each cell by its own text, so every always block that moved
-onto a gated clock was ranked anew, and the first-drawn cell changed in
-nine modules.
-Before the mutants run the drawn list was read and judged mutant by mutant.
-Of the first 30, three are release 2.2's argued survivors, and two were
-expected to be set aside (a test pin and a never-reset register). Three more
-were uncertain: the merge's key sign, a wrapper's A_REN stuck high and the
-register file's CONTROL decode. The estimate was therefore 25 to 26 of 30
-caught, against the bar of 26, and 19 of 20 in control logic, against 14.
-
-Results of the clock-gated RTL
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The bench, coverage and fault figures below come from ``signoff run
-signoff/rss_chip.toml`` on commit 1ac0ab7, with ``--only
-lock,design,bench,coverage`` (out folder ``build/signoff/rtl_bench``) and
-``--only faults`` (out folder ``build/signoff/rtl_faults``). The mutant
-figures come from ``signoff run signoff/rss_chip_133.toml --only mutants``
-(out folder ``build/signoff/mutants``) on commit 39ba91c. Each run used
-``-j 4``.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Measure
-     - Bar
-     - Result
-   * - Bench runs passing on the RTL
-     - all
-     - 12 of 12, 35.3 s of simulation
-   * - Lines reached
-     - 90%
-     - 98.4% (1,217 of 1,237)
-   * - Branches reached
-     - 90%
-     - 97.1% (511 of 526)
-   * - Mutants caught, all modules
-     - 26 of 30
-     - 26 of 30
-   * - Mutants caught, control logic
-     - 14 of 20
-     - 19 of 20 (one more proved equivalent)
-   * - Planted faults caught
-     - all
-     - 4 of 4
-
 ``read_one_cycle_late.patch`` now delays the response toggle and the
 response word's clock gate by one cycle, since the response word has a gate
 of its own. It fails the same_cycle run as before.
