@@ -149,7 +149,7 @@ holds the window at its pins in both grades:
 Power and IR drop
 -----------------
 
-The figures below come from run 32, the sign-off runs of the head's
+The figures below come from run 32, the sign-off runs of release 3.1's
 layout under both grades' configurations, on the layout that both grades
 share. Power is taken at the typical corner (1.20 V, 25 C) from the
 switching activity of one testbench run at the grade's core clock, averaged

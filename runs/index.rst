@@ -345,7 +345,7 @@ corner, and a positive WNS is the smallest setup slack.
    * - 32
      - 4111eac
      - Full sign-off of the stale-drop event with the router's placement
-       and repair settings: SIGNOFF PASS in both grades;
+       and repair settings (release 3.1): SIGNOFF PASS in both grades;
        40.2 mW at 133 MHz, 35.3 mW at 116 MHz; every project step of
        both grades ran and passed
      - +0.297 (7.5 ns); +0.857 (8.62 ns)
@@ -447,3 +447,18 @@ configurations gave ``SIGNOFF PASS`` over 31 checks on 335682b
 rebuild it, check out 86d68a6 into an empty folder beside the locked
 limits, run the same command, then check out 335682b in that folder and
 run the release bars as the README gives them.
+
+Release 3.1
+-----------
+
+Release 3.1 is commit aad4a53: the layout of run 32, closed at 7.5 ns and
+built from a clean checkout of 4111eac by
+``make -j2 signoff-grades THREADS=7 RECORD=1``, signed off under both
+configurations in that one call, in which every project step of both
+grades passed, with the recorded figures of run 32 and the layout's
+picture. The release bars of both configurations gave ``SIGNOFF PASS`` over
+31 checks on 9fd5a58, which differs from aad4a53 in records and documents
+only (``runs/r32/release_133.txt`` and ``runs/r32/release_116.txt``). To
+rebuild it, check out 4111eac into an empty folder beside the locked
+limits, run the same command, then check out aad4a53 in that folder and run
+the release bars as the README gives them.

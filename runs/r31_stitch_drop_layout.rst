@@ -230,7 +230,12 @@ In the same folder, checked out at 9fd5a58, ``signoff run
 signoff/rss_chip_133.toml --release -j 5 --out build/signoff/release_133``
 and ``signoff run signoff/rss_chip.toml --release -j 5 --out
 build/signoff/release_116`` were started side by side after the standard
-grade's sign-off run; their results are not recorded at this commit.
+grade's sign-off run. Both gave ``SIGNOFF PASS`` over 31 checks, the
+recorded figures included (``runs/r32/release_133.txt`` and
+``runs/r32/release_116.txt``). Release 3.1 is aad4a53, which differs from
+9fd5a58 in records and documents only. At a release of over 10,000 cells
+sign-off leaves out the kit's extra DRC rules, which the sign-off runs of
+the call above did run.
 
 Not run or not checked
 ----------------------
