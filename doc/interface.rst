@@ -324,7 +324,9 @@ The stitch list keeps copies in the order in which they were made. While band b
 of swath s + 1 fills, the chip replays every copy made in swath s whose first
 line lies in band b, through the same checks as a trapezoid from the host
 (against swath s + 1). A trapezoid from the host for band b goes ahead of the
-copies that are still to be replayed. A replayed trapezoid that reaches into
+copies that are still to be replayed. Which of them a line limit, a full band
+or a full stitch list rejects is free. Host trapezoids keep their order, and
+copies keep theirs. A replayed trapezoid that reaches into
 swath s + 2 is copied again. The host never resends it.
 
 The chip checks one trapezoid in 20 cycles, copies included. The swap that
@@ -755,6 +757,11 @@ logic behind it is in reset.
    * - spi_cs_n high
      - The SPI bit counter and shift register.
      - A partial frame is dropped.
+
+A FIGURE_RESET or ENGINE_RESET write, or a BIST start, takes hold of the
+figure port within two core_clk cycles and three fig_clk cycles after the core
+takes the write, when fig_ready falls. Words transferred before then are
+cleared with the input FIFO.
 
 The host restarts the figure stream at a trapezoid boundary after FIGURE_RESET
 or ENGINE_RESET. The first word accepted after either reset is taken as word 0.
