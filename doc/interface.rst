@@ -758,10 +758,10 @@ logic behind it is in reset.
      - The SPI bit counter and shift register.
      - A partial frame is dropped.
 
-A FIGURE_RESET or ENGINE_RESET write, or a BIST start, takes hold of the
-figure port within two core_clk cycles and three fig_clk cycles after the core
-takes the write, when fig_ready falls. Words transferred before then are
-cleared with the input FIFO.
+A FIGURE_RESET or ENGINE_RESET write takes hold of the figure port within two
+core_clk cycles and three fig_clk cycles after the core takes the write, and a
+BIST start within three core_clk cycles and three fig_clk cycles. fig_ready
+falls then, and words transferred before then are cleared with the input FIFO.
 
 The host restarts the figure stream at a trapezoid boundary after FIGURE_RESET
 or ENGINE_RESET. The first word accepted after either reset is taken as word 0.
