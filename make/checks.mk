@@ -188,3 +188,19 @@ route-estimate-case: $(ESTIMATE_CASE)
 	fi
 	@grep -h '1 group buffer to merge setup paths, 5 asked' $(ESTIMATE_DIR)/case/estimate.log
 	@echo "route-estimate: the case failed as it must"
+
+# Worst path into one pin
+# PIN names the pin and DELAY, max or min, the check; the path is read on the
+# routed base and its extraction at the slow or the fast corner. A report,
+# not a check. Pin names keep their dollar signs.
+ENDPOINT_LOG = $(CHECK_DIR)/endpoint_path.log
+
+.PHONY: endpoint-path
+
+endpoint-path:
+	@if [ -z '$(value PIN)' ]; then echo "endpoint-path: give PIN=<pin>"; exit 1; fi
+	@mkdir -p $(CHECK_DIR)
+	@RSS_IN=$(BASE).odb RSS_SPEF=$(BASE).$(if $(filter min,$(DELAY)),fast,slow).spef RSS_SDC=constraints/$(TOP)_func.sdc \
+	  RSS_CORE_PERIOD=$(LAYOUT_PERIOD) RSS_PIN='$(value PIN)' RSS_DELAY=$(or $(DELAY),max) \
+	  $(PNR_RUN) scripts/endpoint_path.tcl > $(ENDPOINT_LOG) 2>&1 || { grep -h '^Endpoint:' $(ENDPOINT_LOG); exit 1; }
+	@sed -n '/^Endpoint:/,$$p' $(ENDPOINT_LOG)
