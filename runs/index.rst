@@ -462,3 +462,29 @@ only (``runs/r32/release_133.txt`` and ``runs/r32/release_116.txt``). To
 rebuild it, check out 4111eac into an empty folder beside the locked
 limits, run the same command, then check out aad4a53 in that folder and run
 the release bars as the README gives them.
+
+Later reads of run 32
+---------------------
+
+These read run 32's routed layout again with the scripts of commit 2c159ef,
+whose layout inputs equal those of 4111eac; the layout was not rebuilt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - Result
+     - Record
+   * - ``make route-estimate`` with the speed grade's sign-off table
+     - Five worst group buffer to merge paths within 31 ps of the
+       extraction with the routing stage's values; 0.14 to 0.17 ns kind
+       with the platform's
+     - ``r32/route_estimate_133.txt``
+   * - Hold repair by step, from the stages' logs
+     - 555 at the tree stage, 294 at global route, 2,421 in the three leaf
+       rounds on the extraction (run 30: 466, 381, 1,677)
+     - ``tools/logs/runs_30_32_hold_repair.txt``
+   * - ``make endpoint-path`` into the span_clk forward register's reset
+     - +0.268 ns in the router at 7.5 ns (run 30: +0.556 ns); 19 repeaters
+       from the reset synchronizer's mux (run 30: 10)
+     - ``tools/logs/runs_30_32_recovery_path.txt``
