@@ -466,8 +466,9 @@ the release bars as the README gives them.
 Later reads of run 32
 ---------------------
 
-These read run 32's routed layout again with the scripts of commit 2c159ef,
-whose layout inputs equal those of 4111eac; the layout was not rebuilt.
+These read run 32's routed layout again, built from 4111eac and not rebuilt:
+``make route-estimate`` from a checkout of 4111eac, and ``make
+endpoint-path`` from one of 2c159ef, whose layout inputs equal 4111eac's.
 
 .. list-table::
    :header-rows: 1
