@@ -136,6 +136,24 @@ report_scenes "Route extracted"
 set leaf_window 0.25
 set leaf_allowance 0.035
 set leaf_rounds 3
+
+# Step of a delay buffer by the leaf's driver
+# A leaf is delayed only if its latest register then stays under the
+# ceiling. Routed and extracted, the drive-1 buffer adds 0.09 to 0.33 ns,
+# the more the larger the driver's input: up to 0.24 ns ahead of an inv_8
+# and 0.33 ns ahead of an inv_16. At one step of 0.1 ns for all, the first
+# round's leaves passed the latest register by up to 69 ps, and the next
+# round then delayed some 750 more to follow it.
+set leaf_steps [dict create sg13g2_inv_16 0.35 sg13g2_inv_8 0.25 sg13g2_buf_16 0.22 sg13g2_inv_4 0.2 sg13g2_buf_8 0.2]
+set leaf_step_default 0.16
+
+proc leaf_step {name} {
+  set master [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  if {[dict exists $::leaf_steps $master]} {
+    return [dict get $::leaf_steps $master]
+  }
+  return $::leaf_step_default
+}
 set core_root [[[[ord::get_db_block] findInst u_pad_core_clk] findITerm p2c] getNet]
 set groups [leaf_groups $core_root {}]
 foreach name {irq_status_clock_buffer bist_done_status_clock_buffer bist_fail_status_clock_buffer span_divider_clock_buffer} {
@@ -154,14 +172,27 @@ foreach name {irq_status_clock_buffer bist_done_status_clock_buffer bist_fail_st
 # times every net by its global route again. Hold is repaired again to
 # 80 ps, because the detailed routes and the fast corner's 0.88
 # capacitance scale take up to 50 ps from the margin that the global
-# routes showed.
+# routes showed. That repair comes once, after the last round: each round
+# moves leaves that earlier rounds had left, so buffers put in for one
+# round's clocks outlived it, and rounds that each repaired hold took
+# 2,421 buffers on one layout. It also keeps each round's rerouting to the
+# leaf nets and the setup repairs.
 for {set round 1} {$round <= $leaf_rounds} {incr round} {
   measure_arrivals $report_stem $groups
   lassign [register_span $groups] earliest latest
   global_route -start_incremental
   set ceiling [expr {$round == 1 ? $latest : $latest + $leaf_allowance}]
-  set delayed [delay_early_leaves $groups [expr {$latest - $leaf_window}] $ceiling sg13g2_buf_1 \
-    routed_leaf_delay_$round routed_leaf_delay_net_$round]
+  set classes [dict create]
+  dict for {name iterms} $groups {
+    dict set classes [leaf_step $name] $name $iterms
+  }
+  set delayed 0
+  set class 0
+  dict for {step members} $classes {
+    incr delayed [delay_early_leaves $members [expr {$latest - $leaf_window}] $ceiling sg13g2_buf_1 \
+      routed_leaf_delay_${round}_$class routed_leaf_delay_net_${round}_$class $step]
+    incr class
+  }
   puts [format "Route: leaf round %d, core_clk registers %.3f to %.3f ns, %d leaves delayed" $round $earliest $latest $delayed]
   if {$round > 1 && $delayed == 0} {
     global_route -end_incremental
@@ -172,13 +203,20 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
     repair_timing -setup -setup_margin 0.25
     repair_design -slew_margin 10 -cap_margin 15
   }
-  repair_timing -hold -hold_margin 0.08
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
   extract_corner_parasitics $report_stem
   report_scenes "Route round $round"
 }
+
+# Repair hold on the balanced leaves
+global_route -start_incremental
+repair_timing -hold -hold_margin 0.08
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_stem.drc.rpt -bottom_routing_layer Metal1 -top_routing_layer Metal5 -verbose 1
+extract_corner_parasitics $report_stem
 report_scenes "Route final"
 measure_arrivals $report_stem $groups
 lassign [register_span $groups] earliest latest
