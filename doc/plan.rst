@@ -672,7 +672,12 @@ and the estimate misjudges single leaves by up to 0.19 ns once routed. The
 routing stage therefore balances the leaves again on the extraction, in up
 to three rounds after detailed routing: each leaf that starts more than
 0.25 ns (derated) ahead of the latest register gets a drive-1 buffer ahead
-of its driver, and the changed nets are routed and extracted again. The
+of its driver, and the changed nets are routed and extracted again. A leaf
+is passed over if its latest register would then end past the latest of
+the tree (35 ps past it from the second round). The buffer's delay is
+taken by the driver's size, from 0.16 ns up to 0.35 ns ahead of an inv_16,
+since a drive-1 buffer is slower into a larger input. Hold is repaired
+once, after the last round. The
 arrivals are read in OpenROAD, on the DEF and the slow corner's extraction
 alone, because the router's own session also times the scenes of its global
 routes, which put some leaves up to 0.3 ns late.
