@@ -484,8 +484,8 @@ endpoint-path`` from one of 2c159ef, whose layout inputs equal 4111eac's.
    * - Hold repair by step, from the stages' logs
      - 555 at the tree stage, 294 at global route, 2,421 in the three leaf
        rounds on the extraction (run 30: 466, 381, 1,677)
-     - ``tools/logs/runs_30_32_hold_repair.txt``
+     - ``tools/logs/runs_30_33_hold_repair.txt``
    * - ``make endpoint-path`` into the span_clk forward register's reset
      - +0.268 ns in the router at 7.5 ns (run 30: +0.556 ns); 19 repeaters
        from the reset synchronizer's mux (run 30: 10)
-     - ``tools/logs/runs_30_32_recovery_path.txt``
+     - ``tools/logs/runs_30_33_recovery_path.txt``
