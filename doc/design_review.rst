@@ -379,10 +379,10 @@ shows the fix.
      - Two project steps missed their aims without a row in the pending
        list.
      - medium
-     - signoff/pending listed the hand-off model's spi_cs_n removal and the
-       global-route estimate, each with its figure, until each was met.
-     - runs 30 and 32 (``make route-estimate``: five paths within 31 ps);
-       signoff/pending is empty
+     - signoff/pending lists each missed aim with its figure: the hand-off
+       model's spi_cs_n removal until it was met, and the global-route
+       estimate.
+     - runs 30 and 33; signoff/pending
    * - J2
      - The integration notes gave run 14's power (48.9 mW) for a release
        that reads 52.8 and 60.0 mW.
