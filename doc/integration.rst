@@ -149,7 +149,7 @@ holds the window at its pins in both grades:
 Power and IR drop
 -----------------
 
-The figures below come from run 32, the sign-off runs of release 3.1's
+The figures below come from run 33, the sign-off runs of release 3.2's
 layout under both grades' configurations, on the layout that both grades
 share. Power is taken at the typical corner (1.20 V, 25 C) from the
 switching activity of one testbench run at the grade's core clock, averaged
@@ -168,25 +168,25 @@ supplies at the core supply pads, against a limit of 3% on each rail.
    * - Functional, mode func
      - 116 MHz
      - 830 us
-     - 35.3 mW
+     - 34.9 mW
      - 0.16% (1.9 mV)
      - 0.11% (1.3 mV)
    * - Functional, mode func
      - 133 MHz
      - 724 us
-     - 40.2 mW
-     - 0.18% (2.2 mV)
-     - 0.12% (1.5 mV)
+     - 39.8 mW
+     - 0.18% (2.1 mV)
+     - 0.12% (1.4 mV)
    * - BIST, mode bist, all eleven macros active
      - 116 MHz
      - 737 us
-     - 44.1 mW
+     - 43.8 mW
      - 0.21% (2.5 mV)
      - 0.14% (1.7 mV)
    * - BIST, mode bist, all eleven macros active
      - 133 MHz
      - 649 us
-     - 50.2 mW
+     - 49.8 mW
      - 0.24% (2.9 mV)
      - 0.16% (1.9 mV)
 
@@ -231,7 +231,7 @@ and scan_en low. It resets the engine at once, so run it between jobs.
 2. Write 0x0001 to BIST_CONTROL. The SPI frame is 24 clocks of 0x0B 0x00 0x01,
    most significant bit first. bist_done and bist_fail fall within eight
    cycles, and BIST_STATUS reads 0x0004.
-3. Wait for bist_done to rise, or poll BIST_STATUS until DONE is 1. In run 32
+3. Wait for bist_done to rise, or poll BIST_STATUS until DONE is 1. In run 33
    the testbench measured 5,649 cycles (48.7 us at 116 MHz) from the 24th
    rising edge of spi_sclk to bist_done, both from idle and in mid-traffic. The limit is
    12,000 cycles.
@@ -337,7 +337,7 @@ i takes scan-in from fig_data[i] and gives scan-out on span_data[i].
      - 1,046
      - 1,046
 
-The lengths were traced from the routed layout of run 32, and the scan
+The lengths were traced from the routed layout of run 33, and the scan
 simulation of its routed netlist shifted a stream through every chain
 and through a capture. A bit that you drive in one tester cycle appears at the
 strobe of the cycle that comes the chain's shift cycles later. Lockup latches
@@ -366,7 +366,7 @@ from the layout that you test.
 
 The enable, write and address registers of the SRAMs sit in the chains, so the
 shift reads and writes the macros at random. Model the macros' outputs as
-unknown when you generate patterns. The scan simulation of run 32 captured 160
+unknown when you generate patterns. The scan simulation of run 33 captured 160
 of its 8,356 bits as unknown.
 
 Spare cells and metal-only ECOs

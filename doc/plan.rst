@@ -930,9 +930,11 @@ Every gate is an ``rss_clock_gate`` with scan_en on its test enable, so
 scan shift clocks every register.
 
 The core_clk tree is still built by the tree builder and balanced at the
-tree stage. With the gated registers off the balanced leaves, the routed
-register span of run 27 is 0.249 ns before any balancing on the
-extraction, so the routing stage adds no balancing buffer, against about
-1,700 in release 2.2. The tree stage still adds 440. A tree built from the
-floorplan (a trunk from the south pad, taps into each channel, clock gates
-beside their registers) has not been adopted.
+tree stage. On run 27 the routed register span was 0.249 ns before any
+balancing on the extraction, so the routing stage added no balancing
+buffer, against about 1,700 in release 2.2, and the tree stage added 440.
+Later netlists left wider spans: on run 33 the tree stage adds 748 leaf
+buffers, and the routing stage 222 in three rounds, for a routed rising
+edge of 0.238 ns. A tree built from the floorplan (a trunk from the south
+pad, taps into each channel, clock gates beside their registers) has not
+been adopted.

@@ -424,8 +424,8 @@ Results of the clock-gated RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench, coverage, mutant and fault figures below come from the speed
-grade's sign-off run of run 32 (``signoff run signoff/rss_chip_133.toml``
-on the layout of commit 4111eac, ``-j 7``). The standard grade's run gave
+grade's sign-off run of run 33 (``signoff run signoff/rss_chip_133.toml``
+on the layout of commit 31108d2, ``-j 7``). The standard grade's run gave
 the same coverage and mutant figures.
 
 .. list-table::
@@ -436,7 +436,7 @@ the same coverage and mutant figures.
      - Result
    * - Bench runs passing on the RTL
      - all
-     - 12 of 12, 42.8 s of simulation
+     - 12 of 12, 34.4 s of simulation
    * - Lines reached
      - 90%
      - 98.4% (1,238 of 1,258)

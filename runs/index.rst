@@ -355,6 +355,19 @@ corner, and a positive WNS is the smallest setup slack.
      - 0 (router), 3 of 3 (sign-off)
      - 896,845
      - r31_stitch_drop_layout.rst
+   * - 33
+     - 31108d2
+     - Full sign-off with one hold repair after the routing stage's leaf
+       rounds and each leaf stepped by its driver: SIGNOFF PASS in both
+       grades; 39.8 mW at 133 MHz, 34.9 mW at 116 MHz; 222 leaf buffers
+       in the routing stage (1,007 in run 32), 2,051 hold buffers (3,270)
+     - +0.352 (7.5 ns); +0.955 (8.62 ns)
+     - 0
+     - +0.111
+     - not read
+     - 0 (router), 3 of 3 (sign-off)
+     - 876,900
+     - r33_leaf_step_layout.rst
 
 RTL freeze
 ----------
@@ -462,6 +475,21 @@ only (``runs/r32/release_133.txt`` and ``runs/r32/release_116.txt``). To
 rebuild it, check out 4111eac into an empty folder beside the locked
 limits, run the same command, then check out aad4a53 in that folder and run
 the release bars as the README gives them.
+
+Release 3.2
+-----------
+
+Release 3.2 is the commit that first records the whole of run 33: the layout of run 33, closed at 7.5 ns and
+built from a clean checkout of 31108d2 by
+``make -j2 signoff-grades THREADS=7 RECORD=1``, signed off under both
+configurations in that one call, in which every project step of both
+grades passed, with the recorded figures of run 33 and the layout's
+picture. The release bars of both configurations gave ``SIGNOFF PASS`` over
+31 checks on 1d50c9b, which differs from that commit in records and documents
+only (``runs/r33/release_133.txt`` and ``runs/r33/release_116.txt``). To
+rebuild it, check out 31108d2 into an empty folder beside the locked
+limits, run the same command, then check out the release commit in that folder and
+run the release bars as the README gives them.
 
 Later reads of run 32
 ---------------------

@@ -138,3 +138,78 @@ reset recovery into the same register gained 0.1 ns because the reset
 synchronizer is clocked 98 ps earlier, no longer behind a second-round
 leaf buffer; its reset path keeps the 19 repeaters of run 32
 (``tools/logs/runs_30_33_recovery_path.txt``).
+
+Standard grade
+--------------
+
+::
+
+   SIGNOFF PASS rss_chip: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run 32
+     - Run 33
+   * - Setup, worst, slow corner, 8.62 ns
+     - +0.857 ns, reset recovery into the falling-edge span_clk forward
+       register; group buffer to merge +1.483 ns
+     - +0.955 ns, the same path; fig_ready output +1.230 ns; group buffer
+       to merge +1.625 ns
+   * - Hold, worst, fast corner
+     - +0.120 ns
+     - +0.111 ns
+   * - Functional power, 116 MHz (target 47.5 mW at most)
+     - 35.3 mW
+     - 34.9 mW
+   * - BIST power, 116 MHz
+     - 44.1 mW
+     - 43.8 mW
+   * - IR drop, functional workload, VDD and VSS
+     - 0.16% (1.9 mV), 0.11% (1.3 mV)
+     - 0.16% (1.9 mV), 0.11% (1.3 mV)
+   * - IR drop, BIST workload, VDD and VSS
+     - 0.21% (2.5 mV), 0.14% (1.7 mV)
+     - 0.21% (2.5 mV), 0.14% (1.7 mV)
+   * - Flow against sign-off (``make correlate``)
+     - 150 paths within 29 ps (register setup)
+     - 149 paths within 29 ps (register setup)
+   * - Clear-arc paths of the soft resets at 8.62 ns
+     - 1,225 endpoints, none unclamped; 14 counted unclamped with clamp
+       detection off
+     - 1,225 endpoints, none unclamped; 7 counted unclamped with clamp
+       detection off
+   * - Fill-timing bound (estimate, all fill grounded)
+     - setup +0.804 ns, hold +0.121 ns
+     - setup +0.902 ns, hold +0.111 ns
+   * - Hand-off views against sign-off, port by port
+     - func 285, bist 285, shift 270 of as many; largest residual 11.1 ps
+     - func 285, bist 285, shift 270 of as many; largest residual 11.2 ps
+   * - DRC, LVS
+     - 3 of 3, 25 of 25
+     - 3 of 3, 25 of 25
+
+Every project step of the standard grade passed too, ``check-layout``
+included, on the same clock figures as the speed grade's
+(``runs/r33/signoff_116.txt``, ``runs/r33/reset_arcs_116.txt``). The call
+ended with ``signoff-grades: every step passed``. The twelve bench runs
+took 34.4 s (speed grade) and 35.8 s (standard grade) of simulation,
+against 42 to 43 s in run 32's sign-off runs, on the same RTL and bench.
+
+Release bars
+------------
+
+In the same folder, checked out at 1d50c9b, which differs from 31108d2 in
+records, documents and ``signoff/pending`` only, ``signoff run
+signoff/rss_chip_133.toml --release -j 5 --out build/signoff/release_133``
+and ``signoff run signoff/rss_chip.toml --release -j 5 --out
+build/signoff/release_116`` were started side by side after the standard
+grade's sign-off run. Both gave ``SIGNOFF PASS`` over 31 checks, the
+recorded figures included (``runs/r33/release_133.txt`` and
+``runs/r33/release_116.txt``).
+
+After the call, ``make route-estimate`` read the new layout's five worst
+group buffer to merge paths 0.22 to 0.33 ns strict with the routing
+stage's values (``runs/r33/route_estimate_133.txt``), against 31 ps on run
+32's layout, so that row of ``signoff/pending`` stays open.
