@@ -479,16 +479,16 @@ the release bars as the README gives them.
 Release 3.2
 -----------
 
-Release 3.2 is the commit that first records the whole of run 33: the layout of run 33, closed at 7.5 ns and
+Release 3.2 is commit 77a3df6: the layout of run 33, closed at 7.5 ns and
 built from a clean checkout of 31108d2 by
 ``make -j2 signoff-grades THREADS=7 RECORD=1``, signed off under both
 configurations in that one call, in which every project step of both
 grades passed, with the recorded figures of run 33 and the layout's
 picture. The release bars of both configurations gave ``SIGNOFF PASS`` over
-31 checks on 1d50c9b, which differs from that commit in records and documents
+31 checks on 1d50c9b, which differs from 77a3df6 in records and documents
 only (``runs/r33/release_133.txt`` and ``runs/r33/release_116.txt``). To
 rebuild it, check out 31108d2 into an empty folder beside the locked
-limits, run the same command, then check out the release commit in that folder and
+limits, run the same command, then check out 77a3df6 in that folder and
 run the release bars as the README gives them.
 
 Later reads of run 32
