@@ -794,8 +794,11 @@ these steps:
    loads BIST_FAIL_MAP, and drives bist_done high and bist_fail to FAIL. The
    BIST_DONE event is set in the next cycle.
 
-From the 24th rising edge of the write to bist_done the run must take at most
-12,000 cycles. The result holds on the pins and in the registers until the
+A run that ENGINE_RESET does not hold takes 5,644 cycles from the cycle in
+which the core takes the start to the cycle in which bist_done rises: the
+5,120 of the march, the 512 of the sweep and 12 between the steps. From the
+24th rising edge of the write to bist_done the run must take at most 12,000
+cycles. The result holds on the pins and in the registers until the
 next BIST start or rst_n. A start while BUSY is 1 is ignored (see `Host writes
 that meet the chip's updates`_). While CONTROL.ENGINE_RESET is 1, the run
 waits after step 2 with BUSY set, and steps 3 and 4 follow once ENGINE_RESET

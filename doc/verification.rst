@@ -63,7 +63,9 @@ Bench runs
        taken twice on each span_clk phase, with the span pins changing only
        at their launch.
    * - bist
-     - March C- over all eleven macros, result on pads and in the registers.
+     - March C- over all eleven macros, result on pads and in the registers,
+       from idle and during traffic. Neither run may end sooner than 5,644
+       cycles after the 24th rising edge of its start's write.
    * - random, seeds 1 and 2
      - Random trapezoids, against the model.
    * - same_cycle
@@ -100,8 +102,10 @@ run first writes EVENT_ENABLE at a chosen edge with FRAMING pending, and irq
 must rise exactly one edge later. A BIST start taken at edge n while
 bist_done is high must make bist_done fall at edge n + 1. Each run measures
 the length of a BIST run once, from the edge that takes the start to the
-edge at which bist_done rises (5,642 edges), and every later run must end
-exactly that many edges after its start. In the table, D is the edge at which
+edge at which bist_done rises, which must be the 5,644 edges that the
+interface gives, and every later run must end exactly that many edges after
+its start. A march that skips addresses is shorter, and fails there, since
+the bench cannot see the memories' contents. In the table, D is the edge at which
 BUSY falls and bist_done rises. The BIST_DONE event is set one edge later, at
 D + 1.
 
@@ -137,7 +141,7 @@ D + 1.
      - Write 1 to BIST_CONTROL at D + 1.
      - bist_done falls at D + 2, a pulse of two cycles that only a start at
        D + 1 gives.
-     - The new run ends at D + 1 + 5,642.
+     - The new run ends at D + 1 + 5,644.
    * - BIST held by ENGINE_RESET
      - Write ENGINE_RESET during the march, 1,000 edges after the start, and
        0 at edge r after the march. Offer a figure word, and let a line sync
@@ -227,6 +231,12 @@ a copy of the project and requires the named run to go from pass to fail.
        reset.
      - bist_edges
      - bist_done rose while ENGINE_RESET held the run.
+   * - ``bist_down_elements_from_zero.patch``
+     - Both down elements of the march start at address 0, so each reads and
+       writes address 0 alone. A memory without faults still passes.
+     - bist
+     - bist_done rose 3,605 cycles after the 24th spi_sclk edge. The
+       same_cycle and bist_edges runs fail too, with a run of 3,600 cycles.
 
 Surviving mutants
 -----------------

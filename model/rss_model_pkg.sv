@@ -53,6 +53,12 @@ package rss_model_pkg;
   localparam logic [15:0] BIST_FAIL = 16'h0002;
   localparam logic [15:0] BIST_BUSY = 16'h0004;
 
+  // BIST run length
+  // Core cycles from the edge that takes the start to the rise of bist_done,
+  // with ENGINE_RESET at 0: 5,120 of march, 512 of sweep and 12 between steps.
+  localparam int BIST_RUN_CYCLES = 5644;
+  localparam int BIST_LIMIT_CYCLES = 12000;
+
   // Event bits
   localparam int EVENT_FRAMING = 0;
   localparam int EVENT_LATE = 1;

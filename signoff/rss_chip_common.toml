@@ -163,7 +163,7 @@ from = ["rst_n"]
 modes = ["func", "bist"]
 reason = "rst_n asserts at once and is released on each domain's clock by its reset synchronizer; the soft resets reach no asynchronous pin from another clock, because they enter the core_clk synchronizers through their data path and so assert as well as release at an edge of the clock of the logic that they clear"
 
-# Faults that the bench runs of same-cycle accesses must catch
+# Faults that the bench must catch
 [[fault]]
 patch = "tests/cases/events_clear_beats_set.patch"
 fails = "bench:run/test=same_cycle"
@@ -179,3 +179,7 @@ fails = "bench:run/test=bist_edges"
 [[fault]]
 patch = "tests/cases/sweep_hidden_in_reset.patch"
 fails = "bench:run/test=bist_edges"
+
+[[fault]]
+patch = "tests/cases/bist_down_elements_from_zero.patch"
+fails = "bench:run/test=bist"

@@ -477,7 +477,8 @@ module rss_chip_tb #(
     wait_done_edge(-1, "first BIST");
     length = done_rise_edge - take_edge;
     note($sformatf("bist: bist_done rose %0d edges after the edge that took the start", length));
-    if (length <= 0 || length > 12000) fail($sformatf("BIST run of %0d cycles", length));
+    if (length != BIST_RUN_CYCLES)
+      fail($sformatf("BIST run of %0d cycles from the edge that took the start, expected %0d", length, BIST_RUN_CYCLES));
     check_bist_result();
   endtask
 
@@ -2400,6 +2401,11 @@ module rss_chip_tb #(
     cycles = int'($ceil(($realtime - start) / period_ns));
     if (bist_done !== 1'b1) fail("bist_done did not rise within 20,000 cycles");
     else note($sformatf("bist: bist_done rose %0d cycles after the start", cycles));
+    // The start is taken after the 24th edge, so the run cannot be shorter.
+    if (bist_done === 1'b1 && cycles < BIST_RUN_CYCLES)
+      fail($sformatf("bist_done rose %0d cycles after the 24th spi_sclk edge, fewer than the %0d of a run", cycles, BIST_RUN_CYCLES));
+    if (bist_done === 1'b1 && cycles > BIST_LIMIT_CYCLES)
+      fail($sformatf("bist_done rose %0d cycles after the 24th spi_sclk edge, more than %0d", cycles, BIST_LIMIT_CYCLES));
   endtask
 
   task automatic check_bist_result();
