@@ -104,8 +104,11 @@ bist_done is high must make bist_done fall at edge n + 1. Each run measures
 the length of a BIST run once, from the edge that takes the start to the
 edge at which bist_done rises, which must be the 5,644 edges that the
 interface gives, and every later run must end exactly that many edges after
-its start. A march that skips addresses is shorter, and fails there, since
-the bench cannot see the memories' contents. In the table, D is the edge at which
+its start. The memories are the kit's fault-free models, whose contents
+the bench cannot see, so a march that skips addresses shows only as a
+shorter run, and fails there. A march fault that keeps the run's length and
+its result, such as an element run in the wrong address order, passes every
+run. In the table, D is the edge at which
 BUSY falls and bist_done rises. The BIST_DONE event is set one edge later, at
 D + 1.
 
@@ -230,7 +233,9 @@ a copy of the project and requires the named run to go from pass to fail.
      - The BIST sequencer reads the sweep as over while the engine is in
        reset.
      - bist_edges
-     - bist_done rose while ENGINE_RESET held the run.
+     - A BIST run of 5,130 cycles, 514 short, since the run ends without
+       waiting for the sweep. Run on with ``+max_errors=20``, it also
+       raises bist_done while ENGINE_RESET holds the run.
    * - ``bist_down_elements_from_zero.patch``
      - Both down elements of the march start at address 0, so each reads and
        writes address 0 alone. A memory without faults still passes.
@@ -434,9 +439,10 @@ Results of the clock-gated RTL
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The bench, coverage, mutant and fault figures below come from the speed
-grade's sign-off run of run 33 (``signoff run signoff/rss_chip_133.toml``
-on the layout of commit 31108d2, ``-j 7``). The standard grade's run gave
-the same coverage and mutant figures.
+grade's sign-off run of run 34 (``signoff run signoff/rss_chip_133.toml``
+on the layout of commit 31108d2 with the bench of commit 7d5dd6f, ``-j
+7``). The standard grade's run gave the same coverage, mutant and fault
+figures.
 
 .. list-table::
    :header-rows: 1
@@ -446,7 +452,11 @@ the same coverage and mutant figures.
      - Result
    * - Bench runs passing on the RTL
      - all
-     - 12 of 12, 34.4 s of simulation
+     - 12 of 12, 53.9 s of simulation
+   * - Bench runs passing on both netlists, from three random starts and
+       from all ones
+     - all
+     - 24 of 24 items
    * - Lines reached
      - 90%
      - 98.4% (1,238 of 1,258)
@@ -461,7 +471,7 @@ the same coverage and mutant figures.
      - 19 of 20 (one more proved equivalent)
    * - Planted faults caught
      - all
-     - 4 of 4
+     - 5 of 5
 
 ``read_one_cycle_late.patch`` now delays the response toggle and the
 response word's clock gate by one cycle, since the response word has a gate

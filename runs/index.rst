@@ -368,6 +368,18 @@ corner, and a positive WNS is the smallest setup slack.
      - 0 (router), 3 of 3 (sign-off)
      - 876,900
      - r33_leaf_step_layout.rst
+   * - 34
+     - 7d5dd6f
+     - Sign-off of run 33's layout, rebuilt from the same inputs, with the
+       bench's BIST length checks: SIGNOFF PASS in both grades; 5 of 5
+       planted faults caught; project steps not run again
+     - +0.352 (7.5 ns); +0.955 (8.62 ns)
+     - 0
+     - +0.111
+     - not read
+     - 0 (router), 3 of 3 (sign-off)
+     - 876,900
+     - r34_bist_length_signoff.rst
 
 RTL freeze
 ----------
