@@ -9,8 +9,9 @@ E4 came from reading release 1.0 as the owner of a fix after tape-out. F1 to
 F3 came from reading release 1.2 for a faster layout, G1 to G3 from the
 review of the speed grade's plan, H1 to H5 from reading release 2.1 as
 a block owner taking it over would, P1 to P4 from the review of the power
-recovery plan of release 3.0, J1 to J4 from reading release 2.2, and K1 to
-K6 from legal inputs at the pins of release 3.0's RTL. The
+recovery plan of release 3.0, J1 to J4 from reading release 2.2, K1 to
+K6 from legal inputs at the pins of release 3.0's RTL, and L1 from a
+one-line fault of release 3.2's RTL that the bench passed. The
 "Covered by" column names the bench run (``+test=NAME``) or the layout run that
 shows the fix.
 
@@ -458,3 +459,12 @@ shows the fix.
        and the drop sets LATE. The interface gives the filling time that
        keeps every copy as a bound (Interface, Stitch list).
      - ``+test=bands``
+   * - L1
+     - A march whose two down elements start at address 0 ran each of them
+       over address 0 alone. A fault-free memory still passes it, and the
+       bench held the run's length only to the 12,000-cycle limit.
+     - medium
+     - The interface gives the run's length, 5,644 cycles from the cycle
+       that takes the start, and the bench requires it. A march fault that
+       keeps the length stays unseen at the pins (Verification).
+     - ``+test=bist``, ``+test=same_cycle``, ``+test=bist_edges``
