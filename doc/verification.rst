@@ -240,8 +240,9 @@ a copy of the project and requires the named run to go from pass to fail.
      - Both down elements of the march start at address 0, so each reads and
        writes address 0 alone. A memory without faults still passes.
      - bist
-     - bist_done rose 3,605 cycles after the 24th spi_sclk edge. The
-       same_cycle and bist_edges runs fail too, with a run of 3,600 cycles.
+     - A run of 3,600 cycles from the take, 2,044 short. The bist run fails
+       at its count from the 24th spi_sclk edge, and the same_cycle and
+       bist_edges runs at their count from the take.
 
 Surviving mutants
 -----------------
