@@ -410,6 +410,8 @@ set ring_offset 10.0
 set mesh_width 6.0
 set mesh_spacing 4.0
 set mesh_pitch 90.0
+# TopMetal2 lines over 5 um wide keep 5 um apart on runs over 50 um.
+set top_mesh_spacing 5.0
 define_pdn_grid -name core_grid -voltage_domains CORE
 add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths $ring_width \
   -spacings $ring_spacing -core_offsets $ring_offset -connect_to_pads
@@ -422,7 +424,7 @@ set middle_gap_centre [expr {($west_x + $wide_width + $east_x) / 2.0}]
 set mesh_offset [expr {fmod($middle_gap_centre - $pair_width / 2.0 - $core_x, $mesh_pitch)}]
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $mesh_width -spacing $mesh_spacing \
   -pitch $mesh_pitch -offset $mesh_offset -extend_to_core_ring
-add_pdn_stripe -grid core_grid -layer TopMetal2 -width $mesh_width -spacing $mesh_spacing \
+add_pdn_stripe -grid core_grid -layer TopMetal2 -width $mesh_width -spacing $top_mesh_spacing \
   -pitch $mesh_pitch -offset [expr {$mesh_pitch / 3.0}] -extend_to_core_ring
 
 # Run Metal5 straps along the middle of the cell rows, clear of the rail
