@@ -285,14 +285,14 @@ bench-grade:
 	signoff run $(BASE_CONFIG) --only design,bench -j $(THREADS) --out $(SIGNOFF_RUN_DIR).design
 
 # Continuous integration
-ci: bench bench-grades bench-g16 place early equiv scan scan-case xcheck xcheck-case
+ci: bench bench-grades bench-g16 place early equiv scan scan-case xcheck xcheck-case check-wide-space-case
 
 # Full sign-off of the last stage's layout
 # Each step runs in a make of its own even when one before it fails, so that
 # one call gives every figure, and the call fails if any step failed. The
 # steps run with KEEP_LAYOUT=1. The BIST case reruns power and IR drop on the
 # bench's BIST run, with all eleven macros active.
-SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case correlate correlate-case path-classes path-classes-case signoff-bist-power check-layout check-layout-case reset-arcs reset-arcs-case scan-routed xcheck-routed \
+SIGNOFF_STEPS = signoff-run worst-paths worst-paths-case correlate correlate-case path-classes path-classes-case signoff-bist-power check-layout check-layout-case check-wide-space check-wide-space-case reset-arcs reset-arcs-case scan-routed xcheck-routed \
   fill-timing fill-timing-case handoff handoff-case handoff-compare handoff-compare-case eco-case
 SIGNOFF_LAYOUT = place equiv gds
 FAILED_DIR = $(SIGNOFF_OUT)/failed

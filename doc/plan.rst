@@ -641,7 +641,11 @@ Power grid
 
 The core ring (15 um) and the mesh (6 um straps at a 90 um pitch) are on
 TopMetal1 (vertical) and TopMetal2 (horizontal), and the ring takes the 16 core
-supply pads through the pad ring's supply bus. Metal1 rails run along every
+supply pads through the pad ring's supply bus. The mesh runs in pairs of a
+VDD and a VSS strap, 4 um apart on TopMetal1 and 5 um apart on TopMetal2,
+where the kit asks 5 um beside a line over 5 um wide (rule TM2.bR); the
+ring's two lines keep 5 um on both layers. ``make check-wide-space``
+measures the rule on the GDS. Metal1 rails run along every
 cell row and reach the mesh through via stacks under each TopMetal1 strap.
 Metal5 straps cross every SRAM row at a 24 um pitch to pick up the macros'
 Metal4 supply pins (VDD!, VDDARRAY! and VSS!), and sparser Metal5 straps run
