@@ -380,6 +380,19 @@ corner, and a positive WNS is the smallest setup slack.
      - 0 (router), 3 of 3 (sign-off)
      - 876,900
      - r34_bist_length_signoff.rst
+   * - 35
+     - 61a7516
+     - Full sign-off with the TopMetal2 mesh pairs 5 um apart (kit rule
+       TM2.bR, which runs 33 and 34 broke 27 times): SIGNOFF PASS in both
+       grades with run 34's figures; every project step of both grades
+       passed, ``make check-wide-space`` included
+     - +0.352 (7.5 ns); +0.955 (8.62 ns)
+     - 0
+     - +0.111
+     - not read
+     - 0 (router), 3 of 3 (sign-off); TM2.bR 0 (own check)
+     - 876,900
+     - r35_top_mesh_spacing.rst
 
 RTL freeze
 ----------
